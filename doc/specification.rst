@@ -236,3 +236,108 @@ full word, so the write mask is tied to all ones. Each macro sits behind the
 wrapper ``fst_sram_128x64``, which ties both macro clocks to ``clk``. The
 project's own model of the macro returns unknown data on a read of the address
 that is written at the same edge. The design uses 4 x 8 + 2 x 8 = 48 macros.
+
+6. Floorplan
+============
+
+The die is a rectangle of 227.2 x 299 um. The SUs form a 2 x 2 array on the
+west and the STU spans the full height of the east side. The widths across the
+die are given below, west to east.
+
+.. table:: Die widths
+
+   ==================  =========  ==========================================
+   Region              Width um   Contents
+   ==================  =========  ==========================================
+   West strip          10         request input registers
+   SU column           77         two SUs
+   Vertical channel    10         clock trunk, resets, register bus
+   SU column           77         two SUs
+   Gap                 2          power and keep-out
+   STU                 49.2       lane 0 north, lane 1 south
+   East column         2          qm_report output buffers and their taps
+   ==================  =========  ==========================================
+
+Vertically, 8 um south strip, 136.1 um of SU, a 10.8 um horizontal channel,
+136.1 um of SU and an 8 um north strip add up to 299 um. An SU is 504 rows of
+0.27 um, an even number, so mirrored copies keep the rail order. Its eight
+macros stand in two columns of four, 4 x 33.6 = 134.4 um high, with their pins
+facing the logic between them. Every SU signal pin lies on the edge that faces
+the horizontal channel, and the SUs are placed R0 (north-west), MY (north-east),
+MX (south-west) and R180 (south-east), so every clock pin sits at the corner
+nearest the die centre. The STU's pins lie in a 30 um gap at mid-height,
+requests and status on its west edge and ``qm_out`` on its east edge.
+
+The cell area is estimated at 0.15 um2 a cell and 280.9 um2 a macro. An SU
+then holds 24,000 x 0.15 + 8 x 280.9 = 5,847 um2 in 10,480 um2, or 56%, and
+the STU 21,000 x 0.15 + 16 x 280.9 = 7,644 um2 in 14,711 um2, or 52%. The
+placed figures, the pin order and the power grid are given in the floorplan
+document and the physical design document.
+
+7. Timing budgets
+=================
+
+Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV on
+cells and nets, 30 ps of setup and 8 ps of hold uncertainty. Of the 1,000 ps
+period, 970 ps remain after uncertainty, and about 920 ps of path after the
+late derate. The budgets across boundaries are given below.
+
+.. table:: Path budgets
+
+   =========================  =================================================
+   Path                       Budget
+   =========================  =================================================
+   Request input              450 ps outside, so the input register sits within
+                              20 um of its pin in the west strip
+   Result output              500 ps outside, output registers in the north
+                              strip within 30 um of their pins
+   qm_report output           550 ps outside
+   APB                        4 ns outside, in and out, against pclk
+   Partition ports            600 ps outside the partition and 400 ps inside,
+                              registered on both sides
+   Macro read (cycle 3)       240 ps clock to output after derate, about 60 ps
+                              bank select, about 375 ps decode and correction
+   Forward select and refill  about 500 to 715 ps (cycle 4)
+   Update loop (cycle 5)      2:1 bypass, update logic, result register
+   =========================  =================================================
+
+A partition port budget splits one stage between the top register, the wire
+across a channel of at most 12 um plus the run to the pin, and the partition's
+pin register. 600 ps outside covers the top's clock to output (about 60 ps),
+up to 150 um of buffered wire (about 300 ps) and margin. 400 ps inside covers
+the run from the pin to its register next to the pin. Macro inputs need 55 ps
+of hold after derate. Their clock pins take a branch about 40 ps earlier than
+the registers that launch into them, which the read path can afford. The
+partitions' insertion delay is about 200 ps, and the top gives its own
+registers that latency so that partition boundaries see less than 30 ps of
+skew.
+
+Flip-flops and clock buffers are LVT. Timing repair may use SLVT up to 25% of
+the cells, inside the limit of 32%.
+
+8. Power
+========
+
+Each partition carries M1 and M2 rails and M5 and M6 straps, with its supply
+pins on M6. The top adds M7 to M9 over the whole die and is fed over pad-sized
+areas on the M9 straps. Every macro is taken to draw 1.5 mW, so the 48 macros
+give 72 mW on about 0.068 mm2 of die. The static IR-drop limit of 3% per rail
+is shared as 1.0% inside the partitions and 2.0% in the top, because the drops
+of the levels add, and a project script adds the two.
+
+9. Verification and sign-off
+============================
+
+The interface document and a Python reference model come first. Two protocol
+models, one of the update pipeline and one of the register handshake, are
+checked before the forwarding logic is written. The top-level testbench is
+self-checking, is written from the interface document alone, and tests every
+partition where it stands. One of its runs is a sustained workload with a
+request every cycle, which measures throughput and latency and gives the
+activity for power.
+
+The sign-off command is configured for ``fst_su``, ``fst_stu`` and ``fst_top``.
+Project scripts cover what it does not measure: scan shift through every
+chain, a four-state reset simulation, flat timing of the whole hierarchy,
+SLVT share, utilization, channel widths and the IR drops of the levels added
+per rail.

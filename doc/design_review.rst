@@ -1,0 +1,159 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst : review findings against the plan
+.. ----------------------------------------------------------------------------
+
+=======================================
+Aitne-FST flow-state engine: review
+=======================================
+
+1. Findings
+===========
+
+The plan was reviewed before design work by readers who had no part in it and
+who had only the requirements and the plan. Each finding below was shown with a
+concrete failing case. The table gives the case, its severity, the fix or the
+reason for none, and the test or run that covers it. Bench runs are named as in
+the testbench's README, and runs as in the run table.
+
+.. list-table:: Findings of the first review
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A 32-bit stamp aliases: a meter idle for 2^32 + 1,000 cycles sees 1,000
+       cycles of credit and marks a legal packet red. After a core reset the
+       count restarts below the stored stamps.
+     - serious
+     - The METER word holds a 61-bit stamp (73 years at 1.0 GHz), rates and
+       bursts are 16 profiles per SU, and a stamp later than the count refills
+       both buckets. Interface section 4.4.
+     - bench run meter; model test of R1
+   * - R2
+     - A reserved check byte is legal for 2^112 data words, and a reserved
+       syndrome plus one more error is miscorrected, silently clearing poison.
+     - serious
+     - The poison word is one fixed 128-bit pattern with an even syndrome that
+       matches no column, matched at distance at most 1 ahead of correction.
+       Interface section 5.
+     - bench run errors; model tests of the decode
+   * - R3
+     - A hot word reads a stale copy for k = 1 to 3 and read-during-write data
+       for k = 4, so one stored error is counted four times and unknown data
+       reaches the counters.
+     - serious
+     - On any forwarding hit the read's decode outcome is discarded, and data,
+       poison and status come from the youngest match. Reset writes skip the
+       check. Specification section 3.1.
+     - bench run errors (k = 1 to 5); pipeline model
+   * - R4
+     - Cycle 4 cannot hold correction, forward select and METER refill (about
+       945 to 1,155 ps against 920 ps).
+     - serious
+     - Decode and correction move into cycle 3 with the macro read, and cycle 4
+       keeps forward select and refill. Specification section 3.
+     - SU placement run, worst paths of cycles 3, 4 and 5
+   * - R5
+     - The macro's typical view gives 1.345 pJ per edge on two clocks, about
+       5.4 mW, which sign-off adds to the assumed 1.5 mW.
+     - serious
+     - The flow and sign-off read a copy of the view made at build time
+       without power groups.
+     - sign-off power at each partition (not run yet)
+   * - R6
+     - The STU fills the east side, so each qm_report port meets a partition
+       pin with no top buffer.
+     - serious
+     - A 2 um top column east of the STU holds 16 output buffers and their
+       taps.
+     - top sign-off electrical (not run yet); floorplan check
+   * - R7
+     - A 1.5% / 1.5% IR split fails at the top, where 48 macros give about
+       1.1 W/mm2.
+     - serious
+     - Partitions 1.0%, top 2.0%, the top fed over pad-sized areas on its M9
+       straps, and a project script adds the levels' drops.
+     - sign-off ir at every level (not run yet)
+   * - R8
+     - With scan_en held at 1 the timer passes no edge through the ICG, so the
+       flow leaves shift-mode hold into gated flops unrepaired.
+     - moderate
+     - The flow's SDC leaves scan_en and test_mode free. Only the sign-off
+       modes set them.
+     - shift-mode hold at FF after the clock tree (not run yet)
+   * - R9
+     - A poisoned hot word raises an event every cycle and floods the log and
+       a fixed-priority report.
+     - moderate
+     - Bounded log with first-error capture, overflow flag and lost count.
+       Poison hits are counted but not logged. The report takes kinds in order
+       and tables in turn within a kind. Interface section 10.
+     - bench run errors; model test of R9
+   * - R10
+     - The locked cell ceilings are twice the estimates.
+     - note
+     - No change. The ceiling guards against a runaway netlist. The size target
+       is met by setting LANES after the first synthesis.
+     - run table, cell counts per level
+   * - R11
+     - The regions summed to 223.2 um against 225 um, and the strip width gave
+       56.2%.
+     - moderate
+     - One width, 227.2 um, and the strip derived from the measured base
+       utilization as W x (1 - U/56%), rounded to sites.
+     - floorplan check in both revisions (base only so far)
+
+2. Second review
+================
+
+A second reading of the plan found four more cases, listed below in the same
+form.
+
+.. list-table:: Findings of the second review
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - No register reads a table, so the lane counts can be written and reset
+       but never read, and a wrong count passes every test.
+     - serious
+     - An entry read takes one idle slot, travels the pipeline, and leaves the
+       corrected word and its kind in holding registers with a done flag.
+       Interface section 7.2.
+     - bench run registers (entry reads of SU and lane words)
+   * - S2
+     - With asynchronous reset assertion into synchronous-reset flip-flops,
+       the index of a write in flight can be cleared one edge before its write
+       enable, writing a valid word to entry 0.
+     - serious
+     - The reset is synchronized in both directions and distributed with equal
+       register depth to every part of the core. Interface section 9.2 and
+       specification section 4.
+     - bench run reset_core
+   * - S3
+     - A METER right behind an entry reset of its word (k = 1) took its refill
+       from the old profile and stamp.
+     - serious
+     - When the k = 1 slot is a reset write of the word, the refill takes the
+       profile and stamp of the table's reset value. Interface section 4.4.
+     - bench run meter; model test
+   * - S4
+     - Any poison pattern lies at distance 2 from 64 codewords. With zero data
+       and two check bits set, a cleared entry with one flipped check bit reads
+       as poison and is lost.
+     - serious
+     - SU words keep bits [119:117] zero, and the poison word sets them, so it
+       lies at least 4 bits from every legal SU word. Lane words use all 120
+       bits, whose widths the requirements fix, so a legal lane word can lie at
+       distance 2 only with bytes of at least 2^61 and packets of at least
+       2^53 at once. That residual case stays open.
+     - bench run errors; model tests of the decode
