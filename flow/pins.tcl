@@ -1,0 +1,48 @@
+# ----------------------------------------------------------------------------
+# pins.tcl : signal pins on their edges
+# ----------------------------------------------------------------------------
+source flow/open.tcl
+open_stage power
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width  [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+
+# Clock pin at its fixed place
+lassign $clock_pin clock_name clock_edge clock_offset
+switch $clock_edge {
+    bottom { set location [list $clock_offset 0]; set layer $pin_layer_vertical }
+    top    { set location [list $clock_offset $die_height]; set layer $pin_layer_vertical }
+    left   { set location [list 0 $clock_offset]; set layer $pin_layer_horizontal }
+    right  { set location [list $die_width $clock_offset]; set layer $pin_layer_horizontal }
+}
+place_pin -pin_name $clock_name -layer $layer -location $location -pin_size {0.024 0.240} -force_to_die_boundary
+
+# Signal pins by query, each group on its stretch of edge
+set assigned [list $clock_name]
+foreach region $pin_regions {
+    lassign $region edge from to patterns
+    set names {}
+    foreach pattern $patterns {
+        foreach bterm [$block getBTerms] {
+            set name [$bterm getName]
+            if {[$bterm getSigType] in {POWER GROUND}} continue
+            if {$name in $assigned || ![string match $pattern $name]} continue
+            lappend names $name
+            lappend assigned $name
+        }
+    }
+    if {![llength $names]} { error "pin region $edge $from-$to matches no port" }
+    set_io_pin_constraint -pin_names $names -region $edge:$from-$to
+    puts "pins [llength $names] on $edge $from-$to um"
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {[$bterm getName] ni $assigned} { error "port [$bterm getName] is in no pin region" }
+}
+
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+
+save_stage pins
