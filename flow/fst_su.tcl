@@ -13,8 +13,8 @@ set tap_distance   25
 # Bits 63:0 of every bank sit in the west column and bits 127:64 in the east,
 # bank 0 at the south, so each column's 4:1 read select stays beside it.
 set macro_columns {
-    {*u_lo*  west  MY  1.680}
-    {*u_hi*  east  R0  1.680}
+    {*u_sram_low*   west  MY  1.680}
+    {*u_sram_high*  east  R0  1.680}
 }
 
 # Pins: every signal pin on the south edge between the macro columns

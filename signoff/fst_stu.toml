@@ -1,0 +1,30 @@
+# ----------------------------------------------------------------------------
+# fst_stu.toml : statistics unit partition sign-off configuration
+# ----------------------------------------------------------------------------
+include = "signoff/fst_stu.limits.toml"
+design = "designs/fst_stu.json"
+
+[files]
+synth = "build/fst_stu/synth/netlist.v"
+def = "build/fst_stu/final.def"
+gds = "build/fst_stu/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fst_stu.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fst_stu.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = "build/platform/fakeregfile_128x64.lib"
+model = ["rtl/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by location after the first global placement"
