@@ -3,8 +3,9 @@
 # ----------------------------------------------------------------------------
 set clk_period 1000
 
-# Functional mode
+# Functional mode: scan enable low, so every flop takes its data input
 set_case_analysis 0 [get_ports scan_en]
+# Functional mode: test mode low
 set_case_analysis 0 [get_ports test_mode]
 
 source constraints/fst_stu.sdc

@@ -3,8 +3,9 @@
 # ----------------------------------------------------------------------------
 set clk_period 10000
 
-# Scan shift
+# Scan shift: scan enable high, so every flop takes its scan input
 set_case_analysis 1 [get_ports scan_en]
+# Scan shift: test mode high
 set_case_analysis 1 [get_ports test_mode]
 
 source constraints/fst_su.sdc

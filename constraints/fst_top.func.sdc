@@ -1,0 +1,12 @@
+# ----------------------------------------------------------------------------
+# fst_top.func.sdc : top level functional mode
+# ----------------------------------------------------------------------------
+set clk_period 1000
+set pclk_period 10000
+
+# Functional mode: scan enable low, so every flop takes its data input
+set_case_analysis 0 [get_ports scan_en]
+# Functional mode: test mode low
+set_case_analysis 0 [get_ports test_mode]
+
+source constraints/fst_top.sdc

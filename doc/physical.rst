@@ -1,0 +1,164 @@
+.. ----------------------------------------------------------------------------
+.. physical.rst : partition physical design
+.. ----------------------------------------------------------------------------
+
+=================================
+Partitions: physical design
+=================================
+
+The stateful unit (``fst_su``) and the statistics unit (``fst_stu``) are
+hardened partitions on ASAP7 with 7.5-track cells (row 0.27 um, site
+0.054 um). Each is synthesized as its own level, laid out by the project's
+stage scripts under ``flow/`` and placed in the top as a block with its
+supply pins on M6. The tools that run each step are listed in
+``tools/README.rst``.
+
+1. Die and rows
+===============
+
+The die of each partition is its core: rows start at the die edge, so the
+top's channels carry all space between blocks. Widths are whole sites and
+heights whole rows, as the table below gives.
+
+=========  ======  ======  =================  ===========
+Level      Sites   Rows    Die (um)           Core (um2)
+=========  ======  ======  =================  ===========
+fst_su     1,426   504     77.004 x 136.080   10,478.7
+fst_stu    911     1,107   49.194 x 298.890   14,703.6
+=========  ======  ======  =================  ===========
+
+The SU is 504 rows high, an even number, so the copies that the top mirrors
+about the x axis keep VDD and VSS rails in the same order at their edges. The
+STU is the tallest whole number of rows within the top's 299 um.
+
+2. Macros
+=========
+
+Every table holds eight ``fakeregfile_128x64`` macros (8.36 x 33.6 um, signal
+pins on M4 along the west long edge in R0). The floorplan finds them by
+master name and sorts each column's members by instance name, so bank 0 lies
+lowest. The columns stand flush with the west and east die edges, the west
+column mirrored (MY) and the east column unturned (R0), so all pins face the
+logic between them. Bits 63:0 of every bank are in the west column and bits
+127:64 in the east, so the 4:1 bank select of each half stays beside its
+column and only the selected 64-bit halves cross to the decoder in the middle.
+
+The macro origins lie on multiples of 0.048 um in y, the M4 track pitch, so
+the macro pins fall on M4 tracks. The placement of each column is given below.
+
+=========  ======================  ======  ======  =================
+Level      Column                  Edge    Orient  Lowest y (um)
+=========  ======================  ======  ======  =================
+fst_su     bits 63:0, banks 0-3    west    MY      1.680
+fst_su     bits 127:64, banks 0-3  east    R0      1.680
+fst_stu    lane 0, bits 63:0       west    MY      164.448
+fst_stu    lane 0, bits 127:64     east    R0      164.448
+fst_stu    lane 1, bits 63:0       west    MY      0.000
+fst_stu    lane 1, bits 127:64     east    R0      0.000
+=========  ======================  ======  ======  =================
+
+In the SU the four macros of a column (134.4 um) end at the north die edge,
+leaving 1.68 um at the south. In the STU the lane 1 columns start at the south
+edge and the lane 0 columns end 0.042 um below the north edge, which leaves a
+gap of 30.048 um at mid-height for the pins.
+
+A keep-out of 2 um surrounds every macro: rows are cut 2 um short of it and a
+placement blockage covers it with the same margin, which leaves the router
+room to reach the 146 pins on the macro's inner edge on M4.
+
+Tap cells (``TAPCELL_ASAP7_75t_L``) end every row and stand about 25 um apart
+within it, so no cell lies more than about 16 um from a tap in its own row,
+inside the kit's rule of 30 um. The rows beside
+the macros are 56 um long in the SU and 28 um in the STU, so no row piece is
+short enough to lose its taps.
+
+3. Pins
+=======
+
+Signal pins are placed by query on the edges below, within the stretch given,
+on M5 for horizontal edges and M4 for vertical ones, at least two tracks
+apart. The clock pin is placed first at a fixed point, at the end nearest the
+die centre once the top has placed the block.
+
+=========  ============================  ======  ===============  ============
+Level      Ports                         Edge    Stretch (um)     Layer
+=========  ============================  ======  ===============  ============
+fst_su     ``clk``                       south   x = 63.0         M5
+fst_su     all other signal ports        south   x 12.0 to 64.0   M5
+fst_stu    ``clk``                       west    y = 149.4        M4
+fst_stu    ``qm_out``                    east    y 137.0 to 162.0 M4
+fst_stu    all other signal ports        west    y 137.0 to 162.0 M4
+=========  ============================  ======  ===============  ============
+
+Pins are placed after the power grid so that they avoid the M5 straps.
+
+4. Power grid
+=============
+
+The grid of each partition is built from the straps below. Supply pins are
+the M6 straps where they meet the die edge, and the top joins them from M7.
+
+======  ===========  ===========  ==========  ===========  ====================
+Layer   Width (um)   Pitch (um)   Direction   Offset (um)  Use
+======  ===========  ===========  ==========  ===========  ====================
+M1      0.018        0.54         horizontal  0            rails
+M2      0.018        0.54         horizontal  0            rails, on M1
+M5      0.120        5.4          vertical    0.300        straps over logic
+M5      0.120        2.7          vertical    1.000        straps over macros
+M6      0.288        5.4          horizontal  0.513        straps, supply pins
+======  ===========  ===========  ==========  ===========  ====================
+
+The macros' supply pins are M4 stripes across their width. The M5 straps of
+the macro grid cross them and are joined to them by V4 and to the M6 straps by
+V5, three VDD and VSS pairs on each macro. The V5 cuts stand 34 nm apart,
+above the deck's 33 nm. The top's M6 to M7 connection takes its own cut pitch.
+
+5. Scan
+=======
+
+After the floorplan, every rising-edge flop ``DFFHQNxN`` is replaced by
+``SDFHxN`` of the same threshold, with ``SE`` on ``scan_en``. The first stage
+of each synchronizer is left a plain flop. It is found by name: a flop whose
+path holds an instance name ending in ``_sync`` and the register ``stage1_q``
+(``fst_sync`` and ``fst_reset_sync`` name their first stage ``stage1_q``, and
+their instances are named ``u_*_sync``). A falling-edge flop
+stops the swap, because no chain may mix edges.
+
+After the first global placement the scan flops are sorted west to east and
+split into four bands of equal count, one chain each. A chain runs north up
+the west half of its band and back south down the east half, snaking row by
+row, so that it starts and ends near the south pins. ``scan_in[i]`` drives the
+first ``SI``, each ``QN`` drives the next ``SI`` and the last ``QN`` drives
+the port buffer of ``scan_out[i]``, which the RTL tied low. ``SDFH`` has only
+``QN``, so every chain inverts at each flop. A chain longer than 1,000 flops
+stops the stage.
+
+6. Port budgets
+===============
+
+Each partition port is registered inside next to its pin and on the top's
+side, so a boundary path runs from one register to another in one period. Of
+the 1,000 ps period, 30 ps go to setup uncertainty and about 5% of the rest to
+the late derate, which leaves about 920 ps of path. The split is given below.
+
+==========================  =========  ==================================
+Part of the path            ps         Contents
+==========================  =========  ==================================
+Top register, clock to Q    60         LVT flop at SS, with derate
+Top wire to the pin         300        up to 150 um of buffered wire
+Skew at the boundary        30         the top's registers against the
+                                       partition's, as the clock plan allows
+Margin outside              210
+Outside, total              600        ``set_input_delay`` / ``set_output_delay``
+Partition side              370        pin buffer, up to 20 um of wire and
+                                       the register's setup (about 100 ps)
+==========================  =========  ==================================
+
+Inside, the 400 ps leave the partition's own pin path about 270 ps to spare,
+which the top may claim if its wires turn out longer. The minimum delays are
+0 ps, so hold is checked as if the other side launched at the clock edge.
+Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 3 fF.
+``scan_en`` and ``test_mode`` have the same budget in the flow's constraints,
+which leave them free so that shift paths through the clock gates are
+repaired. The sign-off modes set them by case analysis: 0 in ``func``, 1 in
+``shift``, where the clock runs at 10 ns.
