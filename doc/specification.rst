@@ -163,6 +163,52 @@ match is known from the index compares before cycle 4. Cycle 5 then holds only
 the k = 1 bypass, bucket add, saturation to the burst, the two compares with
 the length and the subtractions.
 
+3.3 Table pipeline
+------------------
+
+Every table, in the SU and in each STU lane, is one ``fst_table``. It holds the
+eight macros and the shared part of the schedule above: the macro address in
+cycle 2, the read register in cycle 3, forward select in cycle 4, the k = 1
+bypass and the result register in cycle 5, and the encode, write and history
+registers in cycle 6. The update logic itself lies outside it, so each unit
+adds its own between ``update_data`` and ``update_result``. The index compares
+for k = 1 to 4 are made in cycle 3 and registered, so forward select and the
+bypass are driven by registers only. The ports are listed below.
+
+.. table:: fst_table ports
+
+   ================  ===  =====  =====  =================================================
+   Port              Dir  Width  Cycle  Function
+   ================  ===  =====  =====  =================================================
+   clk               in   1             core clock
+   rst_n             in   1             the partition's registered reset
+   scan_en           in   1             test enable of the clock gates
+   slot_kind         in   2      2      slot kind; a slot that does not touch the table
+                                        is idle (NOP op, disabled lane)
+   slot_index        in   9      2      entry index
+   select_kind       out  2      4      slot kind
+   select_data       out  120    4      word chosen among k = 2 to 4 and the read
+   select_error      out  2      4      its kind: 0 or 3 when forwarded, else the decode's
+   select_k1_reset   out  1      4      the k = 1 slot is a reset write of the same word
+   select_k1_update  out  1      4      the k = 1 slot is an update of the same word
+   update_kind       out  2      5      slot kind
+   update_data       out  120    5      input word of the update, after the k = 1 bypass
+   update_poison     out  1      5      that word is poisoned: the update is suppressed
+   update_result     in   120    5      new word of an update slot
+   reset_value       in   120    5      word written by a reset slot
+   write_kind        out  2      6      slot kind
+   write_index       out  9      6      entry index
+   write_data        out  120    6      word written, unless poisoned
+   write_poison      out  1      6      the poison word is written
+   write_error       out  2      6      error kind of the slot, 0 for a reset slot
+   ================  ===  =====  =====  =================================================
+
+A reset slot writes ``reset_value`` and is not read. An entry read writes back
+``update_data`` and an update writes ``update_result``; both write the poison
+word when ``update_poison`` is high. Since ``update_data`` in one cycle is the
+input of the slot just ahead of the one in cycle 4, the METER refill takes from
+it the profile of the word before a k = 1 update.
+
 4. Clocks and resets
 ===================
 
