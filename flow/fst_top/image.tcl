@@ -1,0 +1,18 @@
+# ----------------------------------------------------------------------------
+# image.tcl : layout picture of the top from its DEF
+# ----------------------------------------------------------------------------
+foreach lef $::env(TOP_LEFS) {
+    read_lef $lef
+}
+read_def $::env(IMAGE_DEF)
+
+# The grid above M6 covers the whole die, so the supply wiring is left out
+# of the picture (in this session only) to let cells and partitions show.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        foreach swire [$net getSWires] {
+            odb::dbSWire_destroy $swire
+        }
+    }
+}
+save_image -resolution $::env(IMAGE_RESOLUTION) $::env(IMAGE_FILE)

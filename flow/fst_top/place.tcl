@@ -1,0 +1,42 @@
+# ----------------------------------------------------------------------------
+# place.tcl : top-level placement with the partitions as blocks
+# ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] load.tcl]
+read_db $build_dir/floorplan.odb
+read_sdc $::env(TOP_SDC)
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_dont_use $::env(TOP_DONT_USE)
+
+# Global placement, then the chains by location
+global_placement -timing_driven -density $place_density
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# Buffering and legal placement
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+detailed_placement
+check_placement -verbose
+
+# Placed timing at the slow corner, ideal clocks
+estimate_parasitics -placement
+set report_dir $build_dir/reports
+file mkdir $report_dir
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $report_dir/placed_setup.rpt
+report_tns > $report_dir/placed_tns.rpt
+report_wns > $report_dir/placed_wns.rpt
+report_design_area > $report_dir/placed_area.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/placed_drv.rpt
+report_tns
+report_wns
+report_design_area
+
+write_db $build_dir/placed.odb
+write_def $build_dir/placed.def
+write_verilog $build_dir/placed.v

@@ -1,0 +1,66 @@
+# ----------------------------------------------------------------------------
+# settings.tcl : top-level floorplan, grid and scan settings
+# ----------------------------------------------------------------------------
+
+# Die and regions, in um
+set die_width           227.2
+set die_height          299.0
+set west_strip          10.0
+set vertical_channel    10.0
+set stu_gap             2.0
+set east_column         2.0
+set south_strip         8.0
+set north_strip         8.0
+set max_channel         12.0
+
+# Partitions, north-west, north-east, south-west, south-east in instance name order
+set su_orientations     {R0 MY MX R180}
+set stu_orientation     R0
+set partition_halo      0.54
+
+# Pins
+set pin_layer_west      M4
+set pin_layer_east      M4
+set pin_layer_north     M5
+set pin_layer_south     M5
+set pin_pitch_horizontal 0.096
+set pin_pitch_vertical  0.096
+
+# Rows and taps
+set site                asap7sc7p5t
+set tap_cell            TAPCELL_ASAP7_75t_L
+set tap_distance        25
+set port_buffer         BUFx4_ASAP7_75t_L
+
+# Routing
+set min_routing_layer   M2
+set max_routing_layer   M7
+
+# Power grid
+set rail_width          0.018
+set m5_width            0.12
+set m5_pitch            4.32
+set m6_width            0.288
+set m6_pitch            4.32
+set m7_width            0.544
+set m7_pitch            5.4
+set m8_width            1.6
+set m8_pitch            10.8
+set m9_width            1.6
+set m9_pitch            10.8
+set m6_m7_cut_pitch     0.078
+set m8_m9_cut_pitch     0.114
+set feed_pitch          40.0
+set feed_size           16.0
+
+# Scan
+set scan_cell           SDFHx1_ASAP7_75t_L
+set scan_core_chains    4
+set scan_core_first     20
+set scan_pclk_bit       24
+set scan_max_length     1000
+set sync_first_stage    {*sync.stage1_q*}
+
+# Placement
+set place_density       0.55
+set clock_period        1000

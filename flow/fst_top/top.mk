@@ -1,0 +1,131 @@
+# ----------------------------------------------------------------------------
+# top.mk : top-level abstracts, floorplan, placement and checks
+# ----------------------------------------------------------------------------
+TOP_DIR        := $(BUILD)/fst_top
+TOP_LAYOUT     := $(TOP_DIR)/layout
+TOP_ABSTRACT   := $(TOP_DIR)/abstract
+TOP_STAMPS     := $(TOP_DIR)/stamps
+TOP_SCRIPTS    := flow/fst_top
+TOP_PARTITIONS := fst_su fst_stu
+
+# Partition stage that the abstracts are written from: pins (a floorplan with
+# its pins) serves until the partitions are placed.
+ABSTRACT_STAGE ?= placed
+
+.PHONY: top-synth top-partitions top-abstract top-floorplan top-place top-image \
+        top-validate check-floorplan check-floorplan-selftest
+
+# ----------------------------------------------------------------------------
+# Libraries by corner
+# ----------------------------------------------------------------------------
+top_lib_set = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib \
+              $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib.gz
+top_libs = $(foreach vt,LVT RVT SLVT,$(call top_lib_set,$(vt),$(1)))
+
+# ----------------------------------------------------------------------------
+# Inputs from the other levels
+# ----------------------------------------------------------------------------
+TOP_NETLIST := $(TOP_DIR)/synth/netlist.v
+
+top-synth:
+	$(MAKE) LEVEL=fst_top synth
+
+top-partitions:
+	for part in $(TOP_PARTITIONS); do \
+	    $(MAKE) LEVEL=$$part $(BUILD)/$$part/$(ABSTRACT_STAGE).odb || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
+# Partition abstracts: one LEF each, one timing view per corner and session
+# ----------------------------------------------------------------------------
+TOP_VIEWS := $(foreach part,$(TOP_PARTITIONS),$(TOP_ABSTRACT)/$(part).lef \
+               $(TOP_ABSTRACT)/$(part)_SS.lib $(TOP_ABSTRACT)/$(part)_FF.lib)
+
+# $(1) partition, $(2) corner, $(3) 1 to write the LEF too
+define abstract_run
+	ABSTRACT_BLOCK=$(1) ABSTRACT_CORNER=$(2) ABSTRACT_DIR=$(TOP_ABSTRACT) ABSTRACT_LEF=$(3) \
+	ABSTRACT_DB=$(BUILD)/$(1)/$(ABSTRACT_STAGE).odb ABSTRACT_SDC=constraints/$(1).sdc \
+	ABSTRACT_LIBS="$(call top_libs,$(2)) $(MACRO_LIB)" ABSTRACT_CTS=0 \
+	$(call pnr_command,$(TOP_SCRIPTS)/abstract.tcl,$(TOP_ABSTRACT)/$(1)_$(2).log) || \
+	    { tail -20 $(TOP_ABSTRACT)/$(1)_$(2).log; exit 1; }
+endef
+
+$(TOP_STAMPS)/abstract_%.md5: FORCE | top-partitions $(MACRO_LIB)
+	$(call stamp,$(BUILD)/$*/$(ABSTRACT_STAGE).odb constraints/$*.sdc $(TOP_SCRIPTS)/abstract.tcl $(MACRO_LIB),$(ABSTRACT_STAGE))
+
+$(TOP_ABSTRACT)/%.lef $(TOP_ABSTRACT)/%_SS.lib $(TOP_ABSTRACT)/%_FF.lib &: $(TOP_STAMPS)/abstract_%.md5
+	@mkdir -p $(TOP_ABSTRACT)
+	$(call abstract_run,$*,SS,1)
+	$(call abstract_run,$*,FF,0)
+
+top-abstract: $(TOP_VIEWS)
+
+# ----------------------------------------------------------------------------
+# Floorplan and placement
+# ----------------------------------------------------------------------------
+export TOP_BUILD_DIR := $(abspath $(TOP_LAYOUT))
+export TOP_NETLIST
+export TOP_SDC       := constraints/fst_top.sdc
+export TOP_DONT_USE  := $(SYNTH_DONT_USE)
+export TOP_LEFS      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                        $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                        $(foreach part,$(TOP_PARTITIONS),$(abspath $(TOP_ABSTRACT))/$(part).lef)
+export TOP_LIBS      := $(call top_libs,SS) \
+                        $(foreach part,$(TOP_PARTITIONS),$(abspath $(TOP_ABSTRACT))/$(part)_SS.lib)
+
+TOP_SETTINGS := $(TOP_SCRIPTS)/settings.tcl $(TOP_SCRIPTS)/load.tcl
+
+$(TOP_STAMPS)/floorplan.md5: FORCE | top-synth
+	$(call stamp,$(TOP_SETTINGS) $(addprefix $(TOP_SCRIPTS)/,floorplan.tcl pdn.tcl scan_swap.tcl) \
+	    $(TOP_NETLIST) $(TOP_SDC) $(TOP_VIEWS),floorplan)
+
+$(TOP_LAYOUT)/floorplan.odb: $(TOP_STAMPS)/floorplan.md5 $(TOP_VIEWS)
+	@mkdir -p $(TOP_LAYOUT)
+	$(call pnr_command,$(TOP_SCRIPTS)/floorplan.tcl,$(TOP_LAYOUT)/floorplan.log) || \
+	    { tail -20 $(TOP_LAYOUT)/floorplan.log; exit 1; }
+
+$(TOP_STAMPS)/placed.md5: FORCE
+	$(call stamp,$(TOP_SETTINGS) $(addprefix $(TOP_SCRIPTS)/,place.tcl scan_stitch.tcl) \
+	    $(TOP_LAYOUT)/floorplan.odb $(TOP_SDC),placed)
+
+$(TOP_LAYOUT)/placed.odb: $(TOP_LAYOUT)/floorplan.odb $(TOP_STAMPS)/placed.md5
+	$(call pnr_command,$(TOP_SCRIPTS)/place.tcl,$(TOP_LAYOUT)/placed.log) || \
+	    { tail -20 $(TOP_LAYOUT)/placed.log; exit 1; }
+	@cat $(TOP_LAYOUT)/reports/placed_wns.rpt $(TOP_LAYOUT)/reports/placed_tns.rpt
+
+top-floorplan: $(TOP_LAYOUT)/floorplan.odb
+top-place: $(TOP_LAYOUT)/placed.odb
+
+# ----------------------------------------------------------------------------
+# Floorplan check, picture and sign-off configuration
+# ----------------------------------------------------------------------------
+CHECK_FLOORPLAN := python3 scripts/check_floorplan.py
+
+check-floorplan: $(TOP_LAYOUT)/placed.odb
+	$(CHECK_FLOORPLAN) --top $(TOP_LAYOUT)/placed.def \
+	    --partition fst_su=$(BUILD)/fst_su/placed.def --partition fst_stu=$(BUILD)/fst_stu/placed.def
+
+# The bad case must fail, and fail on the check that it was made for
+check-floorplan-selftest:
+	@mkdir -p $(TOP_DIR)
+	@for case in tests/cases/floorplan_*.args; do \
+	    expect=$$(sed -n 's/^# expect: //p' $$case); \
+	    if $(CHECK_FLOORPLAN) $$(grep -v '^#' $$case) > $(TOP_DIR)/selftest.log 2>&1; then \
+	        echo "FAIL $$case passed the check"; exit 1; \
+	    fi; \
+	    grep -q "^FAIL $$expect" $(TOP_DIR)/selftest.log || \
+	        { echo "FAIL $$case did not fail on $$expect"; cat $(TOP_DIR)/selftest.log; exit 1; }; \
+	    echo "ok $$case fails on $$expect"; \
+	done
+
+top-image: $(TOP_LAYOUT)/placed.odb $(TOP_SCRIPTS)/image.tcl
+	IMAGE_DEF=$(TOP_LAYOUT)/placed.def IMAGE_FILE=$(abspath $(TOP_LAYOUT))/fst_top.png IMAGE_RESOLUTION=0.4 \
+	    $(call image_command,$(TOP_SCRIPTS)/image.tcl,$(TOP_LAYOUT)/image.log)
+	@mkdir -p doc/images
+	cp $(TOP_LAYOUT)/fst_top.png doc/images/fst_top.png
+
+top-validate:
+	$(SIGNOFF_TOOL) validate signoff/fst_top.toml
