@@ -5,7 +5,6 @@ module fst_lane_update
   import fst_pkg::*;
 (
   input  logic [DATA_W-1:0]   data,
-  input  logic                poison,
   input  logic [LENGTH_W-1:0] length,
   output logic [DATA_W-1:0]   result
 );
@@ -28,7 +27,8 @@ module fst_lane_update
   // Packet count
   assign packets = data[DATA_W-1:BYTES_W] + PACKETS_W'(1);
 
-  // A poisoned word is left as it is
-  assign result = poison ? data : {packets, bytes};
+  // No hold for a poisoned word: the table writes the poison word in its
+  // place and forwards only the poison flag, so these counts are never used.
+  assign result = {packets, bytes};
 
 endmodule

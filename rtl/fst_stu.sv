@@ -227,9 +227,9 @@ module fst_stu
     logic                select_k1_reset;
     logic                select_k1_update;
     slot_kind_t          update_kind;
+    logic                update_poison;
     /* verilator lint_on UNUSEDSIGNAL */
     logic [DATA_W-1:0]   update_data;
-    logic                update_poison;
     logic [DATA_W-1:0]   update_result;
     logic [DATA_W-1:0]   write_data;
     logic                write_poison;
@@ -269,7 +269,6 @@ module fst_stu
 
     fst_lane_update u_update (
       .data   (update_data),
-      .poison (update_poison),
       .length (length_6_q),
       .result (update_result)
     );
