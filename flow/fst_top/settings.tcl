@@ -50,7 +50,7 @@ set m9_width            1.6
 set m9_pitch            10.8
 set m6_m7_cut_pitch     0.078
 set m8_m9_cut_pitch     0.114
-set feed_pitch          40.0
+set feed_pitch          45.44
 set feed_size           16.0
 
 # Scan
@@ -64,3 +64,8 @@ set sync_first_stage    {*sync.stage1_q*}
 # Placement
 set place_density       0.55
 set clock_period        1000
+
+# Drop estimate: macros at 1.5 mW each and logic, in W, at the typical supply
+set su_power            0.020
+set stu_power           0.031
+set supply_voltage      0.7

@@ -12,8 +12,8 @@ TOP_PARTITIONS := fst_su fst_stu
 # its pins) serves until the partitions are placed.
 ABSTRACT_STAGE ?= placed
 
-.PHONY: top-synth top-partitions top-abstract top-floorplan top-place top-image \
-        top-validate check-floorplan check-floorplan-selftest
+.PHONY: top-synth top-partitions top-abstract top-floorplan top-place top-feeds top-ir \
+        top-image top-validate check-floorplan check-floorplan-selftest
 
 # ----------------------------------------------------------------------------
 # Libraries by corner
@@ -98,6 +98,22 @@ $(TOP_LAYOUT)/placed.odb: $(TOP_LAYOUT)/floorplan.odb $(TOP_STAMPS)/placed.md5
 
 top-floorplan: $(TOP_LAYOUT)/floorplan.odb
 top-place: $(TOP_LAYOUT)/placed.odb
+
+# ----------------------------------------------------------------------------
+# Supply feed points and the drop estimate
+# ----------------------------------------------------------------------------
+TOP_FEEDS := $(TOP_LAYOUT)/feeds_
+
+signoff/fst_top.feeds.toml $(TOP_FEEDS)VDD.vsrc $(TOP_FEEDS)VSS.vsrc &: $(TOP_LAYOUT)/placed.odb scripts/feed_points.py
+	python3 scripts/feed_points.py --def $(TOP_LAYOUT)/placed.def --output signoff/fst_top.feeds.toml \
+	    --sources $(TOP_FEEDS)
+
+top-feeds: signoff/fst_top.feeds.toml
+
+top-ir: $(TOP_FEEDS)VDD.vsrc
+	TOP_FEEDS=$(abspath $(TOP_FEEDS)) $(call pnr_command,$(TOP_SCRIPTS)/ir_estimate.tcl,$(TOP_LAYOUT)/ir.log) || \
+	    { tail -20 $(TOP_LAYOUT)/ir.log; exit 1; }
+	@grep -h "Worstcase IR drop" $(TOP_LAYOUT)/ir.log
 
 # ----------------------------------------------------------------------------
 # Floorplan check, picture and sign-off configuration
