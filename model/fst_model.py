@@ -299,6 +299,14 @@ class Table:
             word = self.codec.encode(touch.after)
         self.pending.setdefault(cycle + self.write_edge, []).append((touch.index, word))
 
+    def read(self, cycle, index):
+        fetched = self.fetch(index)
+        self.commit(cycle, Touch(index, ENTRY_READ, fetched.data, fetched.data, fetched.poisoned))
+        return Outcome(fetched.kind, data=fetched.data, index=index)
+
+    def reset_write(self, cycle, index, value):
+        self.commit(cycle, Touch(index, RESET_WRITE, value, value, False))
+
     def land_writes(self, edge):
         for index, word in self.pending.pop(edge, []):
             self.macro[index] = word ^ self.armed.pop(index, 0)
@@ -347,7 +355,7 @@ class StatefulUnit:
     def update(self, cycle, op, index, operand, now):
         fetched = self.table.fetch(index)
         if fetched.poisoned:
-            self.table.commit(cycle, Touch(index, UPDATE, fetched.data, secded.POISON_DATA, True))
+            self.table.commit(cycle, Touch(index, UPDATE, fetched.data, fetched.data, True))
             return Outcome(fetched.kind, index=index)
         new, value, flag = self.execute(op, fetched.data, operand, now, fetched.older)
         self.table.commit(cycle, Touch(index, UPDATE, fetched.data, new, False))
@@ -368,23 +376,13 @@ class StatisticsLane:
     def update(self, cycle, index, length):
         fetched = self.table.fetch(index)
         if fetched.poisoned:
-            self.table.commit(cycle, Touch(index, UPDATE, fetched.data, secded.POISON_DATA, True))
+            self.table.commit(cycle, Touch(index, UPDATE, fetched.data, fetched.data, True))
             return Outcome(fetched.kind, index=index)
         data = fetched.data
         data = place(data, 0, 64, bits(data, 0, 64) + length)
         data = place(data, 64, 56, bits(data, 64, 56) + 1)
         self.table.commit(cycle, Touch(index, UPDATE, fetched.data, data, False))
         return Outcome(fetched.kind, index=index)
-
-
-def read_entry(table, cycle, index):
-    fetched = table.fetch(index)
-    table.commit(cycle, Touch(index, ENTRY_READ, fetched.data, fetched.data, fetched.poisoned))
-    return Outcome(fetched.kind, data=fetched.data, index=index)
-
-
-def reset_entry(table, cycle, index, value):
-    table.commit(cycle, Touch(index, RESET_WRITE, value, value, False))
 
 
 # ----------------------------------------------------------------------------
@@ -777,25 +775,33 @@ class Slot:
 class FstModel:
     """fst_top at its ports, one call of step() per clk cycle."""
 
-    def __init__(self, lanes=2, codec=secded, meter=None,
-                 reporter_class=ErrorReporter, table_class=Table):
+    result_edge = RESULT_EDGE
+    report_edge = REPORT_EDGE
+    reset_delay = RESET_DELAY
+
+    def __init__(self, lanes=2, codec=secded, meter=None, table_class=Table,
+                 su_class=None, lane_class=None, reporter_class=ErrorReporter,
+                 sequencer_class=EntryResetSequencer, registers_class=None):
         if not 1 <= lanes <= 3:
             raise ValueError("LANES must be 1 to 3")
         self.lanes = lanes
         self.table_count = SU_COUNT + lanes
         self.codec = codec
         meter = meter or Meter()
-        self.units = [StatefulUnit(table_class(n, codec, SU_WRITE_EDGE), meter)
+        su_class = su_class or StatefulUnit
+        lane_class = lane_class or StatisticsLane
+        self.units = [su_class(table_class(n, codec, SU_WRITE_EDGE), meter)
                       for n in range(SU_COUNT)]
-        self.lane_units = [StatisticsLane(table_class(SU_COUNT + n, codec, STU_WRITE_EDGE))
+        self.lane_units = [lane_class(table_class(SU_COUNT + n, codec, STU_WRITE_EDGE))
                            for n in range(lanes)]
         self.reporter = reporter_class(self.table_count)
-        self.sequencer = EntryResetSequencer()
+        self.sequencer = sequencer_class()
         self.reader = EntryReader()
         self.counter = CycleCounter()
-        self.registers = RegisterBank(self)
+        self.registers = (registers_class or RegisterBank)(self)
         self.cycle = 0
-        self.reset_samples = deque([True] * (RESET_DELAY + 1), maxlen=RESET_DELAY + 1)
+        depth = self.reset_delay + 1
+        self.reset_samples = deque([True] * depth, maxlen=depth)
         self.slots = {}
         self.result_register = ResultPorts()
         self.report_register = 0
@@ -849,8 +855,8 @@ class FstModel:
         self.run_units(cycle - STU_READ_EDGE, self.lane_units, SU_COUNT)
         for table_unit in self.units + self.lane_units:
             table_unit.table.land_writes(cycle)
-        self.load_result(self.slots.get(cycle - RESULT_EDGE))
-        self.load_report(self.slots.pop(cycle - REPORT_EDGE, None))
+        self.load_result(self.slots.get(cycle - self.result_edge))
+        self.load_report(self.slots.pop(cycle - self.report_edge, None))
         self.counter.advance()
         self.cycle += 1
         return outputs
@@ -889,7 +895,7 @@ class FstModel:
 
         if slot.kind == RESET_WRITE:
             if number in slot.tables:
-                reset_entry(unit.table, cycle, slot.index, unit.reset_value)
+                unit.table.reset_write(cycle, slot.index, unit.reset_value)
             else:
                 unit.table.commit(cycle, None)
             return None
@@ -898,7 +904,7 @@ class FstModel:
             if number not in slot.tables:
                 unit.table.commit(cycle, None)
                 return None
-            outcome = read_entry(unit.table, cycle, slot.index)
+            outcome = unit.table.read(cycle, slot.index)
         elif number < SU_COUNT:
             request = slot.request
             op = request.su_op[number]

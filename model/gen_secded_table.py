@@ -11,29 +11,29 @@ def hex_groups(value, digits):
     return "_".join(text[i:i + 4] for i in range(0, digits, 4))
 
 
-def main():
-    print("Data bit positions")
-    for first in range(0, secded.DATA_BITS, 8):
-        bits = range(first, first + 8)
-        row = "  ".join(f"{bit:3d}:{secded.DATA_POSITIONS[bit]:3d}" for bit in bits)
-        print(f"  {row}")
+def report(codec=secded):
+    lines = ["Data bit positions"]
+    for first in range(0, codec.DATA_BITS, 8):
+        row = "  ".join(f"{bit:3d}:{codec.DATA_POSITIONS[bit]:3d}" for bit in range(first, first + 8))
+        lines.append(f"  {row}")
 
-    print()
-    print("Check bits")
-    for j, position in enumerate(secded.CHECK_POSITIONS):
-        covered = bin(secded.CHECK_COVER[j]).count("1")
-        print(f"  check {j}  bit {secded.DATA_BITS + j}  position {position:3d}  covers {covered} data bits")
-    print(f"  check 7  bit {secded.PARITY_BIT}  overall parity")
+    lines += ["", "Check bits"]
+    for j, position in enumerate(codec.CHECK_POSITIONS):
+        covered = codec.CHECK_COVER[j].bit_count()
+        lines.append(f"  check {j}  bit {codec.DATA_BITS + j}  position {position:3d}"
+                     f"  covers {covered} data bits")
+    lines.append(f"  check 7  bit {codec.PARITY_BIT}  overall parity")
 
-    word = secded.POISON_WORD
-    print()
-    print("Poison word")
-    print(f"  data bits   {sorted(b for b in range(secded.DATA_BITS) if secded.POISON_DATA >> b & 1)}")
-    print(f"  check byte  0x{word >> secded.DATA_BITS:02X}")
-    print(f"  word        0x{hex_groups(word, 32)}")
-    print(f"  syndrome    {secded.syndrome(word)}")
-    print(f"  parity      {secded.parity(word)}")
+    word = codec.POISON_WORD
+    data_bits = [b for b in range(codec.DATA_BITS) if word >> b & 1]
+    lines += ["", "Poison word",
+              f"  data bits   {data_bits}",
+              f"  check byte  0x{word >> codec.DATA_BITS:02X}",
+              f"  word        0x{hex_groups(word, 32)}",
+              f"  syndrome    {codec.syndrome(word)}",
+              f"  parity      {codec.parity(word)}"]
+    return "\n".join(lines)
 
 
 if __name__ == "__main__":
-    main()
+    print(report())

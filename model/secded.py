@@ -70,15 +70,15 @@ class Decoded:
         return self.kind in (UNCORRECTABLE, POISON_HIT)
 
 
-def decode(word):
-    if (word ^ POISON_WORD).bit_count() <= 1:
-        return Decoded(POISON_HIT, POISON_DATA)
+def decode(word, poison=POISON_WORD):
+    if (word ^ poison).bit_count() <= 1:
+        return Decoded(POISON_HIT, poison & DATA_MASK)
 
     error_position = syndrome(word)
     if parity(word) == 0:
         if error_position == 0:
             return Decoded(CLEAN, word & DATA_MASK)
-        return Decoded(UNCORRECTABLE, POISON_DATA)
+        return Decoded(UNCORRECTABLE, poison & DATA_MASK)
 
     fixed = word ^ 1 << BIT_AT_POSITION[error_position]
     return Decoded(CORRECTED, fixed & DATA_MASK)

@@ -1,0 +1,807 @@
+# ----------------------------------------------------------------------------
+# test_model.py : checks of the reference model and its code
+# ----------------------------------------------------------------------------
+
+import importlib.util
+import itertools
+import random
+import sys
+from dataclasses import dataclass, field
+from pathlib import Path
+
+import pytest
+
+MODEL_DIR = Path(__file__).resolve().parent
+VARIANT_DIR = MODEL_DIR.parent / "tests" / "cases" / "model"
+sys.path[:0] = [str(MODEL_DIR), str(VARIANT_DIR)]
+
+import gen_secded_table  # noqa: E402
+import secded  # noqa: E402
+from fst_model import (  # noqa: E402
+    ADD, CAS, METER, NOP, GREEN, YELLOW, RED, START_BIT, DONE_BIT,
+    ADDR_ID, ADDR_ACTION, ADDR_PARAMS, ADDR_ERST_RANGE, ADDR_ERST_CTRL, ADDR_ERD_CTRL,
+    ADDR_ERD_DATA, ADDR_ERD_STATUS, ADDR_LOG_STATUS, ADDR_LOG_DATA, ADDR_LOG_LOST,
+    ADDR_LOG_FIRST, ADDR_REPORT_DROPPED, ADDR_TIME_LO, ADDR_TIME_HI,
+    CycleInputs, FstModel, Injection, MeterWord, RegisterAccess, Request, ResultPorts,
+    errors_address, profile_address, rstval_address,
+)
+
+CORRECTED, UNCORRECTABLE, POISON_HIT = secded.CORRECTED, secded.UNCORRECTABLE, secded.POISON_HIT
+BYTES_MASK = (1 << 64) - 1
+
+
+# ----------------------------------------------------------------------------
+# Builds: the real model or a wrong variant
+# ----------------------------------------------------------------------------
+
+@dataclass
+class Build:
+    codec: object = secded
+    model_class: type = FstModel
+    parts: dict = field(default_factory=dict)
+
+    def model(self, lanes=2):
+        return self.model_class(lanes=lanes, codec=self.codec, **self.parts)
+
+    def bench(self, lanes=2):
+        return Bench(self.model(lanes))
+
+
+def load_variant(name):
+    spec = importlib.util.spec_from_file_location(name, VARIANT_DIR / f"{name}.py")
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    variant = dict(module.VARIANT)
+    return Build(codec=variant.pop("codec", secded),
+                 model_class=variant.pop("model_class", FstModel),
+                 parts=variant)
+
+
+# ----------------------------------------------------------------------------
+# Bench: drives the model one cycle at a time
+# ----------------------------------------------------------------------------
+
+def request(su=None, lanes=None):
+    """su: {unit: (op, index, operand)}, lanes: {lane: (index, length)}"""
+    made = Request(lane_enable=[False] * 3, lane_index=[0] * 3, lane_length=[0] * 3)
+    for unit, (op, index, operand) in (su or {}).items():
+        made.su_op[unit], made.su_index[unit], made.su_operand[unit] = op, index, operand
+    for lane, (index, length) in (lanes or {}).items():
+        made.lane_enable[lane], made.lane_index[lane], made.lane_length[lane] = True, index, length
+    return made
+
+
+class Bench:
+    def __init__(self, model):
+        self.model = model
+        self.results = {}
+        self.reports = {}
+        self.idle_outputs_clean = True
+
+    @property
+    def cycle(self):
+        return self.model.cycle
+
+    def step(self, req=None, access=None, injections=(), rst_n=True, presetn=True):
+        cycle = self.model.cycle
+        outputs = self.model.step(CycleInputs(req is not None, req, rst_n, presetn, access,
+                                              tuple(injections)))
+        if outputs.result.res_valid:
+            self.results[cycle] = outputs.result
+        elif outputs.result != ResultPorts():
+            self.idle_outputs_clean = False
+        if outputs.qm_report:
+            self.reports[cycle] = outputs.qm_report
+        return outputs
+
+    def idle(self, cycles=1):
+        for _ in range(cycles):
+            self.step()
+
+    def write(self, addr, value, req=None):
+        response = self.step(req, RegisterAccess(True, addr, value)).response
+        assert response is not None and not response.pslverr, hex(addr)
+
+    def read(self, addr):
+        response = self.step(None, RegisterAccess(False, addr)).response
+        assert response is not None and not response.pslverr, hex(addr)
+        return response.prdata
+
+    def set_rstval(self, table, data):
+        for word in range(4):
+            self.write(rstval_address(table, word), data >> (32 * word) & 0xFFFF_FFFF)
+
+    def entry_reset(self, values, first, last=None):
+        """values: {table: data}; returns once every write is done."""
+        for table, data in values.items():
+            self.set_rstval(table, data)
+        self.write(ADDR_ERST_RANGE, (first if last is None else last) << 16 | first)
+        self.write(ADDR_ERST_CTRL, START_BIT | sum(1 << t for t in values))
+        for _ in range(2000):
+            if not self.read(ADDR_ERST_CTRL) & START_BIT:
+                return
+        raise AssertionError("entry reset never finished")
+
+    def entry_read(self, table, index):
+        self.write(ADDR_ERD_CTRL, START_BIT | table << 16 | index)
+        for _ in range(100):
+            if self.read(ADDR_ERD_CTRL) & DONE_BIT:
+                break
+        else:
+            raise AssertionError("entry read never finished")
+        data = sum(self.read(ADDR_ERD_DATA + 4 * word) << (32 * word) for word in range(4))
+        return data, self.read(ADDR_ERD_STATUS)
+
+    def set_time(self, value):
+        """Loads the count; returns the cycle whose count is value."""
+        self.write(ADDR_TIME_HI, value >> 32)
+        self.write(ADDR_TIME_LO, value & 0xFFFF_FFFF)
+        return self.cycle
+
+    def set_profile(self, su, profile, cir, pir, cbs, pbs):
+        for name, value in (("cir", cir), ("pir", pir), ("cbs", cbs), ("pbs", pbs)):
+            self.write(profile_address(su, profile, name), value)
+
+    def error_counts(self, table):
+        return tuple(self.read(errors_address(table, kind))
+                     for kind in (CORRECTED, UNCORRECTABLE, POISON_HIT))
+
+    def drain_log(self):
+        entries = []
+        while self.read(ADDR_LOG_STATUS) & 0xF:
+            entries.append(self.read(ADDR_LOG_DATA))
+        return entries
+
+    def flip(self, table, index, mask, on_write=False):
+        self.step(injections=[Injection(table, index, mask, on_write)])
+
+
+def report_fields(word):
+    return {"kind": word >> 13 & 3, "table": word >> 10 & 7, "index": word >> 1 & 0x1FF,
+            "dropped": word & 1}
+
+
+def log_word(kind, table, index):
+    return 1 << 31 | kind << 28 | table << 24 | index
+
+
+def meter_word(stamp, tc, tp, profile):
+    return MeterWord(stamp, tc, tp, profile).pack_into(0)
+
+
+def credit(rate, now, stamp):
+    return now * rate // 1024 - stamp * rate // 1024
+
+
+def su_legal(rng):
+    return rng.getrandbits(117)
+
+
+TWO_BITS = 0b11 << 20
+
+
+# ----------------------------------------------------------------------------
+# Code checks
+# ----------------------------------------------------------------------------
+
+def check_single_bit_errors_corrected(build):
+    codec, rng = build.codec, random.Random(11)
+    for data in [0, secded.DATA_MASK] + [rng.getrandbits(120) for _ in range(150)]:
+        word = codec.encode(data)
+        for bit in range(128):
+            decoded = codec.decode(word ^ 1 << bit)
+            assert (decoded.kind, decoded.data) == (CORRECTED, data), (hex(data), bit)
+
+
+def check_double_bit_errors_uncorrectable(build):
+    codec, rng = build.codec, random.Random(12)
+    pairs = list(itertools.combinations(range(128), 2))
+    for data in [0] + [su_legal(rng) for _ in range(12)]:
+        word = codec.encode(data)
+        for low, high in pairs:
+            assert codec.decode(word ^ 1 << low ^ 1 << high).kind == UNCORRECTABLE, (low, high)
+    for _ in range(5000):
+        low, high = rng.sample(range(128), 2)
+        word = codec.encode(rng.getrandbits(120)) ^ 1 << low ^ 1 << high
+        assert codec.decode(word).kind == UNCORRECTABLE
+
+
+def check_poison_and_its_flips_decode_as_poison(build):
+    codec = build.codec
+    assert codec.decode(codec.POISON_WORD).kind == POISON_HIT
+    for bit in range(128):
+        assert codec.decode(codec.POISON_WORD ^ 1 << bit).kind == POISON_HIT, bit
+
+
+def check_poison_word_figures(build):
+    codec = build.codec
+    word = codec.POISON_WORD
+    assert word == 0xBBE0_0000_0000_0000_E000_0000_0000_0000
+    assert word >> 120 == 0xBB
+    assert (codec.syndrome(word), codec.parity(word)) == (3, 0)
+    assert codec.DATA_POSITIONS[:5] == (3, 5, 6, 7, 9)
+
+    text = gen_secded_table.report(codec)
+    assert "0xBBE0_0000_0000_0000_E000_0000_0000_0000" in text
+    assert "check byte  0xBB" in text
+    assert "0:  3    1:  5    2:  6    3:  7    4:  9" in text
+
+
+def check_legal_su_words_far_from_poison(build):
+    codec, rng = build.codec, random.Random(13)
+    poison = codec.POISON_WORD
+    reserved = secded.RESERVED_SU_MASK
+
+    # Construction: three reserved bits apart, and both sides of even parity
+    assert poison & reserved == reserved
+    assert codec.parity(poison) == 0
+    for data in [0, (1 << 117) - 1] + [su_legal(rng) for _ in range(2000)]:
+        word = codec.encode(data)
+        assert word & reserved == 0 and codec.parity(word) == 0
+        assert (word ^ poison).bit_count() >= 4
+
+    # The nearest legal words: the difference holds the reserved bits plus an
+    # odd set X with syndrome 3 ^ s(reserved); a single bit never fits.
+    target = 3 ^ codec.syndrome(reserved)
+    free_bits = [b for b in range(128) if not reserved >> b & 1]
+    assert not [b for b in free_bits if codec.syndrome(1 << b) == target]
+    nearest = None
+    for triple in itertools.combinations(free_bits, 3):
+        extra = sum(1 << b for b in triple)
+        if codec.syndrome(extra) == target:
+            nearest = poison ^ reserved ^ extra
+            break
+    assert nearest is not None
+    assert codec.syndrome(nearest) == 0 and codec.parity(nearest) == 0
+    assert nearest & reserved == 0
+    assert (nearest ^ poison).bit_count() == 6
+
+    # One error on the nearest legal word is corrected back, never poisoned
+    for bit in range(128):
+        decoded = codec.decode(nearest ^ 1 << bit)
+        assert (decoded.kind, decoded.data) == (CORRECTED, nearest & secded.DATA_MASK)
+
+
+def check_counter_words_never_poison(build):
+    codec, rng = build.codec, random.Random(14)
+    su_counts = list(range(4096)) + [su_legal(rng) for _ in range(3000)]
+    su_counts += [1 << n for n in range(117)] + [(1 << n) - 1 for n in range(118)]
+    lane_words = [packets << 64 | count for packets in range(16) for count in range(256)]
+    lane_words += [rng.getrandbits(53) << 64 | rng.getrandbits(61) for _ in range(3000)]
+    words = [codec.encode(data) for data in su_counts + lane_words]
+    for word in words:
+        assert codec.decode(word).kind == secded.CLEAN
+    for word in words[:300] + words[-300:]:
+        for bit in range(128):
+            assert codec.decode(word ^ 1 << bit).kind == CORRECTED, (hex(word), bit)
+
+
+def check_cleared_entry_check_bit_0(build):
+    codec = build.codec
+    cleared = codec.encode(0)
+    assert cleared == 0
+    decoded = codec.decode(cleared ^ 1 << 120)
+    assert (decoded.kind, decoded.data) == (CORRECTED, 0)
+
+
+def check_lane_residual_case(build):
+    codec = build.codec
+    poison = codec.POISON_WORD
+
+    # No codeword at distance 1: one bit cannot give syndrome 3 with even parity
+    assert all(codec.syndrome(poison ^ 1 << b) or codec.parity(poison ^ 1 << b)
+               for b in range(128))
+
+    near = []
+    for low, high in itertools.combinations(range(128), 2):
+        word = poison ^ 1 << low ^ 1 << high
+        if codec.syndrome(word) == 0 and codec.parity(word) == 0:
+            near.append((word, low, high))
+    assert near
+
+    # Every lane word at distance 2 needs bytes >= 2^61 and packets >= 2^53
+    for word, _, _ in near:
+        assert word & BYTES_MASK >= 1 << 61
+        assert word >> 64 & ((1 << 56) - 1) >= 1 << 53
+
+    # One such word: the poison data with its own check bits
+    legal = codec.encode(poison & secded.DATA_MASK)
+    assert any(word == legal for word, _, _ in near)
+    assert codec.decode(legal).kind == secded.CLEAN
+    assert codec.decode(legal ^ 1 << 120).kind == POISON_HIT
+
+
+# ----------------------------------------------------------------------------
+# Model checks: operations, latency and lanes
+# ----------------------------------------------------------------------------
+
+def check_add_cas_results(build):
+    bench = build.bench()
+    bench.idle(3)
+    first = bench.cycle
+    bench.step(request({0: (ADD, 5, 3), 1: (CAS, 7, 0 << 32 | 9), 3: (ADD, 2, BYTES_MASK)}))
+    bench.step(request({0: (ADD, 5, 4), 1: (CAS, 7, 9 << 32 | 1), 3: (ADD, 2, BYTES_MASK)}))
+    bench.step(request({1: (CAS, 7, 9 << 32 | 2), 2: (NOP, 7, 5)}))
+    bench.idle(15)
+
+    assert sorted(bench.results) == [first + 10, first + 11, first + 12]
+    assert bench.idle_outputs_clean
+    one, two, three = (bench.results[first + n] for n in (10, 11, 12))
+    assert [one.su_value(u) for u in range(4)] == [3, 0, 0, BYTES_MASK]
+    assert [one.su_flag(u) for u in range(4)] == [0, 1, 0, 0]
+    assert [two.su_value(u) for u in range(4)] == [7, 9, 0, BYTES_MASK - 1]
+    assert [two.su_flag(u) for u in range(4)] == [0, 1, 0, 0]
+    assert [three.su_value(u) for u in range(4)] == [0, 1, 0, 0]
+    assert three.res_su_status == 0 and three.res_action == 0
+
+    assert bench.entry_read(3, 2) == ((1 << 65) - 2, 0)
+    bench.entry_reset({0: (1 << 117) - 1}, 9)
+    start = bench.cycle
+    bench.step(request({0: (ADD, 9, 2)}))
+    bench.idle(12)
+    assert bench.results[start + 10].su_value(0) == 1
+
+
+def check_lane_counts(build):
+    bench = build.bench()
+    bench.entry_reset({4: ((1 << 56) - 1) << 64 | (1 << 64) - 50}, 3)
+    bench.step(Request.from_ports(2, 0, 0, 0, req_lane_enable=0b11, req_lane_index=3 << 9 | 3,
+                                  req_lane_length=7 << 16 | 100))
+    bench.step(request(lanes={0: (3, 100)}))
+    bench.step(request(lanes={0: (4, 65535)}))
+    bench.idle(12)
+    assert bench.entry_read(4, 3) == (1 << 64 | 150, 0)
+    assert bench.entry_read(4, 4) == (1 << 64 | 65535, 0)
+    assert bench.entry_read(5, 3) == (1 << 64 | 7, 0)
+    assert bench.entry_read(5, 4) == (0, 0)
+
+
+# ----------------------------------------------------------------------------
+# Model checks: METER
+# ----------------------------------------------------------------------------
+
+CIR, PIR, CBS, PBS = 1024, 2048, 10_000, 20_000
+
+
+STAMP_EDGE = 1 << 36
+
+
+def check_meter_stamps_far_from_now(build):
+    bench = build.bench()
+    base = (1 << 50) + 12_345
+    loaded = bench.set_time(base)
+    bench.set_profile(0, 1, CIR, PIR, CBS, PBS)
+    stamps = {10: base - (1 << 40), 11: base + (1 << 40), 12: base - 1000,
+              13: base - STAMP_EDGE, 14: base - STAMP_EDGE + 1000}
+    for index, stamp in stamps.items():
+        bench.entry_reset({0: meter_word(stamp, 0, 0, 1)}, index)
+
+    start = bench.cycle
+    now = base + start - loaded
+    for index in stamps:
+        bench.step(request({0: (METER, index, 1500)}))
+    bench.idle(12)
+    colors = [bench.results[start + 10 + n].su_value(0) for n in range(len(stamps))]
+
+    # 13 is past the full-refill limit; 14 refills by rate and is capped
+    assert colors == [GREEN, GREEN, YELLOW, GREEN, GREEN]
+    recent = now + 2
+    expected = meter_word(recent, credit(CIR, recent, base - 1000),
+                          credit(PIR, recent, base - 1000) - 1500, 1)
+    assert bench.entry_read(0, 12) == (expected, 0)
+    assert bench.entry_read(0, 10) == (meter_word(now, CBS - 1500, PBS - 1500, 1), 0)
+
+
+def check_meter_fractional_rates(build):
+    bench = build.bench()
+    bench.set_profile(0, 2, 1, 1537, (1 << 26) - 1, (1 << 26) - 1)
+    bench.entry_reset({0: meter_word(0, 0, 0, 2)}, 20)
+    start = bench.cycle
+    for _ in range(10_000):
+        bench.step(request({0: (METER, 20, 0)}))
+    bench.idle(12)
+    last = start + 9_999
+    assert all(bench.results[start + 10 + n].su_value(0) == GREEN for n in range(10_000))
+    expected = meter_word(last, credit(1, last, 0), credit(1537, last, 0), 2)
+    assert bench.entry_read(0, 20) == (expected, 0)
+
+
+def check_meter_k1_after_update(build):
+    bench = build.bench()
+    bench.set_profile(0, 1, CIR, PIR, CBS, PBS)
+    bench.entry_reset({0: meter_word(0, 0, 0, 1)}, 30, 31)
+    bench.idle(3000)
+
+    start = bench.cycle
+    bench.step(request({0: (ADD, 30, 0)}))
+    bench.step(request({0: (METER, 30, 1500)}))
+    bench.step(request({0: (ADD, 31, 0)}))
+    bench.step()
+    bench.step(request({0: (METER, 31, 1500)}))
+    bench.idle(12)
+
+    # k = 1 behind the ADD: one cycle of credit only
+    assert bench.results[start + 11].su_value(0) == RED
+    assert bench.entry_read(0, 30) == (meter_word(start + 1, 1, 2, 1), 0)
+    # k = 2: refill from the stored stamp
+    assert bench.results[start + 14].su_value(0) == GREEN
+
+
+def meter_behind_reset_write(bench, index, value, length):
+    """Entry-resets one SU 0 word and meters it in the next slot."""
+    bench.set_rstval(0, value)
+    bench.write(ADDR_ERST_RANGE, index << 16 | index)
+    bench.write(ADDR_ERST_CTRL, START_BIT | 1)
+    bench.step()
+    bench.step(request({0: (METER, index, length)}))
+    bench.idle(12)
+    return bench.results[bench.cycle - 3].su_value(0)
+
+
+def check_meter_k1_after_reset_write(build):
+    bench = build.bench()
+    base = 1 << 40
+    loaded = bench.set_time(base)
+    bench.set_profile(0, 3, CIR, PIR, CBS, PBS)
+    bench.entry_reset({0: meter_word(base, 0, 0, 3)}, 40, 41)
+    bench.idle(20)
+
+    # Reset value far in the past: both buckets full
+    now = base + bench.cycle + 7 - loaded
+    assert meter_behind_reset_write(bench, 40, meter_word(0, 0, 0, 3), 1500) == GREEN
+    assert bench.entry_read(0, 40) == (meter_word(now, CBS - 1500, PBS - 1500, 3), 0)
+
+    # Reset value 100 cycles old: refill from its stamp onto its buckets
+    now = base + bench.cycle + 7 - loaded
+    assert meter_behind_reset_write(bench, 41, meter_word(now - 100, 5, 7, 3), 100) == GREEN
+    assert bench.entry_read(0, 41) == (meter_word(now, 5, 107, 3), 0)
+
+
+# ----------------------------------------------------------------------------
+# Model checks: stored errors and forwarding (review R3)
+# ----------------------------------------------------------------------------
+
+def run_updates(bench, su, index, offsets, op=ADD, operand=1):
+    start = bench.cycle
+    for offset in range(offsets[-1] + 1):
+        bench.step(request({su: (op, index, operand)}) if offset in offsets else None)
+    bench.idle(14)
+    return [bench.results[start + offset + 10] for offset in offsets]
+
+
+def check_hot_word_single_error_counted_once(build):
+    bench = build.bench()
+    bench.entry_reset({0: 1000}, 50, 53)
+    bench.flip(0, 50, 1 << 7)
+
+    # Stored error, then slots at k = 1 to 5
+    start = bench.cycle
+    results = run_updates(bench, 0, 50, [0, 1, 3, 6, 10, 15])
+    assert [r.su_kind(0) for r in results] == [CORRECTED, 0, 0, 0, 0, 0]
+    assert [r.su_value(0) for r in results] == [1001, 1002, 1003, 1004, 1005, 1006]
+    assert bench.error_counts(0) == (1, 0, 0)
+    assert bench.reports == {start + 11: 1 << 15 | CORRECTED << 13 | 50 << 1}
+    assert bench.drain_log() == [log_word(CORRECTED, 0, 50)]
+
+    # Error in the write of a hot word, overwritten inside the window
+    bench.flip(0, 51, 1 << 9, on_write=True)
+    results = run_updates(bench, 0, 51, [0, 1, 2, 3, 4, 5, 12])
+    assert [r.su_kind(0) for r in results] == [0] * 7
+    assert results[-1].su_value(0) == 1007
+
+    # Error in a write read back at k = 4 (forwarded) and at k = 5 (decoded)
+    bench.flip(0, 52, 1 << 9, on_write=True)
+    results = run_updates(bench, 0, 52, [0, 4, 13])
+    assert [r.su_kind(0) for r in results] == [0, 0, 0]
+    bench.flip(0, 53, 1 << 9, on_write=True)
+    results = run_updates(bench, 0, 53, [0, 5, 6])
+    assert [r.su_kind(0) for r in results] == [0, CORRECTED, 0]
+    assert bench.error_counts(0) == (2, 0, 0)
+
+
+def check_hot_word_double_error(build):
+    bench = build.bench()
+    bench.entry_reset({1: 500}, 60)
+    bench.flip(1, 60, TWO_BITS)
+    start = bench.cycle
+    results = run_updates(bench, 1, 60, [0, 1, 2, 3, 4, 5, 9])
+    assert [r.su_kind(1) for r in results] == [UNCORRECTABLE] + [POISON_HIT] * 6
+    assert all(r.su_value(1) == 0 and r.res_action == 2 for r in results)
+    assert bench.error_counts(1) == (0, 1, 6)
+    assert bench.reports[start + 11] == 1 << 15 | UNCORRECTABLE << 13 | 1 << 10 | 60 << 1
+    assert bench.drain_log() == [log_word(UNCORRECTABLE, 1, 60)]
+    assert bench.model.table(1).macro[60] == secded.POISON_WORD
+
+    # The slot right after an entry reset uses the reset value
+    bench.set_rstval(1, 800)
+    bench.write(ADDR_ERST_RANGE, 60 << 16 | 60)
+    bench.write(ADDR_ERST_CTRL, START_BIT | 1 << 1, request({0: (ADD, 0, 1)}))
+    bench.step()
+    start = bench.cycle
+    bench.step(request({1: (ADD, 60, 1)}))
+    bench.idle(12)
+    assert bench.results[start + 10].su_kind(1) == 0
+    assert bench.results[start + 10].su_value(1) == 801
+    assert bench.error_counts(1) == (0, 1, 6)
+
+
+# ----------------------------------------------------------------------------
+# Model checks: report and log (review R9)
+# ----------------------------------------------------------------------------
+
+def poison_words(bench, words):
+    """Poisons each (table, index) through a decoded double-bit error."""
+    for table, index in words:
+        bench.entry_reset({table: 0}, index)
+        bench.flip(table, index, TWO_BITS)
+    for table, index in words:
+        assert bench.entry_read(table, index)[1] == UNCORRECTABLE
+    bench.write(ADDR_LOG_LOST, 0)
+    bench.write(ADDR_LOG_FIRST, 0)
+    bench.write(ADDR_REPORT_DROPPED, 0)
+    bench.drain_log()
+    for table, _ in words:
+        for kind in (CORRECTED, UNCORRECTABLE, POISON_HIT):
+            bench.write(errors_address(table, kind), 0)
+    bench.reports.clear()
+
+
+def check_poisoned_hot_word_log(build):
+    bench = build.bench()
+    poison_words(bench, [(0, 70)])
+    bench.entry_reset({2: 0}, 80)
+    bench.entry_reset({1: 0}, 81)
+    bench.flip(2, 80, TWO_BITS)
+    bench.flip(1, 81, 1 << 3)
+
+    start = bench.cycle
+    for offset in range(100):
+        ops = {0: (ADD, 70, 1)}
+        if offset == 50:
+            ops[2] = (ADD, 80, 1)
+        if offset == 60:
+            ops[1] = (ADD, 81, 1)
+        bench.step(request(ops))
+    bench.idle(14)
+
+    reports = [report_fields(bench.reports.get(start + 11 + n, 0)) for n in range(100)]
+    assert reports[50] == {"kind": UNCORRECTABLE, "table": 2, "index": 80, "dropped": 1}
+    assert reports[60] == {"kind": CORRECTED, "table": 1, "index": 81, "dropped": 1}
+    others = [r for n, r in enumerate(reports) if n not in (50, 60)]
+    assert all(r == {"kind": POISON_HIT, "table": 0, "index": 70, "dropped": 0} for r in others)
+
+    assert bench.read(ADDR_LOG_STATUS) == 1 << 9 | 2
+    assert bench.read(ADDR_LOG_FIRST) == log_word(UNCORRECTABLE, 2, 80)
+    assert bench.drain_log() == [log_word(UNCORRECTABLE, 2, 80), log_word(CORRECTED, 1, 81)]
+    assert bench.read(ADDR_LOG_LOST) == 0
+    assert bench.read(ADDR_REPORT_DROPPED) == 2
+    assert bench.error_counts(0) == (0, 0, 100)
+    assert bench.error_counts(1) == (1, 0, 0)
+    assert bench.error_counts(2) == (0, 1, 0)
+
+
+def check_report_round_robin(build):
+    bench = build.bench()
+    poison_words(bench, [(0, 90), (1, 90), (3, 90)])
+    start = bench.cycle
+    for _ in range(12):
+        bench.step(request({0: (ADD, 90, 1), 1: (ADD, 90, 1), 3: (ADD, 90, 1)}))
+    bench.idle(14)
+    reports = [report_fields(bench.reports[start + 11 + n]) for n in range(12)]
+    assert [r["table"] for r in reports] == [0, 1, 3] * 4
+    assert all(r["kind"] == POISON_HIT and r["dropped"] == 1 for r in reports)
+    assert bench.read(ADDR_REPORT_DROPPED) == 24
+    assert bench.read(ADDR_LOG_STATUS) == 0
+
+
+# ----------------------------------------------------------------------------
+# Model checks: entry read, entry reset, registers
+# ----------------------------------------------------------------------------
+
+def check_entry_read(build):
+    bench = build.bench()
+    value = 0x12_3456_789A_BCDE_F012_3456_789A_BCDE
+    bench.entry_reset({3: value}, 100)
+    bench.flip(3, 100, 1 << 40)
+    assert bench.entry_read(3, 100) == (value, CORRECTED)
+    assert [report_fields(word) for word in bench.reports.values()] == [
+        {"kind": CORRECTED, "table": 3, "index": 100, "dropped": 0}]
+    assert bench.entry_read(3, 100) == (value, 0)
+    assert bench.error_counts(3) == (1, 0, 0)
+
+    bench.entry_reset({5: value}, 101)
+    bench.flip(5, 101, TWO_BITS)
+    assert bench.entry_read(5, 101) == (secded.POISON_DATA, UNCORRECTABLE)
+    assert bench.entry_read(5, 101) == (secded.POISON_DATA, POISON_HIT)
+    assert bench.read(ADDR_ERD_DATA + 4) == 0xE000_0000
+    assert bench.read(ADDR_ERD_DATA + 12) == 0xE0_0000
+
+    bench.write(ADDR_ERD_CTRL, START_BIT | 7 << 16 | 3)
+    assert bench.read(ADDR_ERD_CTRL) == DONE_BIT | 7 << 16 | 3
+    assert bench.read(ADDR_ERD_STATUS) == 0
+    assert [bench.read(ADDR_ERD_DATA + 4 * w) for w in range(4)] == [0] * 4
+
+
+def check_entry_reset_sequencer(build):
+    bench = build.bench()
+    bench.step(request({0: (ADD, 4, 1), 1: (ADD, 7, 1)}, {0: (10, 1)}))
+    bench.idle(12)
+    bench.set_rstval(0, 0x1111)
+    bench.set_rstval(4, 0x2222)
+    bench.write(rstval_address(0, 3), 0xFF_FFFF)
+    assert bench.read(rstval_address(0, 3)) == 0x1F_FFFF
+    bench.set_rstval(0, 0x1111)
+    bench.write(ADDR_ERST_RANGE, 9 << 16 | 5)
+
+    # Requests every cycle hold the sequence back
+    bench.write(ADDR_ERST_CTRL, START_BIT | 1 << 4 | 1, request({0: (ADD, 9, 1)}))
+    start = bench.cycle
+    for _ in range(20):
+        bench.step(request({0: (ADD, 9, 1)}))
+    assert bench.read(ADDR_ERST_CTRL) == START_BIT | 1 << 4 | 1
+    for _ in range(40):
+        if not bench.read(ADDR_ERST_CTRL) & START_BIT:
+            break
+    assert [bench.results[start + 10 + n].su_value(0) for n in range(20)] == list(range(2, 22))
+
+    for index in range(4, 11):
+        inside = 5 <= index <= 9
+        assert bench.entry_read(0, index)[0] == (0x1111 if inside else int(index == 4))
+        assert bench.entry_read(4, index)[0] == (0x2222 if inside else int(index == 10) << 64 | int(index == 10))
+    assert bench.entry_read(1, 7)[0] == 1
+
+    # FIRST above LAST writes nothing
+    bench.write(ADDR_ERST_RANGE, 3 << 16 | 4)
+    bench.write(ADDR_ERST_CTRL, START_BIT | 1)
+    assert not bench.read(ADDR_ERST_CTRL) & START_BIT
+    assert bench.entry_read(0, 4)[0] == 1
+
+
+def check_registers(build):
+    for lanes in (1, 2, 3):
+        bench = build.bench(lanes)
+        assert bench.read(ADDR_ID) == 0x4654_0001
+        assert bench.read(ADDR_ID | 3) == 0x4654_0001
+        assert bench.read(ADDR_PARAMS) == lanes
+        assert bench.read(ADDR_ACTION) == sum(2 << (2 * t) for t in range(4 + lanes))
+        bench.write(ADDR_ID, 0)
+        assert bench.read(ADDR_ID) == 0x4654_0001
+
+        unmapped = [0x008, 0x01C, 0x034, 0x054, 0x068, 0x10C, 0x100 + 0x20 * (4 + lanes),
+                    0x200 + 0x10 * (4 + lanes), 0x800, 0xFFC]
+        for addr in unmapped:
+            for access in (RegisterAccess(False, addr), RegisterAccess(True, addr, 1)):
+                response = bench.step(access=access).response
+                assert (response.prdata, response.pslverr) == (0, True), hex(addr)
+
+        bench.write(profile_address(3, 15, "pbs"), 0xFFFF_FFFF)
+        assert bench.read(profile_address(3, 15, "pbs")) == (1 << 26) - 1
+        bench.write(profile_address(2, 4, "cir"), 0xFFFF_FFFF)
+        assert bench.read(profile_address(2, 4, "cir")) == (1 << 17) - 1
+
+
+def check_action_of_poisoned_result(build):
+    bench = build.bench()
+    poison_words(bench, [(2, 5)])
+    start = bench.cycle
+    bench.step(request({2: (ADD, 5, 1)}))
+    bench.idle(12)
+    assert bench.results[start + 10].res_action == 2
+
+    bench.write(ADDR_ACTION, 1 << 10 | 3 << 2 | 1)
+    poison_words(bench, [(1, 6), (5, 6)])
+    start = bench.cycle
+    bench.step(request({0: (ADD, 6, 1), 1: (ADD, 6, 1)}, {1: (6, 64)}))
+    bench.step(request(lanes={1: (6, 64)}))
+    bench.step(request({0: (ADD, 6, 1)}, {0: (6, 64)}))
+    bench.idle(12)
+    assert [bench.results[start + 10 + n].res_action for n in range(3)] == [3, 1, 0]
+    assert bench.results[start + 10].lane_kind(1) == POISON_HIT
+
+
+# ----------------------------------------------------------------------------
+# Model checks: resets and time
+# ----------------------------------------------------------------------------
+
+def check_core_reset(build):
+    bench = build.bench()
+    bench.write(ADDR_ACTION, 0)
+    bench.idle(2)
+    origin = bench.cycle
+    assert origin == 3
+    reads = {12: ADDR_ID, 15: ADDR_ID, 17: ADDR_TIME_LO}
+    responses = {}
+    for u in range(18):
+        access = RegisterAccess(False, reads[u]) if u in reads else None
+        outputs = bench.step(request({0: (ADD, 200 + u, 1)}, {0: (200 + u, 1)}), access,
+                             rst_n=u not in (10, 11, 12))
+        responses[u] = outputs.response
+    bench.idle(14)
+
+    # Reset sampled low at edge a = origin + 10
+    assert responses[12].pslverr is False and responses[12].prdata == 0x4654_0001
+    assert responses[15].pslverr is True
+    assert (responses[17].pslverr, responses[17].prdata) == (False, 0)
+    returned = sorted(cycle - 10 - origin for cycle in bench.results)
+    assert returned == [0, 1, 2, 3, 4, 17]
+    assert bench.results[origin + 27].su_value(0) == 1
+    for u in range(18):
+        assert bench.entry_read(0, 200 + u)[0] == int(u <= 8 or u == 17), u
+        assert bench.entry_read(4, 200 + u)[0] == int(u <= 7 or u == 17) * (1 << 64 | 1), u
+    assert bench.read(ADDR_ACTION) == 0xAAA
+
+
+def check_apb_reset(build):
+    bench = build.bench()
+    bench.write(ADDR_ACTION, 0x123)
+    outputs = bench.step(access=RegisterAccess(True, ADDR_ACTION, 0x3F), presetn=False)
+    assert outputs.response is None
+    outputs = bench.step(access=RegisterAccess(False, ADDR_ACTION), presetn=False)
+    assert outputs.response is None
+    assert bench.read(ADDR_ACTION) == 0x123
+
+
+def check_time_registers(build):
+    bench = build.bench()
+    loaded = bench.set_time(0x1234 << 32 | 0xFFFF_FFF0)
+    bench.idle(0x20)
+    low = bench.read(ADDR_TIME_LO)
+    assert low == (0xFFFF_FFF0 + bench.cycle - 1 - loaded) & 0xFFFF_FFFF
+    assert bench.read(ADDR_TIME_HI) == 0x1235
+    bench.write(ADDR_TIME_HI, 0x7)
+    assert bench.read(ADDR_TIME_HI) == 0x1235
+
+
+# ----------------------------------------------------------------------------
+# Each check on the model, and on the wrong variant it must reject
+# ----------------------------------------------------------------------------
+
+CHECKS = {
+    check_single_bit_errors_corrected: "decode_data_index",
+    check_double_bit_errors_uncorrectable: "decode_parity_blind",
+    check_poison_and_its_flips_decode_as_poison: "decode_correct_first",
+    check_poison_word_figures: "poison_low_bits",
+    check_legal_su_words_far_from_poison: "poison_low_bits",
+    check_counter_words_never_poison: "poison_check_byte",
+    check_cleared_entry_check_bit_0: "poison_check_byte",
+    check_lane_residual_case: "poison_low_bits",
+    check_add_cas_results: "result_late",
+    check_lane_counts: "lane_carry",
+    check_meter_stamps_far_from_now: "meter_wrapping_stamp",
+    check_meter_fractional_rates: "meter_relative_credit",
+    check_meter_k1_after_update: "meter_no_k1_rule",
+    check_meter_k1_after_reset_write: "meter_k1_reset_as_update",
+    check_hot_word_single_error_counted_once: "table_decode_on_forward",
+    check_hot_word_double_error: "table_decode_on_forward",
+    check_poisoned_hot_word_log: "reporter_logs_poison",
+    check_report_round_robin: "reporter_fixed_priority",
+    check_entry_read: "table_read_no_writeback",
+    check_entry_reset_sequencer: "sequencer_drops_last",
+    check_registers: "registers_unmapped_ok",
+    check_action_of_poisoned_result: "registers_action_reset_zero",
+    check_core_reset: "reset_one_edge_early",
+    check_apb_reset: "apb_reset_ignored",
+    check_time_registers: "registers_time_high_staged",
+}
+
+
+def name_of(check):
+    return check.__name__.removeprefix("check_")
+
+
+@pytest.mark.parametrize("check", CHECKS, ids=name_of)
+def test_model(check):
+    check(Build())
+
+
+@pytest.mark.parametrize("check", CHECKS, ids=name_of)
+def test_wrong_variant_rejected(check):
+    with pytest.raises(AssertionError):
+        check(load_variant(CHECKS[check]))
+
+
+def test_every_check_has_a_variant():
+    defined = {value for name, value in globals().items() if name.startswith("check_")}
+    assert defined == set(CHECKS)
+    present = {path.stem for path in VARIANT_DIR.glob("*.py")} - {"variant"}
+    assert set(CHECKS.values()) == present
