@@ -527,9 +527,22 @@ def check_top_pins(report, layout, masters, stu_layout):
             facing = transform((stu_pin["x"], stu_pin["y"]), stu, masters)[1]
             if abs(facing - pin["y"]) > FACING_TOLERANCE_UM:
                 problems.append(f"{name} at y {pin['y']:.3f} does not face qm_out[{bit}] at {facing:.3f}")
+    # Every switching port meets one buffer and no partition pin
+    clocks = ("clk", "pclk")
+    unread = []
+    for name, pin in layout["pins"].items():
+        if pin["use"] in ("POWER", "GROUND") or name in clocks:
+            continue
+        cells = [c for c, _ in layout["nets"].get(pin["net"], []) if c != "PIN"]
+        if not cells and pin["direction"] == "INPUT":
+            unread.append(name)
+        elif len(cells) != 1 or not layout["components"][cells[0]]["master"].startswith("BUF"):
+            kinds = sorted({layout["components"][c]["master"] for c in cells})
+            problems.append(f"{name} meets {', '.join(kinds) or 'nothing'}, not one buffer")
     counts = ", ".join(f"{len(v)} {k}" for k, v in groups.items())
     report.result("pins:top", not problems, "; ".join(problems[:5]) or
-                  f"{counts}; requests centred at y {channel_y:.2f}, results at x {channel_x:.2f}")
+                  f"{counts}; requests centred at y {channel_y:.2f}, results at x {channel_x:.2f}; "
+                  f"a buffer at every port but the clocks and {len(unread)} unread inputs")
 
 
 def check_chains(report, name, layout, masters):

@@ -51,7 +51,8 @@ set su_x_east  [expr {$west_strip + $su_width + $vertical_channel}]
 set su_y_south $south_strip
 set su_y_north [expr {$south_strip + $su_height + $horizontal_channel}]
 set stu_x      [expr {$die_width - $east_column - $stu_width}]
-set stu_y      [expr {($die_height - $stu_height) / 2}]
+# The STU's pins are on M4, so its origin sits on the M4 pitch (0.048 um)
+set stu_y      [expr {floor(($die_height - $stu_height) / 2 / 0.048) * 0.048}]
 if {$stu_x - ($su_x_east + $su_width) < $stu_gap - 0.01} {
     error "floorplan: the SU to STU gap is narrower than $stu_gap um"
 }
@@ -70,6 +71,10 @@ $stu_inst setOrient $stu_orientation
 $stu_inst setLocation [expr {round($stu_x * $dbu)}] [expr {round($stu_y * $dbu)}]
 foreach inst [concat $su_insts [list $stu_inst]] {
     $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    puts [format "partition %-8s %-5s %8.3f %8.3f %8.3f %8.3f" [$inst getName] [$inst getOrient] \
+        [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }
 
 # ----------------------------------------------------------------------------
@@ -116,6 +121,7 @@ proc place_edge_pins {ports edge layer centre pitch} {
         place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
         set first [expr {$first + $pitch}]
     }
+    puts [format "pins %-5s %3d on %s, centred on %.3f" $edge $count $layer $centre]
 }
 
 proc port_names {pattern} {

@@ -29,12 +29,15 @@ estimate_parasitics -placement
 set report_dir $build_dir/reports
 file mkdir $report_dir
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $report_dir/placed_setup.rpt
+report_checks -path_delay max -path_group clk -group_path_count 10 -format full_clock_expanded > $report_dir/placed_setup_clk.rpt
 report_tns > $report_dir/placed_tns.rpt
 report_wns > $report_dir/placed_wns.rpt
+report_worst_slack -max > $report_dir/placed_worst.rpt
 report_design_area > $report_dir/placed_area.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/placed_drv.rpt
 report_tns
 report_wns
+report_worst_slack -max
 report_design_area
 
 write_db $build_dir/placed.odb

@@ -94,7 +94,7 @@ $(TOP_STAMPS)/placed.md5: FORCE
 $(TOP_LAYOUT)/placed.odb: $(TOP_LAYOUT)/floorplan.odb $(TOP_STAMPS)/placed.md5
 	$(call pnr_command,$(TOP_SCRIPTS)/place.tcl,$(TOP_LAYOUT)/placed.log) || \
 	    { tail -20 $(TOP_LAYOUT)/placed.log; exit 1; }
-	@cat $(TOP_LAYOUT)/reports/placed_wns.rpt $(TOP_LAYOUT)/reports/placed_tns.rpt
+	@cat $(TOP_LAYOUT)/reports/placed_worst.rpt $(TOP_LAYOUT)/reports/placed_wns.rpt $(TOP_LAYOUT)/reports/placed_tns.rpt
 
 top-floorplan: $(TOP_LAYOUT)/floorplan.odb
 top-place: $(TOP_LAYOUT)/placed.odb
