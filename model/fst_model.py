@@ -53,10 +53,6 @@ def place(value, low, width, field_value):
     return value & ~mask | (field_value << low) & mask
 
 
-def pack(values, width):
-    return sum((value & ((1 << width) - 1)) << (width * i) for i, value in enumerate(values))
-
-
 def unpack(vector, width, count):
     return [bits(vector, width * i, width) for i in range(count)]
 
@@ -635,7 +631,7 @@ class RegisterBank:
             ADDR_ID: (lambda: ID_VALUE, None),
             ADDR_ACTION: (lambda: self.action, self.write_action),
             ADDR_PARAMS: (lambda: model.lanes, None),
-            ADDR_ERST_RANGE: (lambda: self.erst_last << 16 | self.erst_first, self.write_erst_range),
+            ADDR_ERST_RANGE: (self.read_erst_range, self.write_erst_range),
             ADDR_ERST_CTRL: (self.read_erst_ctrl, self.write_erst_ctrl),
             ADDR_ERD_CTRL: (self.read_erd_ctrl, self.write_erd_ctrl),
             ADDR_ERD_STATUS: (lambda: model.reader.kind, None),
@@ -683,6 +679,9 @@ class RegisterBank:
     # Field writes
     def write_action(self, value):
         self.action = value & ((1 << (2 * self.model.table_count)) - 1)
+
+    def read_erst_range(self):
+        return self.erst_last << 16 | self.erst_first
 
     def write_erst_range(self, value):
         self.erst_first, self.erst_last = bits(value, 0, 9), bits(value, 16, 9)
@@ -834,15 +833,18 @@ class FstModel:
         for injection in inputs.injections:
             self.table(injection.table).inject(injection)
 
+        # The core takes the reset sampled four edges earlier
         self.reset_samples.append(bool(inputs.rst_n))
         in_reset = not self.reset_samples[0]
 
+        # Register access, served on the state of this cycle
         if inputs.access is not None and inputs.presetn:
             if in_reset:
                 outputs.response = RegisterResponse(0, True)
             else:
                 outputs.response = self.registers.access(cycle, inputs.access)
 
+        # Writes already at the macro edge still land
         if in_reset:
             for table_unit in self.units + self.lane_units:
                 table_unit.table.land_writes(cycle)
@@ -874,8 +876,8 @@ class FstModel:
             self.slots[cycle] = Slot(cycle, ENTRY_READ, now, index=index, tables=(table,))
             return
 
-        write_edge = STU_WRITE_EDGE
-        reset = self.sequencer.take(cycle, write_edge)
+        # Busy holds until the lanes' write edge, the later of the two
+        reset = self.sequencer.take(cycle, STU_WRITE_EDGE)
         if reset is not None:
             index, tables = reset
             self.slots[cycle] = Slot(cycle, RESET_WRITE, now, index=index, tables=tables)

@@ -13,8 +13,9 @@ def hex_groups(value, digits):
 
 def report(codec=secded):
     lines = ["Data bit positions"]
+    positions = codec.DATA_POSITIONS
     for first in range(0, codec.DATA_BITS, 8):
-        row = "  ".join(f"{bit:3d}:{codec.DATA_POSITIONS[bit]:3d}" for bit in range(first, first + 8))
+        row = "  ".join(f"{bit:3d}:{positions[bit]:3d}" for bit in range(first, first + 8))
         lines.append(f"  {row}")
 
     lines += ["", "Check bits"]

@@ -22,7 +22,7 @@ from fst_model import (  # noqa: E402
     ADDR_ID, ADDR_ACTION, ADDR_PARAMS, ADDR_ERST_RANGE, ADDR_ERST_CTRL, ADDR_ERD_CTRL,
     ADDR_ERD_DATA, ADDR_ERD_STATUS, ADDR_LOG_STATUS, ADDR_LOG_DATA, ADDR_LOG_LOST,
     ADDR_LOG_FIRST, ADDR_REPORT_DROPPED, ADDR_TIME_LO, ADDR_TIME_HI,
-    CycleInputs, FstModel, Injection, MeterWord, RegisterAccess, Request, ResultPorts,
+    CycleInputs, Event, FstModel, Injection, MeterWord, RegisterAccess, Request, ResultPorts,
     errors_address, profile_address, rstval_address,
 )
 
@@ -356,6 +356,41 @@ def check_lane_counts(build):
     assert bench.entry_read(5, 4) == (0, 0)
 
 
+def check_slot_order_random_traffic(build):
+    bench, rng = build.bench(), random.Random(15)
+    words = {}
+    expected = {}
+    for _ in range(3000):
+        if rng.random() < 0.2:
+            bench.step()
+            continue
+        su, lanes = {}, {}
+        for unit in range(4):
+            op, index, operand = rng.choice((NOP, ADD, CAS)), rng.randrange(4), rng.getrandbits(8)
+            state = words.get((unit, index), 0)
+            if op == ADD:
+                words[(unit, index)] = state + operand
+                expected[(bench.cycle, unit)] = state + operand
+            elif op == CAS:
+                operand = (state if rng.random() < 0.5 else state + 1) << 32 | operand
+                if operand >> 32 == state:
+                    words[(unit, index)] = operand & 0xFF
+                expected[(bench.cycle, unit)] = state
+            su[unit] = (op, index, operand)
+        for lane in range(2):
+            if rng.random() < 0.7:
+                index, length = rng.randrange(4), rng.randrange(1 << 16)
+                lanes[lane] = (index, length)
+                words[(4 + lane, index)] = words.get((4 + lane, index), 0) + (1 << 64 | length)
+        bench.step(request(su, lanes))
+    bench.idle(12)
+
+    for (cycle, unit), value in expected.items():
+        assert bench.results[cycle + 10].su_value(unit) == value, (cycle, unit)
+    for (table, index), value in words.items():
+        assert bench.entry_read(table, index) == (value, 0), (table, index)
+
+
 # ----------------------------------------------------------------------------
 # Model checks: METER
 # ----------------------------------------------------------------------------
@@ -594,6 +629,16 @@ def check_report_round_robin(build):
     assert bench.read(ADDR_LOG_STATUS) == 0
 
 
+def check_error_counters_saturate(build):
+    model = build.model()
+    reporter = model.reporter
+    reporter.counts[4][CORRECTED] = (1 << 32) - 2
+    for _ in range(3):
+        reporter.report([Event(4, 9, CORRECTED)])
+    assert reporter.counts[4][CORRECTED] == (1 << 32) - 1
+    assert reporter.log_lost == 0 and len(reporter.log) == 3
+
+
 # ----------------------------------------------------------------------------
 # Model checks: entry read, entry reset, registers
 # ----------------------------------------------------------------------------
@@ -644,10 +689,11 @@ def check_entry_reset_sequencer(build):
             break
     assert [bench.results[start + 10 + n].su_value(0) for n in range(20)] == list(range(2, 22))
 
+    counted = 1 << 64 | 1
     for index in range(4, 11):
         inside = 5 <= index <= 9
         assert bench.entry_read(0, index)[0] == (0x1111 if inside else int(index == 4))
-        assert bench.entry_read(4, index)[0] == (0x2222 if inside else int(index == 10) << 64 | int(index == 10))
+        assert bench.entry_read(4, index)[0] == (0x2222 if inside else counted * (index == 10))
     assert bench.entry_read(1, 7)[0] == 1
 
     # FIRST above LAST writes nothing
@@ -655,6 +701,12 @@ def check_entry_reset_sequencer(build):
     bench.write(ADDR_ERST_CTRL, START_BIT | 1)
     assert not bench.read(ADDR_ERST_CTRL) & START_BIT
     assert bench.entry_read(0, 4)[0] == 1
+
+    # With three lanes, mask bit 6 selects the third lane
+    bench = build.bench(lanes=3)
+    bench.entry_reset({6: 0x3333}, 0, 511)
+    assert bench.entry_read(6, 511) == (0x3333, 0)
+    assert bench.entry_read(5, 511) == (0, 0)
 
 
 def check_registers(build):
@@ -767,6 +819,7 @@ CHECKS = {
     check_lane_residual_case: "poison_low_bits",
     check_add_cas_results: "result_late",
     check_lane_counts: "lane_carry",
+    check_slot_order_random_traffic: "table_window_three",
     check_meter_stamps_far_from_now: "meter_wrapping_stamp",
     check_meter_fractional_rates: "meter_relative_credit",
     check_meter_k1_after_update: "meter_no_k1_rule",
@@ -775,6 +828,7 @@ CHECKS = {
     check_hot_word_double_error: "table_decode_on_forward",
     check_poisoned_hot_word_log: "reporter_logs_poison",
     check_report_round_robin: "reporter_fixed_priority",
+    check_error_counters_saturate: "reporter_counts_wrap",
     check_entry_read: "table_read_no_writeback",
     check_entry_reset_sequencer: "sequencer_drops_last",
     check_registers: "registers_unmapped_ok",
