@@ -493,7 +493,7 @@ def check_meter_k1_after_reset_write(build):
 
 
 # ----------------------------------------------------------------------------
-# Model checks: stored errors and forwarding (review R3)
+# Model checks: stored errors and forwarding
 # ----------------------------------------------------------------------------
 
 def run_updates(bench, su, index, offsets, op=ADD, operand=1):
@@ -561,7 +561,7 @@ def check_hot_word_double_error(build):
 
 
 # ----------------------------------------------------------------------------
-# Model checks: report and log (review R9)
+# Model checks: report and log
 # ----------------------------------------------------------------------------
 
 def poison_words(bench, words):
