@@ -1,0 +1,272 @@
+.. ----------------------------------------------------------------------------
+.. floorplan.rst : top-level floorplan, grid and scan
+.. ----------------------------------------------------------------------------
+
+=================================
+Top level: floorplan
+=================================
+
+The top level (``fst_top``) holds the four stateful units and the statistics
+unit as hardened blocks, and places its own logic in the strips and channels
+between them: request input registers in the west, alignment and result
+registers in the channels and the north strip, the APB bridge and test logic
+in the south, and the 16 ``qm_report`` port buffers in a narrow column east of
+the STU. The layout scripts are under ``flow/fst_top/``, with their values in
+``flow/fst_top/settings.tcl``, and ``make top-place`` runs them.
+
+.. image:: images/fst_top.png
+   :width: 320
+
+1. Die and regions
+==================
+
+The die is 227.2 x 299.0 um. The partitions are placed by query on their
+master names, and the strips and channels take the space that is left. The
+regions from west to east are given below, in um.
+
+==================  ==========  ==========  ======  ===============================
+Region              x from      x to        Width   Contents
+==================  ==========  ==========  ======  ===============================
+West strip          0.000       10.032      10.032  request input registers
+SU west column      10.032      87.036      77.004  ``u_su0`` (north), ``u_su2``
+Vertical channel    87.036      97.020      9.984   clock and reset trunk, APB side
+SU east column      97.020      174.024     77.004  ``u_su1`` (north), ``u_su3``
+SU to STU gap       174.024     176.006     1.982   supply only, no rows
+STU                 176.006     225.200     49.194  ``u_stu``
+East column         225.200     227.200     2.000   ``qm_report`` buffers and taps
+==================  ==========  ==========  ======  ===============================
+
+The regions from south to north are given below, in um.
+
+==================  ==========  ==========  =======  ================================
+Region              y from      y to        Height   Contents
+==================  ==========  ==========  =======  ================================
+South strip         0.000       8.000       8.000    APB, clock, reset and scan ports
+SU south row        8.000       144.080     136.080  ``u_su2``, ``u_su3``
+Horizontal channel  144.080     154.920     10.840   request buses to all partitions
+SU north row        154.920     291.000     136.080  ``u_su0``, ``u_su1``
+North strip         291.000     299.000     8.000    result output registers
+==================  ==========  ==========  =======  ================================
+
+The horizontal channel is what the strips and the two SU rows leave:
+299.0 - 2 x 8.0 - 2 x 136.08 = 10.84 um. The west column starts at the west
+strip's 10 um and the east column 10 um further east. Both are moved onto
+the M5 track grid, because the SU pins are M5 stubs on its south edge, which
+takes 32 nm off the vertical channel and 18 nm off the SU to STU gap. Every
+channel and strip is at most 12 um wide, the widest being the horizontal
+channel.
+
+2. Partitions
+=============
+
+The four ``fst_su`` instances are sorted by name and take the quadrants in
+the order north-west, north-east, south-west, south-east. Their orientations
+turn every SU pin edge towards the horizontal channel and every SU clock pin,
+which sits at the south-east end of the SU's pin edge, towards the die centre.
+The STU spans the die's height on the east. The placements are given below.
+
+==========  =========  ===========  ======  ===========================
+Instance    Master     Quadrant     Orient  Lower left (um)
+==========  =========  ===========  ======  ===========================
+``u_su0``   fst_su     north-west   R0      (10.032, 154.920)
+``u_su1``   fst_su     north-east   MY      (97.020, 154.920)
+``u_su2``   fst_su     south-west   MX      (10.032, 8.000)
+``u_su3``   fst_su     south-east   R180    (97.020, 8.000)
+``u_stu``   fst_stu    east         R0      (176.006, 0.048)
+==========  =========  ===========  ======  ===========================
+
+The STU is 298.89 um high and stands 0.048 um above the die's south edge,
+one M4 pitch, so that its M4 pins lie on the top's M4 tracks. The SU is an
+even number of rows high, so its mirrored copies keep their rail order.
+
+Each partition is represented by an abstract written from its placed
+database, which blocks M1 to M6 over the whole block and has its signal pins
+where the partition's floorplan put them and its supply pins on M6. Its
+timing views are written one corner a session, SS and FF, from the
+partition's constraints without their ``set_driving_cell`` lines, since a
+driving cell on the clock port would be counted into every arc of the view.
+``make top-abstract`` writes them, from the partitions' placed databases by
+default or from an earlier stage with ``ABSTRACT_STAGE=pins``.
+
+3. Rows, taps and keep-outs
+===========================
+
+Rows exist only where the top's own logic goes: the west strip, both
+channels, the north and south strips and the east column. Rows are cut
+0.54 um (10 sites, 2 rows) short of every partition, and the rows of the SU
+to STU gap are removed. A hard placement blockage covers each partition and
+the same margin. Tap cells (``TAPCELL_ASAP7_75t_L``) end every row and stand
+about 25 um apart in it, and the east column's rows of 1.404 um each hold
+their two end taps and room for one buffer.
+
+4. Pins
+=======
+
+The die pins are found by their port names and placed on their edges in the
+order given below, two tracks apart (0.096 um). The request pins are centred
+on the horizontal channel, the result pins on the vertical channel, and the
+south pins on the same line as ``clk``. The north and south pins all lie west
+of the STU, clear of the strip that the later revision removes.
+
+=======  ===================================  =====  ======  =====================
+Edge     Ports                                Count  Layer   Span (um)
+=======  ===================================  =====  ======  =====================
+West     ``req_*``, by name and bit           353    M4      y 132.6 to 166.4
+North    ``res_*``, by name and bit           275    M5      x 78.8 to 105.2
+East     ``qm_report[15:0]``                  16     M4      each facing ``qm_out``
+South    ``clk``                              1      M5      x 92.0
+South    ``presetn``, ``pclk``, ``apb_*``     83     M5      x 84.0 to 91.9
+South    ``rst_n``, ``scan_en``,              53     M5      x 92.1 to 97.1
+         ``test_mode``, ``scan_in``,
+         ``scan_out``
+=======  ===================================  =====  ======  =====================
+
+Each ``qm_report[i]`` is placed at the height of the STU pin ``qm_out[i]``
+that drives it, so the path crosses the 2 um column straight through its
+buffer. The bits rise from bit 0 at the south when the STU places its
+``qm_out`` pins in that order, which the floorplan check requires.
+
+Every switching port meets exactly one buffer (``BUFx4_ASAP7_75t_L``,
+resized by repair), which the floorplan inserts, so no port meets a partition
+pin directly. The scan outputs of the top's own chains are tied low in the
+RTL and get their buffer when the chains are stitched. The clock ports get
+theirs from the clock tree. Inputs that no logic reads carry no buffer.
+
+5. Power grid
+=============
+
+The partitions bring their own grid up to M6 with their supply pins on M6.
+The top adds rails and straps in its own rows and a grid from M7 to M9 over
+the whole die, with VDD and VSS straps in pairs, as given below.
+
+======  ==========  ============  ==========  ==========  ===========================
+Layer   Width (um)  Spacing (um)  Pitch (um)  Direction   Extent
+======  ==========  ============  ==========  ==========  ===========================
+M1      0.018                     0.54        horizontal  rails of the top's rows
+M2      0.018                     0.54        horizontal  rails, over M1
+M5      0.120       0.072         4.32        vertical    top regions only
+M6      0.288       0.096         4.32        horizontal  top regions only
+M7      0.544       0.160         5.40        vertical    whole die
+M8      1.600       1.000         10.80       horizontal  whole die
+M9      1.600       1.000         10.80       vertical    whole die
+======  ==========  ============  ==========  ==========  ===========================
+
+The east column is the narrowest region with rows. The M5 and M7 pairs are
+offset so that one pair of each is centred on it, and with that offset every
+wider region holds at least one pair of each. M5 and M6 stop at the
+partitions, whose abstracts block those layers, while M7 crosses them and is
+joined to their M6 supply pins.
+
+The grid is joined from layer to layer as listed below. The cut pitches keep
+the via arrays within the deck's spacing rules above M6.
+
+==============  ==============  ========================================
+Layers          Cut pitch (um)  Where
+==============  ==============  ========================================
+M1 to M2        default         top rows
+M2 to M5        default         top rows
+M5 to M6        default         top regions
+M6 to M7        0.078           top regions and every partition M6 pin
+M7 to M8        default         whole die
+M8 to M9        0.114           whole die
+==============  ==============  ========================================
+
+5.1 Feed areas
+--------------
+
+The top is fed over pad-sized areas of 16 x 16 um on its M9 straps. The
+areas lie on a square grid of 22.72 um, centred on the die, with VDD and VSS
+alternating in both directions as in a bump array. Each rail therefore
+repeats every 45.44 um along both axes (five VDD columns across the die's
+width), which gives 65 VDD and 65 VSS areas. The sign-off configuration takes
+points every 4 um along each M9 strap under each area
+(``signoff/fst_top.feeds.toml``, written by ``make top-feeds``).
+
+The pitch is set by the drop budget. Of the 3% static drop allowed per rail,
+the top holds 2.0% (14 mV at 0.7 V) and each partition 1.0%. The drop of a
+mesh fed at points grows about with the square of the feed pitch. An estimate
+on the placed top (``make top-ir``), with each SU drawing 20 mW and the STU
+31 mW (1.5 mW for each macro and an estimate for the logic), gives the figures
+below.
+
+=================  ==============  ==============
+Pitch per rail     VDD drop        VSS drop
+=================  ==============  ==============
+45.44 um           2.1 mV (0.31%)  2.1 mV (0.30%)
+90.88 um           4.9 mV (0.70%)  5.9 mV (0.84%)
+=================  ==============  ==============
+
+The estimate takes the M8 and M9 resistance from the extraction rules and
+leaves out the workload's own distribution of power, so sign-off's drop can
+be several times higher. The pitch of 45.44 um keeps the estimate at a
+sixth of the top's share, which covers that uncertainty, while 90.88 um would
+leave less than three times.
+
+6. Scan
+=======
+
+After the floorplan every rising-edge flop of the top (``DFFHQNxN``) is
+replaced by ``SDFHxN`` of the same drive and threshold, with ``SE`` on the
+buffered ``scan_en``. The first stages of the synchronizers (registers
+``stage1_q`` of the ``*_sync`` instances) stay plain flops and belong to no
+chain. After the first global placement each scan flop is assigned to its
+clock by tracing its clock pin back through buffers and clock gates to
+``clk`` or ``pclk``. The ``clk`` flops are ordered in a serpentine over bands
+of 10 um from south to north and cut into four chains of equal length, and
+the ``pclk`` flops form one chain. Each chain starts at the buffer of its
+``scan_in`` bit, and its last ``QN`` drives a new buffer at its ``scan_out``
+bit. The chains of a run are given below.
+
+===========  =========  ======  ====================================
+Port bit     Clock      Flops   Contents
+===========  =========  ======  ====================================
+20 to 23     clk        611     the top's core flops, four chains
+24           pclk       84      the APB bridge
+0 to 19      clk                the partitions' own chains, through
+                                the top's port buffers
+===========  =========  ======  ====================================
+
+7. Placement
+============
+
+Placement runs at 1.0 GHz at the SS corner with the top's functional
+constraints, which hold 5% derates on cells and nets and 30 ps of setup
+uncertainty, with ideal clocks. The partitions are fixed blocks and are timed
+by their SS views. Global placement is timing-driven, the chains are
+stitched, and repair of slew, capacitance and setup precedes detailed
+placement.
+
+8. Floorplan check
+==================
+
+``make check-floorplan`` holds the placed top and partitions and the flow's
+settings to the floorplan and scan targets, and prints one line for each
+check. It fails on any miss and on any input that it cannot read. Partition
+utilization (cells, taps and macros over the die) must lie within 3 points
+of its target (SU 56%, STU 52%), a figure that grows by a few points through
+clock tree and repair. ``make check-floorplan-selftest`` runs it on a top
+placement with the north-east SU unmirrored and expects the orientation
+check to fail.
+
+=============  ===============================================================
+Check          Rule
+=============  ===============================================================
+settings       channels at most 12 um, top routing to M7, four core chains of
+               at most 1,000 flops, SU orientations R0, MY, MX, R180
+utilization    each partition within 3 points of its target
+channels       every gap between partitions and die edges at most 12 um
+keepouts       a placement blockage over every partition and macro, and no
+               cell within the keep-out
+pins           SU pins on the south edge between the macro columns, clock at
+               the south-east end; STU pins in the mid-height gap, qm_out
+               east; top pins on their edges, north and south pins west of
+               the STU, requests and results centred, qm_report in order and
+               facing qm_out; one buffer at every switching port
+orientation    macros MY in the west column and R0 in the east column; SUs
+               R0, MY, MX, R180 by quadrant; STU R0
+scan           four chains in each partition, chains 20 to 24 at the top by
+               clock, none over 1,000 flops, none holding a synchronizer's
+               first stage, partition chains through top buffers
+layers         partition signals on M1 to M6 and supply pins on M6, top
+               signals on M1 to M7
+=============  ===============================================================
