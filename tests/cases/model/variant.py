@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# variant.py : shared helper for the wrong model variants
+# variant.py : codec builder for the wrong model variants
 # ----------------------------------------------------------------------------
 
 import types
