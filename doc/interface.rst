@@ -170,7 +170,7 @@ follows.
    PBS).
 2. Otherwise tc becomes min(tc + F_CIR(now) - F_CIR(s), CBS) and tp becomes
    min(tp + F_PIR(now) - F_PIR(s), PBS).
-3. If tp < L the color is red and the buckets are unchanged. Otherwise, if
+3. If tp < L the color is red and the buckets keep their refilled values. Otherwise, if
    tc < L, the color is yellow and tp decreases by L. Otherwise the color is
    green and both buckets decrease by L.
 4. The stamp becomes ``now``. The profile is kept.
@@ -404,7 +404,7 @@ register reads as written, and a core reset sets it to its reset value.
    0x004            ACTION                      RW    [2t+1:2t] default action of table t; reset 2 each
    0x00C            PARAMS                      RO    [1:0] LANES
    0x010            ERST_RANGE                  RW    [8:0] FIRST, [24:16] LAST; reset 0
-   0x014            ERST_CTRL                   RW    [5:0] table mask; [31] write 1 to start, reads busy
+   0x014            ERST_CTRL                   RW    [6:0] table mask; [31] write 1 to start, reads busy
    0x018            ERD_CTRL                    RW    [8:0] index, [18:16] table; [31] write 1 to start,
                                                       reads busy; [30] done (RO)
    0x020 to 0x02C   ERD_DATA0 to 3              RO    data bits [31:0], [63:32], [95:64], [119:96]
@@ -415,7 +415,9 @@ register reads as written, and a core reset sets it to its reset value.
    0x04C            LOG_FIRST                   RW    first event since cleared; any write clears it
    0x050            REPORT_DROPPED              RW    events not reported; any write clears it
    0x060            TIME_LO                     RW    count [31:0]; a write loads the count (section 4.3)
-   0x064            TIME_HI                     RW    count [60:32]; a write stages the high bits
+   0x064            TIME_HI                     RW    a write stages count [60:32] for the next TIME_LO
+                                                      write; a read returns the bits kept by the last
+                                                      TIME_LO read
    0x100 + 0x20t    ERR_CORRECTED of table t    RW    count of kind 1 events; any write clears it
    0x104 + 0x20t    ERR_UNCORRECTABLE           RW    count of kind 2 events; any write clears it
    0x108 + 0x20t    ERR_POISON_HIT              RW    count of kind 3 events; any write clears it
@@ -424,8 +426,13 @@ register reads as written, and a core reset sets it to its reset value.
                                                       + 0xC: PBS, of profile p; reset 0
    ===============  ==========================  ====  ==============================================
 
-The error counters saturate at 2^32 - 1. The reserved bits [119:117] of an SU
-reset value read as zero and cannot be set. A TIME_LO read returns the count of
+The error counters, LOG_LOST and REPORT_DROPPED saturate at 2^32 - 1. The
+reserved bits [119:117] of an SU reset value read as zero and cannot be set.
+Register bits that the table does not name, including the ACTION fields and
+mask bits of tables that do not exist, read as zero. A write to a read-only
+register is ignored and ends without ``apb_pslverr``. A running entry-reset
+sequence or entry read keeps the values of FIRST, LAST, mask, index and table
+that it started with. A TIME_LO read returns the count of
 SU 0 and keeps its bits [60:32] for the next TIME_HI read. The log entry format
 is given in section 10.3.
 
@@ -497,8 +504,9 @@ outcome may occur.
 ----------------------
 
 Every slot that decodes a word without a forwarding hit makes at most one event
-in each table it touches: corrected, uncorrectable or poison hit. An update
-that meets a forwarded poisoned word makes a poison hit. Each event adds one to
+in each table it touches: corrected, uncorrectable or poison hit. An update or
+entry read that meets a forwarded poisoned word makes a poison hit, and the
+entry read then leaves kind 3 in ERD_STATUS. Each event adds one to
 its table's counter of that kind (section 8.2). Reset writes make no event.
 
 10.2 East report
@@ -534,6 +542,6 @@ Poison hits are counted but never logged, so a hot poisoned word cannot fill
 the log. A corrected or uncorrectable event that the log does not take, because
 another was reported or the log is full, adds one to LOG_LOST, and a full log
 also sets the overflow flag. LOG_FIRST keeps the first event offered to the log
-since it was last cleared. A log entry reads as follows: [31] valid, [29:28]
+since it was last cleared, even when the log is full. A log entry reads as follows: [31] valid, [29:28]
 kind, [26:24] table, [8:0] index, other bits zero. Reading LOG_DATA with the
 log empty returns zero.
