@@ -33,6 +33,10 @@ if {$sdc_dir ne ""} {
     read_sdc $sdc
 }
 
+# SLVT counts 15% larger than its twins, so that it goes only where time is
+# short and layout repair keeps room under the SLVT share
+set_layout_estimate -figures {leak_price 0.15}
+
 synthesize -stages $out/stages
 
 # Reports
@@ -45,7 +49,12 @@ report_design_area > $out/area.rpt
 write_netlist $out/netlist.v
 write_reference -findings $out/ref.findings $out/ref.v
 write_hints $out/hints
-write_cell_counts -netlist $out/netlist.v -top $top -macro_lib $macro_lib $out/cell_counts.txt
+if {[llength $blackboxes]} {
+    # The partitions have no Liberty view before layout, which the counter needs
+    report_cell_usage > $out/cell_counts.txt
+} else {
+    write_cell_counts -netlist $out/netlist.v -top $top -macro_lib $macro_lib $out/cell_counts.txt
+}
 
 set libraries [lmap lib [concat $libs [list $macro_lib]] { file normalize $lib }]
 set job [open $out/eqcheck.yaml w]
