@@ -11,7 +11,6 @@ RUNTIME_DIR  := build/platform
 RTL_DIR      ?= rtl
 
 include tools/tools.mk
--include flow/fst_top/top.mk
 
 .PHONY: all synth floorplan power pins scan global place checks ci-flow early eqcheck image validate clean FORCE
 .DELETE_ON_ERROR:
@@ -75,8 +74,9 @@ $(NETLIST): $(STAMPS)/synth.md5
 synth: $(NETLIST)
 
 # ----------------------------------------------------------------------------
-# Layout stages, each a script in a fresh session
+# Layout stages of a partition, each a script in a fresh session
 # ----------------------------------------------------------------------------
+ifneq ($(LEVEL),fst_top)
 export LEVEL PLATFORM_DIR SDC_FILE MACRO_LIB
 export WORK_DIR  := $(LEVEL_DIR)
 export NETLIST
@@ -125,6 +125,9 @@ pins:      $(LEVEL_DIR)/pins.odb
 scan:      $(LEVEL_DIR)/scan.odb
 global:    $(LEVEL_DIR)/global.odb
 place:     $(LEVEL_DIR)/placed.odb
+else
+place: top-place
+endif
 
 # ----------------------------------------------------------------------------
 # Checks on a stage: constraints, macros and supplies
@@ -179,10 +182,10 @@ CLOCKS_fst_top := clk pclk
 # Layout picture
 # ----------------------------------------------------------------------------
 image: $(LEVEL_DIR)/placed.odb flow/image.tcl
-	IMAGE_DEF=$(LEVEL_DIR)/placed.def IMAGE_FILE=$(LEVEL_DIR)/$(LEVEL).png IMAGE_WIDTH=480 \
+	IMAGE_DEF=$(LEVEL_DIR)/placed.def IMAGE_FILE=$(LEVEL_DIR)/$(LEVEL).png IMAGE_RESOLUTION=0.2 \
 	    $(call image_command,flow/image.tcl,$(LEVEL_DIR)/image.log)
 	@mkdir -p doc/images
-	cp $(LEVEL_DIR)/$(LEVEL).png doc/images/$(LEVEL).png
+	convert $(LEVEL_DIR)/$(LEVEL).png -colors 8 doc/images/$(LEVEL).png
 
 # ----------------------------------------------------------------------------
 # Sign-off configurations
@@ -194,3 +197,6 @@ clean:
 	rm -rf $(LEVEL_DIR)
 
 FORCE:
+
+# The top level's layout
+-include flow/fst_top/top.mk

@@ -38,7 +38,11 @@ foreach column $macro_columns {
     set width  [expr {[$master getWidth] / double($dbu)}]
     set height [expr {[$master getHeight] / double($dbu)}]
     set x [expr {$edge eq "west" ? 0.0 : $die_width - $width}]
-    set members [lsort -dictionary [lsearch -all -inline -glob $macros $pattern]]
+    set members {}
+    foreach name $macros {
+        if {[regexp -- $pattern [string map {\\ {}} $name]]} { lappend members $name }
+    }
+    set members [lsort -dictionary $members]
     if {![llength $members]} { error "macro column $pattern matches no instance" }
     foreach name $members {
         place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact

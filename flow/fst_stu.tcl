@@ -9,15 +9,15 @@ set macro_master   fakeregfile_128x64
 set macro_halo     2.0
 set tap_distance   25
 
-# Macro columns: instance pattern, edge, orientation, lowest y (um).
+# Macro columns: instance name expression, edge, orientation, lowest y (um).
 # Lane 0 fills the north half and lane 1 the south half, bits 63:0 of each
 # bank in the west column and bits 127:64 in the east. The north columns end
 # 0.042 um below the die edge so that their origin lies on the M4 pin pitch.
 set macro_columns {
-    {*lane*0*u_sram_low*   west  MY  164.448}
-    {*lane*0*u_sram_high*  east  R0  164.448}
-    {*lane*1*u_sram_low*   west  MY    0.000}
-    {*lane*1*u_sram_high*  east  R0    0.000}
+    {lane.0.*u_sram_low   west  MY  164.448}
+    {lane.0.*u_sram_high  east  R0  164.448}
+    {lane.1.*u_sram_low   west  MY    0.000}
+    {lane.1.*u_sram_high  east  R0    0.000}
 }
 
 # Pins: in the 30 um gap at mid-height, qm_out on the east edge, the rest west
@@ -38,7 +38,7 @@ set macro_strap_m5 {-width 0.120 -spacing 0.072 -pitch 2.700 -offset 1.000}
 # Scan
 set scan_chains      4
 set scan_max_length  1000
-set scan_first_stage {*u_sync* *stage1*}
+set scan_first_stage {*_sync.* *stage1_q*}
 
 # Placement
 set place_density  0.58

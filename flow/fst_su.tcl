@@ -9,12 +9,12 @@ set macro_master   fakeregfile_128x64
 set macro_halo     2.0
 set tap_distance   25
 
-# Macro columns: instance pattern, edge, orientation, lowest y (um).
+# Macro columns: instance name expression, edge, orientation, lowest y (um).
 # Bits 63:0 of every bank sit in the west column and bits 127:64 in the east,
 # bank 0 at the south, so each column's 4:1 read select stays beside it.
 set macro_columns {
-    {*u_sram_low*   west  MY  1.680}
-    {*u_sram_high*  east  R0  1.680}
+    {u_sram_low   west  MY  1.680}
+    {u_sram_high  east  R0  1.680}
 }
 
 # Pins: every signal pin on the south edge between the macro columns
@@ -34,7 +34,7 @@ set macro_strap_m5 {-width 0.120 -spacing 0.072 -pitch 2.700 -offset 1.000}
 # Scan
 set scan_chains      4
 set scan_max_length  1000
-set scan_first_stage {*u_sync* *stage1*}
+set scan_first_stage {*_sync.* *stage1_q*}
 
 # Placement
 set place_density  0.62

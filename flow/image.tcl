@@ -9,7 +9,7 @@ read_lef $platform/lef/fakeregfile_128x64.lef
 read_def $::env(IMAGE_DEF)
 
 # Cells, macros and pins, with the supply straps and signal wires hidden
-save_image -width $::env(IMAGE_WIDTH) \
+save_image -resolution $::env(IMAGE_RESOLUTION) \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Nets/Signal false} \

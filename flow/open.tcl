@@ -7,10 +7,14 @@ set platform $::env(PLATFORM_DIR)
 
 source flow/$level.tcl
 
-# Libraries at the slow corner, LVT first, the macro's run-time copy last
+# Libraries at the slow corner, LVT first, the macro's run-time copy last.
+# Repair keeps flops LVT, leaves the instantiated clock gates alone and uses
+# none of the fractional-drive cells.
 proc read_libraries {} {
     foreach lib $::env(LIB_FILES) { read_liberty $lib }
     read_liberty $::env(MACRO_LIB)
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*
+                  *DFF*_ASAP7_75t_R *DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL}
 }
 
 # Physical views, for the first stage only
