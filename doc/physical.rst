@@ -162,3 +162,33 @@ Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 3 fF.
 which leave them free so that shift paths through the clock gates are
 repaired. The sign-off modes set them by case analysis: 0 in ``func``, 1 in
 ``shift``, where the clock runs at 10 ns.
+
+7. Placed results
+=================
+
+Both partitions were synthesized at 1.0 GHz and taken through floorplan, power
+grid, pins, scan, global and detailed placement. The figures below are at the
+SS corner with ideal clocks, scan flops and clock gates in place, 5% OCV and
+30 ps of setup uncertainty. The macro's timing is typical-only and derated by
+10%, so the slacks of paths through the macros are estimates.
+
+=============================  ===========  ===========
+Figure                         fst_su       fst_stu
+=============================  ===========  ===========
+Cells after synthesis          17,247       8,443
+Registers                      3,285        1,985
+Cells after placement          19,079       10,184
+SLVT share after placement     23.8%        1.0%
+Utilization (cells, macros)    50%          42%
+WNS (ps)                       +43.2        +55.5
+TNS (ps)                       0            0
+Scan chains (flops)            821 to 822   496 to 497
+=============================  ===========  ===========
+
+The worst paths of the SU end in the METER refill's carry-save sum registers
+(cycle 4) and in the update loop's result register (cycle 5). The macro read
+and decode of cycle 3 has 78.6 ps to spare. The run records under ``runs/``
+give the paths of each stage and the history of the figures.
+
+Utilization lies below the plan's 56% and 52% because the partitions came out
+smaller than their estimates of 24,000 and 21,000 cells.

@@ -42,3 +42,11 @@ set scan_first_stage {*_sync.* *stage1_q*}
 
 # Placement
 set place_density  0.58
+
+# Reports: the worst path of each pipeline stage (title, start cells, end cells)
+set path_groups {
+    {"cycle 4, macro read and decode"        g_lane*u_macro        g_lane*.u_table.read_data_q*}
+    {"cycle 5, forward select"               ""                    g_lane*.u_table.select_*}
+    {"cycle 6, counter update loop"          ""                    g_lane*.u_table.result_*}
+    {"cycle 7, encode and write"             g_lane*.u_table.result_*  g_lane*u_macro}
+}

@@ -38,3 +38,12 @@ set scan_first_stage {*_sync.* *stage1_q*}
 
 # Placement
 set place_density  0.62
+
+# Reports: the worst path of each pipeline stage (title, start cells, end cells)
+set path_groups {
+    {"cycle 3, macro read and decode"        u_table.*u_macro      u_table.read_data_q*}
+    {"cycle 4, forward select"               ""                    u_table.select_*}
+    {"cycle 4, METER refill"                 ""                    u_refill.*_q*}
+    {"cycle 5, update loop"                  ""                    u_table.result_*}
+    {"cycle 6, encode and write"             u_table.result_*      u_table.*u_macro}
+}
