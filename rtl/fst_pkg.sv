@@ -57,6 +57,8 @@ package fst_pkg;
   localparam int RATE_W      = 17;
   localparam int RATE_SHIFT  = 10;
   localparam int ELAPSED_W   = 36;
+  localparam int PRODUCT_W   = ELAPSED_W + RATE_W;
+  localparam int CREDIT_W    = PRODUCT_W - RATE_SHIFT;
   localparam int LENGTH_W    = 16;
 
   // SU word: CAS field and operand

@@ -4,34 +4,36 @@
 module fst_table
   import fst_pkg::*;
 (
-  input  logic               clk,
-  input  logic               rst_n,
-  input  logic               scan_en,
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     scan_en,
 
   // Slot, cycle 2
-  input  slot_kind_t         slot_kind,
-  input  logic [INDEX_W-1:0] slot_index,
+  input  slot_kind_t               slot_kind,
+  input  logic [INDEX_W-1:0]       slot_index,
 
   // Forward select, cycle 4
-  output slot_kind_t         select_kind,
-  output logic [DATA_W-1:0]  select_data,
-  output error_kind_t        select_error,
-  output logic               select_k1_reset,
-  output logic               select_k1_update,
+  output slot_kind_t               select_kind,
+  output logic [DATA_W-1:0]        select_data,
+  output error_kind_t              select_error,
+  output logic                     select_k1_reset,
+  output logic                     select_k1_update,
+  output logic [3:0][DATA_W-1:0]   candidate_data,
+  output logic [3:0]               candidate_select,
 
   // Update, cycle 5
-  output slot_kind_t         update_kind,
-  output logic [DATA_W-1:0]  update_data,
-  output logic               update_poison,
-  input  logic [DATA_W-1:0]  update_result,
-  input  logic [DATA_W-1:0]  reset_value,
+  output slot_kind_t               update_kind,
+  output logic [DATA_W-1:0]        update_data,
+  output logic                     update_poison,
+  input  logic [DATA_W-1:0]        update_result,
+  input  logic [DATA_W-1:0]        reset_value,
 
   // Write-back, cycle 6
-  output slot_kind_t         write_kind,
-  output logic [INDEX_W-1:0] write_index,
-  output logic [DATA_W-1:0]  write_data,
-  output logic               write_poison,
-  output error_kind_t        write_error
+  output slot_kind_t               write_kind,
+  output logic [INDEX_W-1:0]       write_index,
+  output logic [DATA_W-1:0]        write_data,
+  output logic                     write_poison,
+  output error_kind_t              write_error
 );
 
   localparam int BANKS = 4;
@@ -257,6 +259,10 @@ module fst_table
   assign select_data      = select_word;
   assign select_k1_reset  = k1_reset_q;
   assign select_k1_update = k1_update_q;
+
+  // The same choice before the mux: read, k = 2, 3 and 4
+  assign candidate_data   = {history2_data_q, history1_data_q, result_data_q, read_data_q};
+  assign candidate_select = {hit_4_q, hit_3_q, hit_2_q, !hit_any_q};
 
   fst_clock_gate u_select_gate (
     .clk     (clk),
