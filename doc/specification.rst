@@ -191,6 +191,8 @@ bypass are driven by registers only. The ports are listed below.
    select_error      out  2      4      its kind: 0 or 3 when forwarded, else the decode's
    select_k1_reset   out  1      4      the k = 1 slot is a reset write of the same word
    select_k1_update  out  1      4      the k = 1 slot is an update of the same word
+   candidate_data    out  4x120  4      read word, then the k = 2, 3 and 4 results
+   candidate_select  out  4      4      one-hot choice among them
    update_kind       out  2      5      slot kind
    update_data       out  120    5      input word of the update, after the k = 1 bypass
    update_poison     out  1      5      that word is poisoned: the update is suppressed
@@ -204,10 +206,16 @@ bypass are driven by registers only. The ports are listed below.
    ================  ===  =====  =====  =================================================
 
 A reset slot writes ``reset_value`` and is not read. An entry read writes back
-``update_data`` and an update writes ``update_result``; both write the poison
-word when ``update_poison`` is high. Since ``update_data`` in one cycle is the
-input of the slot just ahead of the one in cycle 4, the METER refill takes from
-it the profile of the word before a k = 1 update.
+``update_data`` and an update writes ``update_result``. Both write the poison
+word when ``update_poison`` is high.
+
+The METER refill works on the candidates rather than on ``select_data``. It
+looks up the rates and subtracts the stamp of every candidate at once, and the
+one-hot choice, a register, then picks the results. The product of rate and
+elapsed time is registered in carry-save form and added up in cycle 5 beside
+the bypass. Behind a k = 1 update the refill needs the profile of that
+update's input word, which is the k = 2 candidate when this slot matches k = 2,
+and otherwise the update's own choice of the previous cycle.
 
 4. Clocks and resets
 ===================
