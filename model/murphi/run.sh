@@ -52,19 +52,23 @@ if [ "$status" = 124 ]; then
     exit 1
 fi
 
+verdict=$(grep -m1 -E 'Assertion failed|invariant .* failed|liveness property .* violated|read of undefined|out-of-range' "$log" \
+    | sed 's/^[[:space:]]*//')
+
 if [ "$expect" = pass ]; then
     if [ "$status" = 0 ] && grep -q "No error found" "$log" && [ -n "$states" ]; then
         echo "PASS $name: $states states, $seconds s, $threads threads"
         exit 0
     fi
-    echo "FAIL $name: $(grep -m1 -A2 'error trace for' "$log" | tail -1 | sed 's/^[[:space:]]*//')"
+    echo "FAIL $name: ${verdict:-exit status $status}"
     exit 1
 fi
 
 # a negative variant must break exactly the property it targets
-if [ "$status" != 0 ] && grep -A2 "error trace for" "$log" | grep -qF "$expect"; then
-    echo "PASS $name: fails as expected ($expect), $seconds s"
-    exit 0
-fi
-echo "FAIL $name: expected a violation of \"$expect\", got: $(grep -m1 -A2 'error trace for' "$log" | tail -1 | sed 's/^[[:space:]]*//')"
+case "$verdict" in
+    *"$expect"*)
+        echo "PASS $name: fails as expected ($expect), $seconds s"
+        exit 0 ;;
+esac
+echo "FAIL $name: expected a violation of \"$expect\", got: ${verdict:-exit status $status}"
 exit 1
