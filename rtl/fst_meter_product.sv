@@ -4,18 +4,17 @@
 module fst_meter_product
   import fst_pkg::*;
 (
-  input  logic [ELAPSED_W-1:0]  elapsed,
-  input  logic [RATE_W-1:0]     rate,
-  input  logic [RATE_SHIFT-1:0] phase,
-  output logic [PRODUCT_W-1:0]  sum,
-  output logic [PRODUCT_W-1:0]  carry
+  input  logic [ELAPSED_W-1:0] elapsed,
+  input  logic [RATE_W-1:0]    rate,
+  output logic [PRODUCT_W-1:0] sum,
+  output logic [PRODUCT_W-1:0] carry
 );
 
-  // One row per rate bit and one for the phase, reduced three rows to two
-  // until two remain: 18, 12, 8, 6, 4, 3, 2. Every row is non-negative and
-  // the total stays below 2^53, so sum + carry is the exact product and
-  // neither part ever carries out of the top bit.
-  localparam int ROWS   = RATE_W + 1;
+  // One row per rate bit, reduced three rows to two until two remain: 17,
+  // 12, 8, 6, 4, 3, 2. Every row is non-negative and the product stays below
+  // 2^53, so sum + carry is the exact product and neither part ever carries
+  // out of the top bit.
+  localparam int ROWS   = RATE_W;
   localparam int LEVELS = 6;
 
   function automatic int rows_at(input int level);
@@ -31,7 +30,6 @@ module fst_meter_product
     for (int i = 0; i < RATE_W; i++) begin
       tree[0][i] = rate[i] ? PRODUCT_W'(elapsed) << i : '0;
     end
-    tree[0][RATE_W] = PRODUCT_W'(phase);
 
     for (int level = 1; level <= LEVELS; level++) begin
       for (int i = 0; i < ROWS; i++) tree[level][i] = '0;

@@ -27,12 +27,12 @@ module fst_meter_refill
   input  logic [PROFILES-1:0][BUCKET_W-1:0]   pbs,
 
   // Refill, cycle 5
-  output logic [CREDIT_W-1:0]                 credit_sum_c,
-  output logic [CREDIT_W-1:0]                 credit_carry_c,
-  output logic                                credit_round_c,
-  output logic [CREDIT_W-1:0]                 credit_sum_p,
-  output logic [CREDIT_W-1:0]                 credit_carry_p,
-  output logic                                credit_round_p,
+  output logic [PRODUCT_W-1:0]                product_sum_c,
+  output logic [PRODUCT_W-1:0]                product_carry_c,
+  output logic [RATE_SHIFT-1:0]               phase_c,
+  output logic [PRODUCT_W-1:0]                product_sum_p,
+  output logic [PRODUCT_W-1:0]                product_carry_p,
+  output logic [RATE_SHIFT-1:0]               phase_p,
   output logic                                full,
   output logic [BUCKET_W-1:0]                 burst_c,
   output logic [BUCKET_W-1:0]                 burst_p,
@@ -151,24 +151,22 @@ module fst_meter_refill
 
   // Credit F(now) - F(s) = (elapsed * R + (s * R mod 1024)) / 1024, exact
   // whenever the buckets are not simply filled; only the low ten bits of
-  // s * R are needed, so one wide product serves each rate. The product is
-  // left in carry-save form, and cycle 5 adds it up beside the bypass.
-  logic [RATE_SHIFT-1:0] phase_c;
-  logic [RATE_SHIFT-1:0] phase_p;
+  // s * R, the phase, are needed, so one wide product serves each rate. The
+  // product is left in carry-save form and the phase beside it, and cycle 5
+  // adds them up next to the bypass.
+  logic [RATE_SHIFT-1:0] low_product_c;
+  logic [RATE_SHIFT-1:0] low_product_p;
   logic [PRODUCT_W-1:0]  sum_c;
   logic [PRODUCT_W-1:0]  carry_c;
   logic [PRODUCT_W-1:0]  sum_p;
   logic [PRODUCT_W-1:0]  carry_p;
-  logic [RATE_SHIFT:0]   round_c;
-  logic [RATE_SHIFT:0]   round_p;
 
-  assign phase_c = RATE_SHIFT'(last_low * rate_c[RATE_SHIFT-1:0]);
-  assign phase_p = RATE_SHIFT'(last_low * rate_p[RATE_SHIFT-1:0]);
+  assign low_product_c = RATE_SHIFT'(last_low * rate_c[RATE_SHIFT-1:0]);
+  assign low_product_p = RATE_SHIFT'(last_low * rate_p[RATE_SHIFT-1:0]);
 
   fst_meter_product u_product_c (
     .elapsed (elapsed),
     .rate    (rate_c),
-    .phase   (phase_c),
     .sum     (sum_c),
     .carry   (carry_c)
   );
@@ -176,13 +174,9 @@ module fst_meter_refill
   fst_meter_product u_product_p (
     .elapsed (elapsed),
     .rate    (rate_p),
-    .phase   (phase_p),
     .sum     (sum_p),
     .carry   (carry_p)
   );
-
-  assign round_c = {1'b0, sum_c[RATE_SHIFT-1:0]} + {1'b0, carry_c[RATE_SHIFT-1:0]};
-  assign round_p = {1'b0, sum_p[RATE_SHIFT-1:0]} + {1'b0, carry_p[RATE_SHIFT-1:0]};
 
   // Bursts and their compares with the length, ahead of cycle 5
   logic [BUCKET_W-1:0] cbs_selected;
@@ -193,12 +187,12 @@ module fst_meter_refill
 
   // Registers into cycle 5
   logic                gclk;
-  logic [CREDIT_W-1:0] credit_sum_c_q;
-  logic [CREDIT_W-1:0] credit_carry_c_q;
-  logic                credit_round_c_q;
-  logic [CREDIT_W-1:0] credit_sum_p_q;
-  logic [CREDIT_W-1:0] credit_carry_p_q;
-  logic                credit_round_p_q;
+  logic [PRODUCT_W-1:0]  product_sum_c_q;
+  logic [PRODUCT_W-1:0]  product_carry_c_q;
+  logic [RATE_SHIFT-1:0] phase_c_q;
+  logic [PRODUCT_W-1:0]  product_sum_p_q;
+  logic [PRODUCT_W-1:0]  product_carry_p_q;
+  logic [RATE_SHIFT-1:0] phase_p_q;
   logic                full_q;
   logic [BUCKET_W-1:0] burst_c_q;
   logic [BUCKET_W-1:0] burst_p_q;
@@ -216,12 +210,12 @@ module fst_meter_refill
   );
 
   always_ff @(posedge gclk) begin
-    credit_sum_c_q    <= sum_c[PRODUCT_W-1:RATE_SHIFT];
-    credit_carry_c_q  <= carry_c[PRODUCT_W-1:RATE_SHIFT];
-    credit_round_c_q  <= round_c[RATE_SHIFT];
-    credit_sum_p_q    <= sum_p[PRODUCT_W-1:RATE_SHIFT];
-    credit_carry_p_q  <= carry_p[PRODUCT_W-1:RATE_SHIFT];
-    credit_round_p_q  <= round_p[RATE_SHIFT];
+    product_sum_c_q   <= sum_c;
+    product_carry_c_q <= carry_c;
+    phase_c_q         <= low_product_c;
+    product_sum_p_q   <= sum_p;
+    product_carry_p_q <= carry_p;
+    phase_p_q         <= low_product_p;
     full_q            <= elapsed_full;
     burst_c_q         <= cbs_selected;
     burst_p_q         <= pbs_selected;
@@ -232,12 +226,12 @@ module fst_meter_refill
     stamp_q           <= now;
   end
 
-  assign credit_sum_c    = credit_sum_c_q;
-  assign credit_carry_c  = credit_carry_c_q;
-  assign credit_round_c  = credit_round_c_q;
-  assign credit_sum_p    = credit_sum_p_q;
-  assign credit_carry_p  = credit_carry_p_q;
-  assign credit_round_p  = credit_round_p_q;
+  assign product_sum_c   = product_sum_c_q;
+  assign product_carry_c = product_carry_c_q;
+  assign phase_c         = phase_c_q;
+  assign product_sum_p   = product_sum_p_q;
+  assign product_carry_p = product_carry_p_q;
+  assign phase_p         = phase_p_q;
   assign full            = full_q;
   assign burst_c         = burst_c_q;
   assign burst_p         = burst_p_q;

@@ -185,12 +185,12 @@ module fst_su
   logic [PROFILES-1:0][RATE_W-1:0]      pir;
   logic [PROFILES-1:0][BUCKET_W-1:0]    cbs;
   logic [PROFILES-1:0][BUCKET_W-1:0]    pbs;
-  logic [CREDIT_W-1:0]                  credit_sum_c;
-  logic [CREDIT_W-1:0]                  credit_carry_c;
-  logic                                 credit_round_c;
-  logic [CREDIT_W-1:0]                  credit_sum_p;
-  logic [CREDIT_W-1:0]                  credit_carry_p;
-  logic                                 credit_round_p;
+  logic [PRODUCT_W-1:0]                 product_sum_c;
+  logic [PRODUCT_W-1:0]                 product_carry_c;
+  logic [RATE_SHIFT-1:0]                phase_c;
+  logic [PRODUCT_W-1:0]                 product_sum_p;
+  logic [PRODUCT_W-1:0]                 product_carry_p;
+  logic [RATE_SHIFT-1:0]                phase_p;
   logic                                 full;
   logic [BUCKET_W-1:0]                  burst_c;
   logic [BUCKET_W-1:0]                  burst_p;
@@ -225,12 +225,12 @@ module fst_su
     .pir               (pir),
     .cbs               (cbs),
     .pbs               (pbs),
-    .credit_sum_c      (credit_sum_c),
-    .credit_carry_c    (credit_carry_c),
-    .credit_round_c    (credit_round_c),
-    .credit_sum_p      (credit_sum_p),
-    .credit_carry_p    (credit_carry_p),
-    .credit_round_p    (credit_round_p),
+    .product_sum_c     (product_sum_c),
+    .product_carry_c   (product_carry_c),
+    .phase_c           (phase_c),
+    .product_sum_p     (product_sum_p),
+    .product_carry_p   (product_carry_p),
+    .phase_p           (phase_p),
     .full              (full),
     .burst_c           (burst_c),
     .burst_p           (burst_p),
@@ -249,12 +249,12 @@ module fst_su
     .operand         (operand_5_q),
     .word            (update_data),
     .poison          (update_poison),
-    .credit_sum_c    (credit_sum_c),
-    .credit_carry_c  (credit_carry_c),
-    .credit_round_c  (credit_round_c),
-    .credit_sum_p    (credit_sum_p),
-    .credit_carry_p  (credit_carry_p),
-    .credit_round_p  (credit_round_p),
+    .product_sum_c   (product_sum_c),
+    .product_carry_c (product_carry_c),
+    .phase_c         (phase_c),
+    .product_sum_p   (product_sum_p),
+    .product_carry_p (product_carry_p),
+    .phase_p         (phase_p),
     .full            (full),
     .burst_c         (burst_c),
     .burst_p         (burst_p),

@@ -10,12 +10,12 @@ module fst_su_update
   input  logic                 poison,
 
   // Refill from cycle 4
-  input  logic [CREDIT_W-1:0]  credit_sum_c,
-  input  logic [CREDIT_W-1:0]  credit_carry_c,
-  input  logic                 credit_round_c,
-  input  logic [CREDIT_W-1:0]  credit_sum_p,
-  input  logic [CREDIT_W-1:0]  credit_carry_p,
-  input  logic                 credit_round_p,
+  input  logic [PRODUCT_W-1:0]  product_sum_c,
+  input  logic [PRODUCT_W-1:0]  product_carry_c,
+  input  logic [RATE_SHIFT-1:0] phase_c,
+  input  logic [PRODUCT_W-1:0]  product_sum_p,
+  input  logic [PRODUCT_W-1:0]  product_carry_p,
+  input  logic [RATE_SHIFT-1:0] phase_p,
   input  logic                 full,
   input  logic [BUCKET_W-1:0]  burst_c,
   input  logic [BUCKET_W-1:0]  burst_p,
@@ -42,64 +42,81 @@ module fst_su_update
   assign state = word[STATE_W-1:0];
   assign swap  = state == operand[2*STATE_W-1:STATE_W];
 
-  // METER: the credit arrives in carry-save form. A credit of 2^26 or more
-  // fills any bucket, and below that its low 26 bits of each part add up
-  // exactly, so the bucket sum, its compares with the burst and the length,
-  // and the charge are each one multi-operand add; only muxes follow them.
-  // The burst's own compare and charge come from cycle 4.
+  // METER: the product arrives in carry-save form with the phase beside
+  // it. Their low ten bits add up to at most two carries into the credit. A
+  // credit of 2^26 or more fills any bucket, and below that the low 26 bits of
+  // each part add up exactly, so the bucket sum, its compares with the burst
+  // and the length, and the charge are each one multi-operand add; only muxes
+  // follow them. The burst's own compare and charge come from cycle 4.
   localparam int WIDE_W = BUCKET_W + 3;
 
-  logic [BUCKET_W-1:0] tc;
-  logic [BUCKET_W-1:0] tp;
-  logic [LENGTH_W-1:0] length;
-  logic [CREDIT_W-1:0] credit_c;
-  logic [CREDIT_W-1:0] credit_p;
-  logic                fill_c;
-  logic                fill_p;
-  logic [BUCKET_W-1:0] sum_c;
-  logic [BUCKET_W-1:0] sum_p;
-  logic [WIDE_W-1:0]   excess_c;
-  logic [WIDE_W-1:0]   excess_p;
-  logic [WIDE_W-1:0]   remain_c;
-  logic [WIDE_W-1:0]   remain_p;
-  logic                cap_c;
-  logic                cap_p;
-  logic [BUCKET_W-1:0] level_c;
-  logic [BUCKET_W-1:0] level_p;
-  logic                short_c;
-  logic                short_p;
-  logic [BUCKET_W-1:0] charged_c;
-  logic [BUCKET_W-1:0] charged_p;
-  color_t              color;
-  logic [BUCKET_W-1:0] next_tc;
-  logic [BUCKET_W-1:0] next_tp;
+  logic [BUCKET_W-1:0]   tc;
+  logic [BUCKET_W-1:0]   tp;
+  logic [LENGTH_W-1:0]   length;
+  logic [RATE_SHIFT+1:0] round_c;
+  logic [RATE_SHIFT+1:0] round_p;
+  logic [1:0]            carry_in_c;
+  logic [1:0]            carry_in_p;
+  logic [CREDIT_W-1:0]   credit_c;
+  logic [CREDIT_W-1:0]   credit_p;
+  logic [BUCKET_W-1:0]   part_sum_c;
+  logic [BUCKET_W-1:0]   part_carry_c;
+  logic [BUCKET_W-1:0]   part_sum_p;
+  logic [BUCKET_W-1:0]   part_carry_p;
+  logic                  fill_c;
+  logic                  fill_p;
+  logic [BUCKET_W-1:0]   sum_c;
+  logic [BUCKET_W-1:0]   sum_p;
+  logic [WIDE_W-1:0]     excess_c;
+  logic [WIDE_W-1:0]     excess_p;
+  logic [WIDE_W-1:0]     remain_c;
+  logic [WIDE_W-1:0]     remain_p;
+  logic                  cap_c;
+  logic                  cap_p;
+  logic [BUCKET_W-1:0]   level_c;
+  logic [BUCKET_W-1:0]   level_p;
+  logic                  short_c;
+  logic                  short_p;
+  logic [BUCKET_W-1:0]   charged_c;
+  logic [BUCKET_W-1:0]   charged_p;
+  color_t                color;
+  logic [BUCKET_W-1:0]   next_tc;
+  logic [BUCKET_W-1:0]   next_tp;
 
   assign tc     = word[TC_LSB +: BUCKET_W];
   assign tp     = word[TP_LSB +: BUCKET_W];
   assign length = operand[LENGTH_W-1:0];
 
-  assign credit_c = credit_sum_c + credit_carry_c + CREDIT_W'(credit_round_c);
-  assign credit_p = credit_sum_p + credit_carry_p + CREDIT_W'(credit_round_p);
+  assign round_c    = (RATE_SHIFT+2)'(product_sum_c[RATE_SHIFT-1:0]) +
+                      (RATE_SHIFT+2)'(product_carry_c[RATE_SHIFT-1:0]) + (RATE_SHIFT+2)'(phase_c);
+  assign round_p    = (RATE_SHIFT+2)'(product_sum_p[RATE_SHIFT-1:0]) +
+                      (RATE_SHIFT+2)'(product_carry_p[RATE_SHIFT-1:0]) + (RATE_SHIFT+2)'(phase_p);
+  assign carry_in_c = 2'(round_c >> RATE_SHIFT);
+  assign carry_in_p = 2'(round_p >> RATE_SHIFT);
+
+  assign credit_c = CREDIT_W'(product_sum_c >> RATE_SHIFT) +
+                    CREDIT_W'(product_carry_c >> RATE_SHIFT) + CREDIT_W'(carry_in_c);
+  assign credit_p = CREDIT_W'(product_sum_p >> RATE_SHIFT) +
+                    CREDIT_W'(product_carry_p >> RATE_SHIFT) + CREDIT_W'(carry_in_p);
   assign fill_c   = full || credit_c >= CREDIT_W'(1) << BUCKET_W;
   assign fill_p   = full || credit_p >= CREDIT_W'(1) << BUCKET_W;
 
-  assign sum_c = tc + credit_sum_c[BUCKET_W-1:0] + credit_carry_c[BUCKET_W-1:0] +
-                 BUCKET_W'(credit_round_c);
-  assign sum_p = tp + credit_sum_p[BUCKET_W-1:0] + credit_carry_p[BUCKET_W-1:0] +
-                 BUCKET_W'(credit_round_p);
+  assign part_sum_c   = product_sum_c[RATE_SHIFT +: BUCKET_W];
+  assign part_carry_c = product_carry_c[RATE_SHIFT +: BUCKET_W];
+  assign part_sum_p   = product_sum_p[RATE_SHIFT +: BUCKET_W];
+  assign part_carry_p = product_carry_p[RATE_SHIFT +: BUCKET_W];
 
-  assign excess_c = WIDE_W'(tc) + WIDE_W'(credit_sum_c[BUCKET_W-1:0]) +
-                    WIDE_W'(credit_carry_c[BUCKET_W-1:0]) + WIDE_W'(credit_round_c) -
-                    WIDE_W'(burst_c);
-  assign excess_p = WIDE_W'(tp) + WIDE_W'(credit_sum_p[BUCKET_W-1:0]) +
-                    WIDE_W'(credit_carry_p[BUCKET_W-1:0]) + WIDE_W'(credit_round_p) -
-                    WIDE_W'(burst_p);
-  assign remain_c = WIDE_W'(tc) + WIDE_W'(credit_sum_c[BUCKET_W-1:0]) +
-                    WIDE_W'(credit_carry_c[BUCKET_W-1:0]) + WIDE_W'(credit_round_c) -
-                    WIDE_W'(length);
-  assign remain_p = WIDE_W'(tp) + WIDE_W'(credit_sum_p[BUCKET_W-1:0]) +
-                    WIDE_W'(credit_carry_p[BUCKET_W-1:0]) + WIDE_W'(credit_round_p) -
-                    WIDE_W'(length);
+  assign sum_c = tc + part_sum_c + part_carry_c + BUCKET_W'(carry_in_c);
+  assign sum_p = tp + part_sum_p + part_carry_p + BUCKET_W'(carry_in_p);
+
+  assign excess_c = WIDE_W'(tc) + WIDE_W'(part_sum_c) + WIDE_W'(part_carry_c) +
+                    WIDE_W'(carry_in_c) - WIDE_W'(burst_c);
+  assign excess_p = WIDE_W'(tp) + WIDE_W'(part_sum_p) + WIDE_W'(part_carry_p) +
+                    WIDE_W'(carry_in_p) - WIDE_W'(burst_p);
+  assign remain_c = WIDE_W'(tc) + WIDE_W'(part_sum_c) + WIDE_W'(part_carry_c) +
+                    WIDE_W'(carry_in_c) - WIDE_W'(length);
+  assign remain_p = WIDE_W'(tp) + WIDE_W'(part_sum_p) + WIDE_W'(part_carry_p) +
+                    WIDE_W'(carry_in_p) - WIDE_W'(length);
 
   assign cap_c = fill_c || !excess_c[WIDE_W-1];
   assign cap_p = fill_p || !excess_p[WIDE_W-1];
