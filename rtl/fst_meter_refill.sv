@@ -186,21 +186,21 @@ module fst_meter_refill
   assign pbs_selected = pbs[profile];
 
   // Registers into cycle 5
-  logic                gclk;
+  logic                  gclk;
   logic [PRODUCT_W-1:0]  product_sum_c_q;
   logic [PRODUCT_W-1:0]  product_carry_c_q;
   logic [RATE_SHIFT-1:0] phase_c_q;
   logic [PRODUCT_W-1:0]  product_sum_p_q;
   logic [PRODUCT_W-1:0]  product_carry_p_q;
   logic [RATE_SHIFT-1:0] phase_p_q;
-  logic                full_q;
-  logic [BUCKET_W-1:0] burst_c_q;
-  logic [BUCKET_W-1:0] burst_p_q;
-  logic                burst_short_c_q;
-  logic                burst_short_p_q;
-  logic [BUCKET_W-1:0] burst_charged_c_q;
-  logic [BUCKET_W-1:0] burst_charged_p_q;
-  logic [STAMP_W-1:0]  stamp_q;
+  logic                  full_q;
+  logic [BUCKET_W-1:0]   burst_c_q;
+  logic [BUCKET_W-1:0]   burst_p_q;
+  logic                  burst_short_c_q;
+  logic                  burst_short_p_q;
+  logic [BUCKET_W-1:0]   burst_charged_c_q;
+  logic [BUCKET_W-1:0]   burst_charged_p_q;
+  logic [STAMP_W-1:0]    stamp_q;
 
   fst_clock_gate u_gate (
     .clk     (clk),
