@@ -96,6 +96,7 @@ def read_def(path):
         layer = re.search(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
         placed = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", statement)
         pin = {
+            "layers": set(re.findall(r"\+\s+LAYER\s+(\S+)", statement)),
             "net": net.group(1) if net else name,
             "direction": direction.group(1) if direction else "INPUT",
             "use": use.group(1) if use else "SIGNAL",
@@ -240,11 +241,19 @@ class Netlist:
                 result.append((component, pin))
         return result
 
+    def repeater(self, component):
+        """A buffer, inverter or delay cell: one input A and one output Y."""
+        if component == "PIN" or component not in self.layout["components"]:
+            return False
+        pins = self.masters.get(self.master(component), {}).get("pins", {})
+        signal = {name: kind for name, kind in pins.items() if name not in ("VDD", "VSS")}
+        return signal == {"A": "INPUT", "Y": "OUTPUT"}
+
     def through_buffers(self, net):
-        """Loads of a net, looking through buffers."""
+        """Loads of a net, looking through buffers and inverters."""
         result = []
         for component, pin in self.loads(net):
-            if component != "PIN" and self.master(component).startswith("BUF") and pin == "A":
+            if pin == "A" and self.repeater(component):
                 result.extend(self.through_buffers(self.net_of.get((component, "Y"))))
             else:
                 result.append((component, pin))
@@ -274,14 +283,12 @@ class Netlist:
         seen = set()
         while net is not None:
             scan_loads = [(c, p) for c, p in self.through_buffers(net)
-                          if p == "SI" or c == "PIN" or self.masters[self.master(c)]["class"] == "BLOCK"]
+                          if p == "SI" or c == "PIN" and p.startswith("scan_out")]
             if len(scan_loads) != 1:
                 return flops, None
             component, pin = scan_loads[0]
             if component == "PIN":
                 return flops, pin
-            if pin != "SI":
-                return flops, f"{component}/{pin}"
             if component in seen:
                 return flops, None
             seen.add(component)
@@ -593,8 +600,8 @@ def check_layers(report, name, layout):
     for pin_name, pin in layout["pins"].items():
         number = layer_number(pin["layer"])
         if pin["use"] in ("POWER", "GROUND"):
-            if name != "top" and pin["layer"] != SUPPLY_PIN_LAYER:
-                problems.append(f"supply pin {pin_name} on {pin['layer']}")
+            if name != "top" and pin["layers"] != {SUPPLY_PIN_LAYER}:
+                problems.append(f"supply pin {pin_name} has shapes on {', '.join(sorted(pin['layers']))}")
         elif number is None or number > limit:
             problems.append(f"{pin_name} on {pin['layer']}")
     for layer in layout["net_layers"]:

@@ -15,4 +15,8 @@ foreach net [[ord::get_db_block] getNets] {
         }
     }
 }
-save_image -resolution $::env(IMAGE_RESOLUTION) $::env(IMAGE_FILE)
+# Tap cells and the partitions' M6 pins hidden as well, which keeps the
+# picture small
+save_image -resolution $::env(IMAGE_RESOLUTION) \
+    -display_option {{Instances/Physical/*} false} -display_option {{Layers/M6} false} \
+    $::env(IMAGE_FILE)

@@ -44,3 +44,11 @@ define_pdn_grid -macro -cells {fst_su fst_stu} -name partitions -voltage_domains
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
 pdngen
+
+# The top is fed at pad areas on its M9 straps (the sign-off power sources),
+# so the M8 straps' ends at the die edge are not kept as supply pins.
+foreach net {VDD VSS} {
+    foreach bterm [[$block findNet $net] getBTerms] {
+        odb::dbBTerm_destroy $bterm
+    }
+}

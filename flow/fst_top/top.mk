@@ -9,8 +9,11 @@ TOP_SCRIPTS    := flow/fst_top
 TOP_PARTITIONS := fst_su fst_stu
 
 # Partition stage that the abstracts are written from: pins (a floorplan with
-# its pins) serves until the partitions are placed.
-ABSTRACT_STAGE ?= placed
+# its pins) serves until the partitions are placed. With PARTITIONS_BUILT=1
+# the partitions' databases are taken as they stand.
+ABSTRACT_STAGE   ?= placed
+ABSTRACT_CTS     ?= 0
+PARTITIONS_BUILT ?= 0
 
 .PHONY: top-synth top-partitions top-abstract top-floorplan top-place top-feeds top-ir \
         top-image top-validate check-floorplan check-floorplan-selftest
@@ -34,7 +37,7 @@ top-synth:
 	$(MAKE) LEVEL=fst_top synth
 
 top-partitions:
-	for part in $(TOP_PARTITIONS); do \
+	@test "$(PARTITIONS_BUILT)" = 1 || for part in $(TOP_PARTITIONS); do \
 	    $(MAKE) LEVEL=$$part $(BUILD)/$$part/$(ABSTRACT_STAGE).odb || exit 1; \
 	done
 
@@ -48,7 +51,7 @@ TOP_VIEWS := $(foreach part,$(TOP_PARTITIONS),$(TOP_ABSTRACT)/$(part).lef \
 define abstract_run
 	ABSTRACT_BLOCK=$(1) ABSTRACT_CORNER=$(2) ABSTRACT_DIR=$(TOP_ABSTRACT) ABSTRACT_LEF=$(3) \
 	ABSTRACT_DB=$(BUILD)/$(1)/$(ABSTRACT_STAGE).odb ABSTRACT_SDC=constraints/$(1).sdc \
-	ABSTRACT_LIBS="$(call top_libs,$(2)) $(MACRO_LIB)" ABSTRACT_CTS=0 \
+	ABSTRACT_LIBS="$(call top_libs,$(2)) $(MACRO_LIB)" ABSTRACT_CTS=$(ABSTRACT_CTS) \
 	$(call pnr_command,$(TOP_SCRIPTS)/abstract.tcl,$(TOP_ABSTRACT)/$(1)_$(2).log) || \
 	    { tail -20 $(TOP_ABSTRACT)/$(1)_$(2).log; exit 1; }
 endef
@@ -62,6 +65,8 @@ $(TOP_ABSTRACT)/%.lef $(TOP_ABSTRACT)/%_SS.lib $(TOP_ABSTRACT)/%_FF.lib &: $(TOP
 	$(call abstract_run,$*,FF,0)
 
 top-abstract: $(TOP_VIEWS)
+
+.SECONDARY: $(foreach part,$(TOP_PARTITIONS),$(TOP_STAMPS)/abstract_$(part).md5)
 
 # ----------------------------------------------------------------------------
 # Floorplan and placement
@@ -138,9 +143,10 @@ check-floorplan-selftest:
 	done
 
 top-image: $(TOP_LAYOUT)/placed.odb $(TOP_SCRIPTS)/image.tcl
-	IMAGE_DEF=$(TOP_LAYOUT)/placed.def IMAGE_FILE=$(abspath $(TOP_LAYOUT))/fst_top.png IMAGE_RESOLUTION=0.4 \
+	IMAGE_DEF=$(TOP_LAYOUT)/placed.def IMAGE_FILE=$(abspath $(TOP_LAYOUT))/fst_top.png IMAGE_RESOLUTION=0.26 \
 	    $(call image_command,$(TOP_SCRIPTS)/image.tcl,$(TOP_LAYOUT)/image.log)
 	@mkdir -p doc/images
+	@test $$(stat -c %s $(TOP_LAYOUT)/fst_top.png) -lt 204800 || { echo "fst_top.png is over 200 KB"; exit 1; }
 	cp $(TOP_LAYOUT)/fst_top.png doc/images/fst_top.png
 
 top-validate:
