@@ -215,26 +215,51 @@ clock by tracing its clock pin back through buffers and clock gates to
 of 10 um from south to north and cut into four chains of equal length, and
 the ``pclk`` flops form one chain. Each chain starts at the buffer of its
 ``scan_in`` bit, and its last ``QN`` drives a new buffer at its ``scan_out``
-bit. The chains of a run are given below.
+bit. The top holds 2,530 flops, of which 2,525 are scan flops and five are
+synchronizer first stages. The chains of the placed top are given below.
 
-===========  =========  ======  ====================================
-Port bit     Clock      Flops   Contents
-===========  =========  ======  ====================================
-20 to 23     clk        611     the top's core flops, four chains
-24           pclk       84      the APB bridge
-0 to 19      clk                the partitions' own chains, through
-                                the top's port buffers
-===========  =========  ======  ====================================
+===========  =========  ==========  ====================================
+Port bit     Clock      Flops       Contents
+===========  =========  ==========  ====================================
+20 to 23     clk        608 to 611  the top's core flops, four chains
+24           pclk       84          the APB bridge
+0 to 19      clk                    the partitions' own chains, through
+                                    the top's port buffers
+===========  =========  ==========  ====================================
 
 7. Placement
 ============
 
-Placement runs at 1.0 GHz at the SS corner with the top's functional
-constraints, which hold 5% derates on cells and nets and 30 ps of setup
-uncertainty, with ideal clocks. The partitions are fixed blocks and are timed
-by their SS views. Global placement is timing-driven, the chains are
-stitched, and repair of slew, capacitance and setup precedes detailed
-placement.
+Placement runs at 1.0 GHz at the SS corner with the top's constraints, which
+hold 5% derates on cells and nets and 30 ps of setup uncertainty, with ideal
+clocks and scan stitched. The partitions are fixed blocks and are timed by
+their SS views. Global placement is timing-driven, the chains are stitched,
+and repair of slew, capacitance and setup precedes detailed placement.
+
+The figures below come from ``make top-place`` on the synthesized top and on
+abstracts written from the partitions' placed databases, before their clock
+trees. They are estimates: the partitions' views have no clock insertion yet,
+and the SRAM inside them has a typical view only.
+
+=====================================  ===================================
+Figure                                 Placed top
+=====================================  ===================================
+Cells of the top (no taps, no blocks)  12,523
+Cell area                              1,819 um2
+Tap cells                              6,795
+Row area of the top                    9,667 um2
+Utilization of the top's rows          20.9% (cells and taps)
+Worst setup slack, SS                  +55.6 ps
+WNS / TNS, SS                          0 / 0 ps
+SU utilization (placed partition)      50.2%
+STU utilization (placed partition)     41.5%
+=====================================  ===================================
+
+The worst path runs from the STU's ``scan_out[1]`` pin (173 ps from its clock
+in the view) through two buffers to ``scan_out[17]``, against the 500 ps
+output budget of the scan ports. The top's own worst register path, into a
+counter of the error report (``dropped_q``), has 112 ps to spare, the result
+ports 203 ps and the request ports 408 ps.
 
 8. Floorplan check
 ==================
