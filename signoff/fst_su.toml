@@ -17,6 +17,15 @@ sdc = ["constraints/fst_su.func.sdc"]
 name = "shift"
 sdc = ["constraints/fst_su.shift.sdc"]
 
+# Partition port budgets: 600 ps outside of the 1 ns stage, from the mean
+# clock arrival, driven and loaded as by the top's registers and buffers
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3.0
+
 [[macro]]
 name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
