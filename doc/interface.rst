@@ -167,7 +167,7 @@ with stamp ``now`` on a word with stamp ``s`` and profile ``p`` works as
 follows.
 
 1. If s > now, or now - s >= 2^36, both buckets become full (tc = CBS, tp =
-   PBS).
+   PBS). Stamps and the count are unsigned 61-bit values.
 2. Otherwise tc becomes min(tc + F_CIR(now) - F_CIR(s), CBS) and tp becomes
    min(tp + F_PIR(now) - F_PIR(s), PBS).
 3. If tp < L the color is red and the buckets keep their refilled values. Otherwise, if
@@ -185,8 +185,8 @@ before the bypassed word arrives.
 * If that slot was an entry-reset write, the profile and stamp of step 1 and 2
   come from the table's reset value, and the buckets from the bypassed word.
 * If it was an entry read, which changes nothing, the refill is as without it.
-* If it was an update, s is taken as now - 1 and the profile as that of the
-  word before that update. The buckets come from the bypassed word.
+* If it was an update, s is taken as (now - 1) mod 2^61 and the profile as
+  that of the word before that update. The buckets come from the bypassed word.
 
 For a METER update behind a METER update this is exactly the rule above,
 because that update stored now - 1 and kept the profile. The rule matters only

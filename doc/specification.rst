@@ -153,15 +153,16 @@ read take part in forwarding like an update.
 3.2 METER refill
 ----------------
 
-The refill of section 4.4 of the interface is computed in cycle 4 from the word
-that forward select chose. For each of CIR and PIR the stage forms the low 54
-bits of now * R and of s * R, shifts each right by 10 and subtracts them modulo
-2^44. The product now * R minus R gives the credit for s = now - 1 without
-another multiplier. When the k = 1 slot is a reset write of the same word, the
-multiplier inputs take the profile and stamp of the reset value instead; that
-match is known from the index compares before cycle 4. Cycle 5 then holds only
-the k = 1 bypass, bucket add, saturation to the burst, the two compares with
-the length and the subtractions.
+The refill of interface section 4.4 is computed in cycle 4. For each of CIR
+and PIR, F(now) - F(s) equals (elapsed * R + (s * R mod 1024)) >> 10, with
+elapsed = now - s, whenever step 2 applies. Only the low 10 bits of s * R and a
+36 by 17 bit product are needed, so no 61-bit multiplier is built. The product
+is registered in carry-save form and added up in cycle 5 beside the k = 1
+bypass, then added to the bucket, saturated to the burst, compared with the
+length and reduced. When the k = 1 slot is a reset write of the same word, the
+rate and stamp come from the reset value, and behind a k = 1 update the stamp
+is now - 1, modulo 2^61. Both matches are known from registered index compares
+before cycle 4.
 
 3.3 Table pipeline
 ------------------
