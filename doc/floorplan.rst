@@ -192,15 +192,17 @@ below.
 =================  ==============  ==============
 Pitch per rail     VDD drop        VSS drop
 =================  ==============  ==============
-45.44 um           2.1 mV (0.31%)  2.1 mV (0.30%)
-90.88 um           4.9 mV (0.70%)  5.9 mV (0.84%)
+45.44 um           4.2 mV (0.60%)  3.4 mV (0.48%)
+90.88 um           6.9 mV (0.98%)  6.0 mV (0.85%)
 =================  ==============  ==============
 
-The estimate takes the M8 and M9 resistance from the extraction rules and
-leaves out the workload's own distribution of power, so sign-off's drop can
-be several times higher. The pitch of 45.44 um keeps the estimate at a
-sixth of the top's share, which covers that uncertainty, while 90.88 um would
-leave less than three times.
+At 45.44 um the worst point lies at cells in the vertical channel, where the
+rails reach the M5 straps, so the drop there is set by the top's own rows
+more than by the feeds. At 90.88 um the drop across the M8 and M9 mesh adds
+0.4 points. The estimate takes the M8 and M9 resistance from the extraction
+rules and leaves out the workload's own distribution of power, so sign-off's
+drop can be higher. The pitch of 45.44 um keeps the estimate at under a third
+of the top's share, which covers that uncertainty.
 
 6. Scan
 =======
