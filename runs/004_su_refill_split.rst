@@ -69,7 +69,9 @@ on a wrong netlist.
 3. Not checked
 ==============
 
-Hold and clock skew wait for the clock tree. The early sign-off run waits for
-the design description of the partition. Utilization is 50% against the 56%
+Hold and clock skew wait for the clock tree. The early sign-off run on the
+placed DEF, with a stand-in design description since the partition's own is
+not written yet, passed lock, taps, exceptions, constrained and sdc in both
+modes (SIGNOFF PARTIAL), once the configuration gave the port budgets. Utilization is 50% against the 56%
 of the plan, because the SU came out at 17,000 cells against an estimate of
 24,000.

@@ -52,5 +52,7 @@ SLVT is 1% of the cells. The four chains hold 496 or 497 flops each.
 
 The chains are ordered from the south, while the STU's scan pins stand in the
 mid-height gap, so each chain's ends are up to 150 um from its pins; shift
-runs at 10 ns, and the scan ports met timing at 1 GHz here. Hold, routing and
-the early sign-off run are not done yet.
+runs at 10 ns, and the scan ports met timing at 1 GHz here. Hold and routing
+are not done yet. The early sign-off run on the placed DEF, with a stand-in
+design description, passed lock, taps, exceptions, constrained and sdc
+(SIGNOFF PARTIAL).
