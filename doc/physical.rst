@@ -80,15 +80,15 @@ on M5 for horizontal edges and M4 for vertical ones, at least two tracks
 apart. The clock pin is placed first at a fixed point, at the end nearest the
 die centre once the top has placed the block.
 
-=========  ============================  ======  ===============  ============
-Level      Ports                         Edge    Stretch (um)     Layer
-=========  ============================  ======  ===============  ============
-fst_su     ``clk``                       south   x = 63.0         M5
-fst_su     all other signal ports        south   x 12.0 to 64.0   M5
-fst_stu    ``clk``                       west    y = 149.4        M4
-fst_stu    ``qm_out``                    east    y 137.0 to 162.0 M4
-fst_stu    all other signal ports        west    y 137.0 to 162.0 M4
-=========  ============================  ======  ===============  ============
+=========  ============================  ======  =================  ======
+Level      Ports                         Edge    Stretch (um)       Layer
+=========  ============================  ======  =================  ======
+fst_su     ``clk``                       south   x = 63.0           M5
+fst_su     all other signal ports        south   x 12.0 to 64.0     M5
+fst_stu    ``clk``                       west    y = 149.4          M4
+fst_stu    ``qm_out``                    east    y 137.0 to 162.0   M4
+fst_stu    all other signal ports        west    y 137.0 to 162.0   M4
+=========  ============================  ======  =================  ======
 
 Pins are placed after the power grid so that they avoid the M5 straps.
 
