@@ -12,14 +12,15 @@
 -- CLOCK_RATIO is the least number of clk edges between two pclk edges, which
 -- is how the model states that the core clock is the faster one.
 
+-- assumptions and design choices; the negative variants override them
 const
-  CLOCK_RATIO         : 4;
-  RESET_PCLK_EDGES    : 3;
+  CLOCK_RATIO          : 4;
+  RESET_PCLK_EDGES     : 3;
   ABORT_WHEN_NOT_READY : true;
-  RDATA_HAS_RESET     : false;
-  LOAD_WHEN_ACK_LOW   : true;
-  CORE_WAITS_SEEN_LOW : true;
-  ADDRESSES           : 3;
+  RDATA_HAS_RESET      : false;
+  LOAD_WHEN_ACK_LOW    : true;
+  CORE_WAITS_SEEN_LOW  : true;
+  ADDRESSES            : 3;
 
 type
   Addr    : 0..ADDRESSES-1;

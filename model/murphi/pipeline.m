@@ -2,7 +2,7 @@
 -- pipeline.m : update pipeline of one table, cycle by cycle
 -- ----------------------------------------------------------------------------
 
--- One rule firing of "clock" is one clk edge. Stage names follow the update
+-- Every "slot" or "idle slot" firing is one clk edge. Stage names follow the update
 -- cycle c of a slot: A holds the address captured at the end of c-3 with the
 -- macro read of that edge, D is the read data register (c-2), O the operand
 -- register (c-1), R the result register (c), whose word the macro write port
@@ -14,6 +14,7 @@
 -- between the tables is where a core reset cuts their pipelines, and that
 -- decides whether an entry reset stays atomic at its index.
 
+-- design choices; the negative variants override them
 const
   VERSIONS          : 2;
   WINDOW            : 4;
