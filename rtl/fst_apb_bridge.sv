@@ -81,11 +81,11 @@ module fst_apb_bridge (
   assign finish_ok = rst_n_sync & req_q & ready_sync & ack_sync;
 
   // Control
-  // After a reset the bridge waits 7 cycles before it starts a transfer. An
-  // access abandoned by the reset can still raise ack for a few core cycles
-  // after req falls, and that ack must have passed the synchronizer before
-  // the idle check, or it would complete the next transfer. 7 cycles cover it
-  // for any clk not slower than pclk.
+  // After a reset, and after a transfer ended because ready fell, the bridge
+  // waits 7 cycles before it starts another. The abandoned access can still
+  // raise ack for a few core cycles after req falls, and that ack must have
+  // passed the synchronizer before the idle check, or it would complete the
+  // next transfer. 7 cycles cover it for any clk not slower than pclk.
   always_ff @(posedge pclk) begin
     if (!rst_n_sync) begin
       holdoff_q <= 3'd0;
@@ -93,7 +93,7 @@ module fst_apb_bridge (
       pready_q  <= 1'b0;
       pslverr_q <= 1'b0;
     end else begin
-      holdoff_q <= holdoff_q + {2'd0, ~armed};
+      holdoff_q <= (req_q & ~ready_sync) ? 3'd0 : holdoff_q + {2'd0, ~armed};
       req_q     <= start | (req_q & ~finish);
       pready_q  <= refuse | finish;
       pslverr_q <= refuse | (finish & (~ready_sync | bus_err));
