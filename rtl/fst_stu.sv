@@ -44,6 +44,7 @@ module fst_stu
   // Reset and port registers
   // --------------------------------------------------------------------------
 
+  logic                      rst_n_port_q;
   logic                      rst_n_q;
   slot_kind_t                kind_q;
   logic [LANES-1:0]          lane_enable_q;
@@ -54,8 +55,12 @@ module fst_stu
   logic [CFG_ADDR_W-1:0]     cfg_addr_q;
   logic [CFG_DATA_W-1:0]     cfg_wdata_q;
 
+  // The lanes run one cycle behind the SUs, and so does their reset: one more
+  // register makes a core reset cut every table after the same slot, which
+  // keeps an entry reset atomic across the SU tables and the lanes.
   always_ff @(posedge clk) begin
-    rst_n_q <= rst_n;
+    rst_n_port_q <= rst_n;
+    rst_n_q      <= rst_n_port_q;
   end
 
   always_ff @(posedge clk) begin
@@ -215,24 +220,26 @@ module fst_stu
   error_kind_t [LANES-1:0]        lane_write_error;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    slot_kind_t          slot_kind;
-    logic [LENGTH_W-1:0] length_4_q;
-    logic [LENGTH_W-1:0] length_5_q;
-    logic [LENGTH_W-1:0] length_6_q;
+    slot_kind_t             slot_kind;
+    logic [LENGTH_W-1:0]    length_4_q;
+    logic [LENGTH_W-1:0]    length_5_q;
+    logic [LENGTH_W-1:0]    length_6_q;
 
     /* verilator lint_off UNUSEDSIGNAL */
-    slot_kind_t          select_kind;
-    logic [DATA_W-1:0]   select_data;
-    error_kind_t         select_error;
-    logic                select_k1_reset;
-    logic                select_k1_update;
-    slot_kind_t          update_kind;
-    logic                update_poison;
+    slot_kind_t             select_kind;
+    logic [DATA_W-1:0]      select_data;
+    error_kind_t            select_error;
+    logic                   select_k1_reset;
+    logic                   select_k1_update;
+    logic [3:0][DATA_W-1:0] candidate_data;
+    logic [3:0]             candidate_select;
+    slot_kind_t             update_kind;
+    logic                   update_poison;
     /* verilator lint_on UNUSEDSIGNAL */
-    logic [DATA_W-1:0]   update_data;
-    logic [DATA_W-1:0]   update_result;
-    logic [DATA_W-1:0]   write_data;
-    logic                write_poison;
+    logic [DATA_W-1:0]      update_data;
+    logic [DATA_W-1:0]      update_result;
+    logic [DATA_W-1:0]      write_data;
+    logic                   write_poison;
 
     // A lane takes part in a slot of any kind only when enabled
     assign slot_kind = lane_enable_q[l] ? kind_q : SLOT_IDLE;
@@ -255,6 +262,8 @@ module fst_stu
       .select_error     (select_error),
       .select_k1_reset  (select_k1_reset),
       .select_k1_update (select_k1_update),
+      .candidate_data   (candidate_data),
+      .candidate_select (candidate_select),
       .update_kind      (update_kind),
       .update_data      (update_data),
       .update_poison    (update_poison),
