@@ -17,25 +17,60 @@ sdc = ["constraints/fst_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/fst_top.shift.sdc"]
 
+# Ports that the locked limits leave out, held to the constraints' budgets:
+# scan, test, clock and reset ports in func, and every port in shift
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3.0
+
 # Partitions, each by its abstract and one timing view per corner
 [[macro]]
 name = "fst_su"
 lef = "build/fst_top/abstract/fst_su.lef"
 gds = "build/fst_su/final.gds"
-lib = { slow = "build/fst_top/abstract/fst_su_SS.lib", fast = "build/fst_top/abstract/fst_su_FF.lib" }
+lib = { slow = "build/fst_top/abstract/fst_su_SS.lib", typical = "build/fst_top/abstract/fst_su_TT.lib", fast = "build/fst_top/abstract/fst_su_FF.lib" }
 
 [[macro]]
 name = "fst_stu"
 lef = "build/fst_top/abstract/fst_stu.lef"
 gds = "build/fst_stu/final.gds"
-lib = { slow = "build/fst_top/abstract/fst_stu_SS.lib", fast = "build/fst_top/abstract/fst_stu_FF.lib" }
+lib = { slow = "build/fst_top/abstract/fst_stu_SS.lib", typical = "build/fst_top/abstract/fst_stu_TT.lib", fast = "build/fst_top/abstract/fst_stu_FF.lib" }
 
 # The SRAM inside both partitions, by the run-time copy of its view
 [[macro]]
 name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib = "build/platform/fakeregfile_128x64.lib"
-model = ["rtl/fakeregfile_128x64.sv"]
+model = ["tb/models/fakeregfile_128x64.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }

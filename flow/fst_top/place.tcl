@@ -40,6 +40,7 @@ report_wns
 report_worst_slack -max
 report_design_area
 
+global_connect
 write_db $build_dir/placed.odb
 write_def $build_dir/placed.def
 write_verilog $build_dir/placed.v

@@ -54,6 +54,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus $status
     incr swapped
 }
+global_connect
 puts "scan_swap: $swapped flops swapped, [llength $kept] synchronizer first stages kept"
 foreach name $kept {
     puts "scan_swap: kept $name"

@@ -45,7 +45,7 @@ top-partitions:
 # Partition abstracts: one LEF each, one timing view per corner and session
 # ----------------------------------------------------------------------------
 TOP_VIEWS := $(foreach part,$(TOP_PARTITIONS),$(TOP_ABSTRACT)/$(part).lef \
-               $(TOP_ABSTRACT)/$(part)_SS.lib $(TOP_ABSTRACT)/$(part)_FF.lib)
+               $(foreach corner,SS TT FF,$(TOP_ABSTRACT)/$(part)_$(corner).lib))
 
 # $(1) partition, $(2) corner, $(3) 1 to write the LEF too
 define abstract_run
@@ -59,9 +59,11 @@ endef
 $(TOP_STAMPS)/abstract_%.md5: FORCE | top-partitions $(MACRO_LIB)
 	$(call stamp,$(BUILD)/$*/$(ABSTRACT_STAGE).odb constraints/$*.sdc $(TOP_SCRIPTS)/abstract.tcl $(MACRO_LIB),$(ABSTRACT_STAGE))
 
-$(TOP_ABSTRACT)/%.lef $(TOP_ABSTRACT)/%_SS.lib $(TOP_ABSTRACT)/%_FF.lib &: $(TOP_STAMPS)/abstract_%.md5
+$(TOP_ABSTRACT)/%.lef $(TOP_ABSTRACT)/%_SS.lib $(TOP_ABSTRACT)/%_TT.lib $(TOP_ABSTRACT)/%_FF.lib &: \
+        $(TOP_STAMPS)/abstract_%.md5
 	@mkdir -p $(TOP_ABSTRACT)
 	$(call abstract_run,$*,SS,1)
+	$(call abstract_run,$*,TT,0)
 	$(call abstract_run,$*,FF,0)
 
 top-abstract: $(TOP_VIEWS)
