@@ -457,24 +457,29 @@ are asynchronous. The modes are given below.
 9.2 Core reset
 --------------
 
-``rst_n`` is synchronized in two stages and distributed through two more
-register stages to every part of the core, the partitions included, so all
-core registers take the reset in the same cycle. Both the assertion and the
-release are synchronous. No flip-flop has an asynchronous clear.
+``rst_n`` is synchronized in two stages and distributed through further
+register stages to every part of the core, so that a core reset cuts every
+table after the same slot. Both the assertion and the release are synchronous.
+No flip-flop has an asynchronous clear.
 
-Let edge a be a rising edge of ``clk`` that samples ``rst_n`` low. The core's
-registers are cleared at edge a + 4. A request sampled at edge u is accepted if
-``rst_n`` was sampled high at edge u - 4. So the first request accepted after a
-reset is the one sampled 4 edges after the first edge that samples ``rst_n``
-high.
+Let edge a be a rising edge of ``clk`` that samples ``rst_n`` low. The core is
+cleared from edge a + 4. A request sampled at edge u is accepted if ``rst_n``
+was sampled high at edge u - 4. So the first request accepted after a reset is
+the one sampled 4 edges after the first edge that samples ``rst_n`` high.
 
 A core reset alone clears the pipelines and every core register and keeps the
 macros' contents. For the first edge a that samples ``rst_n`` low:
 
-* an accepted SU update sampled at edge u is written if u + 5 < a + 4, and an
-  STU update if u + 6 < a + 4; other updates in flight are lost;
+* an accepted update sampled at edge u is written in every table it touches if
+  u + 5 < a + 4, and in none of them otherwise;
 * a result is returned only if u + 9 < a + 4;
-* an entry-reset sequence or entry read in progress is abandoned.
+* an entry-reset write or entry read is written likewise, and a sequence or
+  entry read in progress is abandoned;
+* a stored error whose write-back was cut stays in the table and is counted
+  again by the next slot that decodes it.
+
+``rst_n`` must be held low for at least three ``pclk`` cycles, so that the
+bridge sees the core's reset.
 
 While the core is in reset, requests are ignored and ``res_valid`` is low.
 
@@ -483,7 +488,9 @@ While the core is in reset, requests are ignored and ``res_valid`` is low.
 
 ``presetn`` is synchronized in two stages in the ``pclk`` domain. While the
 bridge is in reset, ``apb_pready`` is low and no transfer is taken. A transfer
-whose setup or access phase is present when the bridge leaves reset is served.
+whose setup or access phase is present when the bridge leaves reset is served,
+7 ``pclk`` cycles after the reset ends. ``apb_prdata`` is zero except in the
+cycle in which ``apb_pready`` is high.
 
 An APB reset alone abandons the transfer in progress. The core performs either
 the whole register write or none of it, and the core's registers keep their

@@ -224,10 +224,13 @@ and otherwise the update's own choice of the previous cycle.
 The clocks and modes are those of the interface (section 9.1). ``rst_n`` passes
 a two-stage synchronizer (``fst_reset_sync``) clocked by ``clk``, which asserts
 and releases synchronously, then one distribution register in the top and one
-more register at each user: every partition and each region of the top. So
-every core flip-flop sees the same reset in the same cycle, four edges after
-the edge that sampled ``rst_n``. The partitions' ``rst_n`` port carries the
-output of the top's distribution register. ``presetn`` passes its own
+more register at each user: every SU and each region of the top. Their
+flip-flops take the reset four edges after the edge that sampled ``rst_n``.
+The STU registers its ``rst_n`` twice and takes the reset one edge later, as it
+takes its slots one cycle later, so that a core reset cuts every table after
+the same slot. Otherwise an entry-reset write that had reached the SU write
+ports would be written in the SUs and lost in the lanes. The partitions'
+``rst_n`` port carries the output of the top's distribution register. ``presetn`` passes its own
 two-stage synchronizer clocked by ``pclk``. No flip-flop has an asynchronous
 clear, because no ASAP7 scan flip-flop has one, and because an asynchronous
 assertion could stop some registers one cycle before others and corrupt a
@@ -236,23 +239,30 @@ write in flight.
 4.1 Register handshake
 ----------------------
 
-The bridge on ``pclk`` captures the address, direction and write data of a
-transfer into holding registers, which have no reset and are loaded only when
-the bridge is idle and its synchronized copy of ``ack`` is low. It then raises
-``req``. The core acts on ``req`` only after it has seen ``req`` low since its
-own reset. It performs the access once, holds the read data and error stable,
-and raises ``ack``. The bridge completes the transfer when it sees ``ack``,
-drops ``req``, and the core drops ``ack`` when it sees ``req`` low. Each
-direction passes a two-flop synchronizer (``fst_sync``). The core's ready state
-passes a third synchronizer into ``pclk``. While it is low, the bridge ends a
-transfer at once with ``apb_pslverr`` and drops ``req``. ``presetn`` resets the
-bridge's control but not its holding registers, and after the reset the bridge
-starts a new transfer only when the synchronized ``ack`` is low.
+The bridge on ``pclk`` takes a transfer when ``apb_psel`` is high and it is
+idle. It captures the address, direction and write data into holding
+registers, which have no reset and are loaded only while its synchronized copy
+of ``ack`` is low, and then raises ``req``. It raises ``apb_pready`` only in an
+access phase, so ``apb_penable`` needs no decoding. On the core side,
+``fst_reg_port`` acts on ``req`` only after it has seen ``req`` low since its
+own reset, and that seen-low flag is also the ready state sent back to the
+bridge. It copies address, direction and data when it issues the access to the
+register block, performs it once, holds the read data and error stable and
+raises ``ack``. If ``req`` falls during the access, it sends no ``ack``. The
+bridge completes the transfer when it sees ``ack`` and drops ``req``, and the
+core drops ``ack`` when it sees ``req`` low. Each direction and the ready state
+pass a two-flop synchronizer (``fst_sync``) without reset. While the
+synchronized ready is low, the bridge ends a transfer at once with
+``apb_pslverr`` and drops ``req``.
 
-The design relies on one timing fact: the core's synchronizer takes at most
-two ``clk`` cycles, which is less than the bridge's shortest restart after
-``presetn`` (two ``pclk`` synchronizer cycles and an APB setup phase), since
-``clk`` is never slower than ``pclk``.
+After ``presetn``, and after a transfer that ended because ready fell, the
+bridge waits 7 ``pclk`` cycles before it takes the next transfer. Without this
+wait, a late ``ack`` of the abandoned access could complete the next transfer.
+Simulation found that case at clock ratios of 1.35 and 2, and the protocol
+model found it for ratios below 4 (models document, section 4.2). With the
+wait, directed and random simulation passes at ratios from 1 to 10, and any
+length of core reset. The protocol model covers the ratio of 4 and more, which
+holds in both modes.
 
 Register accesses to a partition travel over the register bus (``cfg_sel``,
 ``cfg_write``, ``cfg_addr``, ``cfg_wdata``) with a fixed latency. Each
