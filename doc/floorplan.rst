@@ -297,3 +297,24 @@ scan           four chains in each partition, chains 20 to 24 at the top by
 layers         partition signals on M1 to M6 and supply pins on M6, top
                signals on M1 to M7
 =============  ===============================================================
+
+9. Sign-off configuration
+=========================
+
+``signoff/fst_top.toml`` names the top's netlist, layout and modes, and
+includes the locked limits and the feed points. Each partition enters as a
+macro with its abstract, its GDS and a slow, typical and fast view, and the
+SRAM inside them with the run-time copy of its view and its model. The locked
+limits give budgets for the request, result, report and APB ports in
+``func``. The configuration adds those that the constraints set for the
+other ports, listed below, so that every port is held to a budget in both
+modes.
+
+===========================  ======  =============  ==============  ==================
+Ports                        Mode    Input (ns)     Output (ns)     Driver, load
+===========================  ======  =============  ==============  ==================
+``scan_*``                   func    0 to 0.45      0 to 0.50       BUFx4, 3 fF
+``scan_en``, ``test_mode``   func    0 to 0.45                      BUFx4
+clocks and resets            func                                   BUFx4
+every port                   shift   0 to 0.45      0 to 0.50       BUFx4, 3 fF
+===========================  ======  =============  ==============  ==================
