@@ -285,10 +285,10 @@ per ``pclk`` edge this cannot happen.
 
 Stale ready after a short core reset (variant ``handshake-short-reset``). A
 core reset shorter than the ``pclk`` synchronizer delay ends before the bridge
-sees ready fall. The bridge loads a write, the core (ready again and having
-seen ``req`` low) performs it, and then the late low ready makes the bridge end
+sees ready fall. The bridge loads a transfer, the core (ready again and
+having seen ``req`` low) performs it, and then the late low ready makes the bridge end
 the transfer with pslverr and drop ``req`` without waiting for ``ack``. The
-``ack`` of that write then completes the next transfer, which was never
+``ack`` of that transfer then completes the next transfer, which was never
 performed. Holding ``rst_n`` low for at least three ``pclk`` periods removes
 this at every clock ratio.
 
@@ -386,8 +386,8 @@ synchronizer's first flop for one edge.
          sample after release resolved late; next APB read
          started at the first possible cycle
    T11   ``rst_n`` asserted for three ``pclk`` periods        no transfer completes on another transfer's
-         during the setup phase of an APB write, then an      ``ack``; the write ends with pslverr or is
-         APB read right after                                 performed once
+         during the setup phase of an APB read, then a        ``ack``; the first read ends with pslverr or
+         second read right after                              returns its own address's data
    T12   ``rst_n`` pulse while a transfer waits for ``ack``   pslverr, then the next transfer completes
    T13   APB read to an unmapped address                      pslverr with the access performed once
    T14   core reset right after the core acknowledges a       the read returns its own address's data, or
