@@ -197,6 +197,7 @@ def main():
     failed = status != 0 or not done or not release
     released = {"clk": int(release.group(1)), "pclk": int(release.group(2))} if release else {}
     print(f"{'Output':<16} {'Clock':<5} {'Width':>5} {'Known from':>10} {'Samples':>8}  Result")
+    faults = []
     for name, clock in JUDGED + REPORTED:
         values = samples.get(name, [])
         judged = [(edge, value) for edge, value in values if edge >= JUDGE_FROM[clock]]
@@ -220,14 +221,15 @@ def main():
             failed |= bool(problems)
         else:
             result = "not judged"
-        print(f"{name:<16} {clock:<5} {width:>5} {known_from:>10} {len(values):>8}  {result}"
-              + (": " + "; ".join(problems) if problems else ""))
+        print(f"{name:<16} {clock:<5} {width:>5} {known_from:>10} {len(values):>8}  {result}")
+        faults += [f"FAIL reset:{name}: {problem}" for problem in problems]
 
     if released:
         print(f"resets released after {released['clk']} clk and {released['pclk']} pclk edges; judged from "
               f"edge {JUDGE_FROM['clk']} of clk and {JUDGE_FROM['pclk']} of pclk to the end of the run")
     if status != 0 or not done or not release:
-        print(f"FAIL reset: the simulation ended with status {status} before its end; see {log_path}")
+        faults.append(f"FAIL reset:run: the simulation ended with status {status} before its end; see {log_path}")
+    print("\n".join(faults))
     print("FAIL reset" if failed else "PASS reset")
     return 1 if failed else 0
 

@@ -585,6 +585,7 @@ def main():
     # Judgement
     failed = status != 0 or not complete
     print(f"{'Chain':>5} {'Clock':>6} {'Flops':>6} {'Inv':>4} {'Out after':>10}  Result")
+    faults = []
     for chain in chains:
         bit, length = chain["bit"], chain["length"]
         known = [edge for edge in sorted(samples) if samples[edge][bit] in "01"]
@@ -609,19 +610,21 @@ def main():
                                 f"first after {wrong[0]} edges")
         result = "FAIL" if problems or not complete else "PASS"
         failed |= result == "FAIL"
-        print(f"{bit:>5} {'/'.join(chain['clocks']):>6} {length:>6} {chain['inversions']:>4} {first if first else '-':>10}  {result}"
-              + (": " + "; ".join(problems) if problems else ""))
+        print(f"{bit:>5} {'/'.join(chain['clocks']):>6} {length:>6} {chain['inversions']:>4} "
+              f"{first if first else '-':>10}  {result}")
+        faults += [f"FAIL scan:chain{bit}: {problem}" for problem in problems]
 
     chained = sum(chain["length"] for chain in chains)
     print(f"{len(chains)} chains, {chained} flops on chains, {flops} scan flops in the design, "
           f"lengths {min(chain['length'] for chain in chains)} to {max(chain['length'] for chain in chains)}, "
           f"{edges} shift edges")
     if chained != flops:
-        print(f"FAIL scan: {flops - chained} scan flops are on no chain")
+        faults.append(f"FAIL scan:flops: {flops - chained} scan flops are on no chain")
         failed = True
     if status != 0 or not complete:
-        print(f"FAIL scan: the simulation ended with status {status} after {len(samples)} of {edges} edges; "
-              f"see {log_path}")
+        faults.append(f"FAIL scan:run: the simulation ended with status {status} after {len(samples)} of "
+                      f"{edges} edges; see {log_path}")
+    print("\n".join(faults))
     print("FAIL scan" if failed else "PASS scan")
     return 1 if failed else 0
 
