@@ -336,9 +336,9 @@ def check_settings(report, top_settings, partition_settings):
             problems.append(f"scan_chains {settings.get('scan_chains', 'missing')}")
         if "scan_max_length" not in settings or int(settings["scan_max_length"]) > MAX_CHAIN_LENGTH:
             problems.append(f"scan_max_length {settings.get('scan_max_length', 'missing')}")
-        layer = settings.get("max_routing_layer")
-        if layer is not None and layer != TOP_LAYER[name]:
-            problems.append(f"max_routing_layer {layer}")
+        layers = settings.get("route_signal_layers", settings.get("max_routing_layer"))
+        if layers is not None and layers.split("-")[-1] != TOP_LAYER[name]:
+            problems.append(f"signal routing up to {layers.split('-')[-1]}")
         report.result(f"settings:{name}", not problems, "; ".join(problems) or
                       f"{settings['scan_chains']} chains of at most {settings['scan_max_length']}")
 
