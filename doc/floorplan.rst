@@ -263,6 +263,32 @@ output budget of the scan ports. The top's own worst register path, into a
 counter of the error report (``dropped_q``), has 112 ps to spare, the result
 ports 203 ps and the request ports 408 ps.
 
+7.1 Routing estimate
+--------------------
+
+A global route of the placed top on M2 to M7 (``make top-route-estimate``,
+with the platform's 25% adjustment) finds 5% of the die over capacity, up to
+3.2 times it, and reads -40.6 ps of worst slack and -302 ps of TNS on its
+wires. The table below gives where the overflow lies.
+
+=====================  ==================
+Region                 Share of overflow
+=====================  ==================
+Horizontal channel     64%
+Over the partitions    23%
+Vertical channel       13%
+Strips and gap         under 1%
+=====================  ==================
+
+The horizontal channel is 10.84 um high and the only horizontal passage
+between the west strip, the SUs' pin edges and the STU, so it carries the
+request buses, the register bus and, where the placer puts the result
+registers near the channel's crossing, the results as well. Over the
+partitions only M7 is free, so any horizontal demand there is overflow.
+Routing therefore needs the result registers kept on paths that rise on M7
+over the SUs, and the STU's west pins, which now span 30 um against the
+channel's 10.84 um, gathered into the channel's height on M4 and M6.
+
 8. Floorplan check
 ==================
 

@@ -15,7 +15,7 @@ ABSTRACT_STAGE   ?= placed
 ABSTRACT_CTS     ?= 0
 PARTITIONS_BUILT ?= 0
 
-.PHONY: top-synth top-partitions top-abstract top-floorplan top-place top-feeds top-ir \
+.PHONY: top-synth top-partitions top-abstract top-floorplan top-place top-route-estimate top-feeds top-ir \
         top-image top-validate check-floorplan check-floorplan-selftest
 
 # ----------------------------------------------------------------------------
@@ -105,6 +105,12 @@ $(TOP_LAYOUT)/placed.odb: $(TOP_LAYOUT)/floorplan.odb $(TOP_STAMPS)/placed.md5
 
 top-floorplan: $(TOP_LAYOUT)/floorplan.odb
 top-place: $(TOP_LAYOUT)/placed.odb
+
+# Global route of the placed top, for its congestion and timing
+top-route-estimate: $(TOP_LAYOUT)/placed.odb
+	$(call pnr_command,$(TOP_SCRIPTS)/route_estimate.tcl,$(TOP_LAYOUT)/route_estimate.log) || \
+	    { tail -20 $(TOP_LAYOUT)/route_estimate.log; exit 1; }
+	@grep -h "GRT-9012\|worst slack\|^tns" $(TOP_LAYOUT)/route_estimate.log
 
 # ----------------------------------------------------------------------------
 # Supply feed points and the drop estimate
