@@ -70,12 +70,13 @@ def copy_rtl(source, folder, drops):
         path = os.path.join(folder, name)
         with open(path) as handle:
             lines = handle.readlines()
-        kept = [text for text in lines if text.strip() != line.strip()]
+        # Spaces are left out of the comparison, so that a case needs none
+        kept = [text for text in lines if "".join(text.split()) != "".join(line.split())]
         if len(lines) - len(kept) != 1:
             raise InputError(f"'{line.strip()}' is on {len(lines) - len(kept)} lines of {name}, not one")
         with open(path, "w") as handle:
             handle.writelines(kept)
-        print(f"dropped from {name}: {line.strip()}")
+        print(f"dropped from {name}: {''.join(text for text in lines if text not in kept).strip()}")
 
 
 def write_bench(folder, top, ports):
@@ -229,7 +230,8 @@ def main():
               f"edge {JUDGE_FROM['clk']} of clk and {JUDGE_FROM['pclk']} of pclk to the end of the run")
     if status != 0 or not done or not release:
         faults.append(f"FAIL reset:run: the simulation ended with status {status} before its end; see {log_path}")
-    print("\n".join(faults))
+    for fault in faults:
+        print(fault)
     print("FAIL reset" if failed else "PASS reset")
     return 1 if failed else 0
 

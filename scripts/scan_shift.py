@@ -624,7 +624,8 @@ def main():
     if status != 0 or not complete:
         faults.append(f"FAIL scan:run: the simulation ended with status {status} after {len(samples)} of "
                       f"{edges} edges; see {log_path}")
-    print("\n".join(faults))
+    for fault in faults:
+        print(fault)
     print("FAIL scan" if failed else "PASS scan")
     return 1 if failed else 0
 

@@ -101,6 +101,7 @@ def main():
         return 1
 
     failed = False
+    faults = []
     print(f"{'Level':<10} {'LVT':>7} {'RVT':>7} {'SLVT':>7} {'Cells':>7} {'SLVT %':>7}  Limit  Result")
     for entry in args.level:
         level, _, path = entry.partition("=")
@@ -116,7 +117,9 @@ def main():
 
         share = 100.0 * counts["SL"] / total
         result = "PASS" if share <= args.limit else "FAIL"
-        failed |= result == "FAIL"
+        if result == "FAIL":
+            faults.append(f"FAIL slvt:{level}: {share:.1f}% of {total} cells are SLVT, over {args.limit:.0f}%")
+            failed = True
         print(f"{level:<10} {counts['L']:>7} {counts['R']:>7} {counts['SL']:>7} {total:>7} {share:>7.1f}"
               f"  {args.limit:>5.0f}  {result}")
         notes = [f"{physical} taps, fillers and decaps left out"]
@@ -126,7 +129,7 @@ def main():
             notes.append(f"above the repair target of {TARGET_PCT:.0f}%")
         print(f"{'':<10} {path}: " + "; ".join(notes))
 
-    print("FAIL slvt" if failed else "PASS slvt")
+    print("\n".join(faults + ["FAIL slvt" if failed else "PASS slvt"]))
     return 1 if failed else 0
 
 
