@@ -12,7 +12,7 @@ SIM_COMMAND ?=
 # Layout stage that the scan and SLVT checks read: placed, or final once routed
 CHECK_STAGE_FILE ?= placed
 
-.PHONY: check-scan check-reset check-slvt check-ir flat-timing checks-all \
+.PHONY: check-scan check-reset check-reset-gates check-slvt check-ir flat-timing checks-all \
         check-scan-selftest check-reset-selftest check-slvt-selftest check-ir-selftest \
         flat-timing-selftest checks-selftest
 
@@ -48,6 +48,10 @@ RESET_SIM = python3 scripts/reset_sim.py --top fst_top --rtl-dir $(RTL_DIR) --ma
 
 check-reset:
 	$(RESET_SIM) --work $(CHECKS_DIR)/reset/fst_top
+
+# The same on the netlists of the layout stage, where no if statement hides an unknown
+check-reset-gates:
+	$(RESET_SIM) --work $(CHECKS_DIR)/reset/gates $(SCAN_NETLISTS_fst_top)
 
 # ----------------------------------------------------------------------------
 # SLVT share of each level
@@ -97,7 +101,7 @@ flat-timing: $(MACRO_LIB)
 # All checks
 # ----------------------------------------------------------------------------
 checks-all:
-	@failed=0; for target in check-scan check-reset check-slvt check-ir flat-timing; do \
+	@failed=0; for target in check-scan check-reset check-reset-gates check-slvt check-ir flat-timing; do \
 	    $(MAKE) --no-print-directory $$target || failed=1; \
 	done; test $$failed = 0
 

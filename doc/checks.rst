@@ -18,18 +18,20 @@ parsed is a failure.
 
 The make targets are given below. They are defined in ``checks.mk``.
 
-=================  ========================  ====================================  ==============
-Target             Script                    Reads                                 Limit
-=================  ========================  ====================================  ==============
-``check-scan``     ``scan_shift.py``         stitched netlist of each level        every chain
-``check-reset``    ``reset_sim.py``          RTL of ``fst_top`` and below          every listed
-                                                                                   output
-``check-slvt``     ``slvt_share.py``         placed or routed DEF of each level    32% a level
-``check-ir``       ``ir_sum.py``             sign-off report of each level         3% a rail
-``flat-timing``    ``flat_timing.tcl``       final netlists and parasitics         0 ps slack
-=================  ========================  ====================================  ==============
+=======================  ===================  ====================================  ============
+Target                   Script               Reads                                 Limit
+=======================  ===================  ====================================  ============
+``check-scan``           ``scan_shift.py``    stitched netlist of each level        every chain
+``check-reset``          ``reset_sim.py``     RTL of ``fst_top`` and below          listed
+                                                                                    outputs
+``check-reset-gates``    ``reset_sim.py``     netlists of every level               listed
+                                                                                    outputs
+``check-slvt``           ``slvt_share.py``    placed or routed DEF of each level    32% a level
+``check-ir``             ``ir_sum.py``        sign-off report of each level         3% a rail
+``flat-timing``          ``flat_timing.tcl``  final netlists and parasitics         0 ps slack
+=======================  ===================  ====================================  ============
 
-``make checks-all`` runs all five and ``make checks-selftest`` runs the cases
+``make checks-all`` runs all six and ``make checks-selftest`` runs the cases
 of section 6. The simulator is reached through ``SIM_COMMAND`` and the timer
 through ``pnr_command``, both from ``tools/tools.mk``. The scan and SLVT
 checks read the stage that ``CHECK_STAGE_FILE`` names (``placed`` by default,
@@ -120,10 +122,17 @@ Every judged output passed. ``res_valid`` is known from ``clk`` edge 5,
 ``res_su_value`` from edge 5 and ``apb_pready`` and ``apb_pslverr`` from
 ``pclk`` edge 3.
 
-Note that an ``if`` or ``case`` on an unknown condition takes its ``else``
-branch in RTL simulation, so an output can appear known here where the
-netlist would carry the unknown further. The check leaves out a reset in the
-middle of traffic, one reset without the other and the macros' contents.
+An ``if`` or ``case`` on an unknown condition takes its ``else`` branch in
+RTL simulation, so an output can appear known in the RTL where the netlist
+would carry the unknown further. ``check-reset-gates`` therefore runs the same
+testbench on the netlists of the layout stage (the top's and the partitions',
+with the cell models of section 1), where every gate passes an unknown on.
+On the placed netlists every judged output was known and zero from ``clk``
+edge 5 (``qm_report`` from edge 6, one register later in the STU) and from
+``pclk`` edge 3, as in the interface document's reset timing.
+
+The check leaves out a reset in the middle of traffic, one reset without the
+other and the macros' contents.
 
 3. SLVT share
 =============

@@ -2,10 +2,10 @@
 # ----------------------------------------------------------------------------
 # reset_sim.py : four-state reset simulation of the top level
 # ----------------------------------------------------------------------------
-"""Simulates the RTL of fst_top from an unknown state through both resets
-with no requests, and checks that every control output is known, and at its
-idle value, from a few edges into each reset on. Prints one line per output
-and a PASS or FAIL line; exits 1 on any failure."""
+"""Simulates the RTL of fst_top, or its netlists, from an unknown state
+through both resets with no requests, and checks that every control output
+is known, and at its idle value, from a few edges into each reset on. Prints
+one line per output and a PASS or FAIL line; exits 1 on any failure."""
 
 import argparse
 import glob
@@ -15,6 +15,8 @@ import shlex
 import shutil
 import subprocess
 import sys
+
+import scan_shift
 
 # Judged outputs: each must be known and zero at every sample of its clock
 JUDGED = (
@@ -159,24 +161,38 @@ def main():
     parser.add_argument("--work", required=True, help="run folder")
     parser.add_argument("--drop", action="append", default=[], metavar="FILE:LINE",
                         help="remove this line from a copy of the RTL first")
+    parser.add_argument("--netlist", action="append", default=[],
+                        help="simulate these netlists, the top's first, in place of the RTL")
     args = parser.parse_args()
 
     try:
         if "{top}" not in args.simulator or "{files}" not in args.simulator:
             raise InputError("no simulator command with {top} and {files} (SIM_COMMAND)")
         os.makedirs(args.work, exist_ok=True)
-        rtl = os.path.join(os.path.abspath(args.work), "rtl")
-        copy_rtl(args.rtl_dir, rtl, args.drop)
-        sources = sorted(glob.glob(os.path.join(rtl, "*_pkg.sv")))
-        sources += sorted(path for path in glob.glob(os.path.join(rtl, "*.sv")) if path not in sources)
-        kit = sorted(glob.glob(os.path.join(args.kit_models, "asap7sc7p5t_SEQ_RVT_*.v")))
-        if len(kit) != 1:
-            raise InputError(f"no single sequential cell model in {args.kit_models}")
-        ports = read_ports(os.path.join(rtl, f"{args.top}.sv"), args.top)
+        if args.netlist:
+            modules = {}
+            for path in args.netlist:
+                modules.update(scan_shift.read_netlist(path))
+            if args.top not in modules:
+                raise InputError(f"no module {args.top} in the netlists")
+            top = modules[args.top]
+            ports = [(top.directions[top.bits(name)[0]], name) for name in top.ports]
+            kit = scan_shift.model_files(modules, args.macro_model, args.kit_models,
+                                         os.path.join(args.work, "models"))
+            sources = [os.path.abspath(path) for path in args.netlist]
+        else:
+            rtl = os.path.join(os.path.abspath(args.work), "rtl")
+            copy_rtl(args.rtl_dir, rtl, args.drop)
+            sources = sorted(glob.glob(os.path.join(rtl, "*_pkg.sv")))
+            sources += sorted(path for path in glob.glob(os.path.join(rtl, "*.sv")) if path not in sources)
+            kit = sorted(glob.glob(os.path.join(args.kit_models, "asap7sc7p5t_SEQ_RVT_*.v")))
+            if len(kit) != 1:
+                raise InputError(f"no single sequential cell model in {args.kit_models}")
+            ports = read_ports(os.path.join(rtl, f"{args.top}.sv"), args.top)
         bench = write_bench(args.work, args.top, ports)
         files = kit + [os.path.abspath(path) for path in args.macro_model] + sources + [os.path.abspath(bench)]
         with open(os.path.join(args.work, "files.f"), "w") as handle:
-            handle.write("\n".join(files) + "\n")
+            handle.write("\n".join(os.path.abspath(path) for path in files) + "\n")
 
         command = args.simulator.format(top="reset_tb", files="files.f")
         log_path = os.path.join(args.work, "sim.log")
@@ -185,7 +201,7 @@ def main():
                                     stderr=subprocess.STDOUT).returncode
         with open(log_path) as log:
             text = log.read()
-    except (InputError, OSError) as error:
+    except (InputError, scan_shift.InputError, OSError) as error:
         print(f"FAIL reset: {error}")
         return 1
 

@@ -437,6 +437,20 @@ def write_models(kit_dir, folder, masters):
     return paths
 
 
+# Models of every cell of the netlists that no netlist or macro model defines
+def model_files(modules, macro_models, kit_dir, folder):
+    defined = set()
+    for path in macro_models:
+        with open(path) as handle:
+            defined.update(re.findall(r"^\s*module\s+(\w+)", handle.read(), re.M))
+    masters = {}
+    for module in modules.values():
+        for master, _, pins, _ in module.instances:
+            if master not in modules and master not in defined:
+                masters[master] = masters.get(master, False) or any(pins.values())
+    return write_models(kit_dir, folder, masters)
+
+
 # ----------------------------------------------------------------------------
 # Testbench
 # ----------------------------------------------------------------------------
@@ -551,16 +565,7 @@ def main():
             for row in pattern:
                 handle.write("".join(str(value) for value in reversed(row)) + "\n")
 
-        defined = set()
-        for path in args.macro_model:
-            with open(path) as handle:
-                defined.update(re.findall(r"^\s*module\s+(\w+)", handle.read(), re.M))
-        masters = {}
-        for module in modules.values():
-            for master, _, pins, _ in module.instances:
-                if master not in modules and master not in defined:
-                    masters[master] = masters.get(master, False) or any(pins.values())
-        files = write_models(args.kit_models, os.path.join(args.work, "models"), masters)
+        files = model_files(modules, args.macro_model, args.kit_models, os.path.join(args.work, "models"))
         files += [os.path.abspath(path) for path in netlists + args.macro_model]
         files.append(write_bench(design, args.work, width, edges))
         with open(os.path.join(args.work, "files.f"), "w") as handle:
