@@ -102,7 +102,7 @@ flat-timing: $(MACRO_LIB)
 # ----------------------------------------------------------------------------
 checks-all:
 	@failed=0; for target in check-scan check-reset check-reset-gates check-slvt check-ir flat-timing; do \
-	    $(MAKE) --no-print-directory $$target || failed=1; \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed=1; \
 	done; test $$failed = 0
 
 # ----------------------------------------------------------------------------

@@ -72,14 +72,14 @@ The placed layouts gave the chains below.
 =========  ======  ======  ===========  =====  ======
 Level      Chains  Clock   Flops each   Flops  Result
 =========  ======  ======  ===========  =====  ======
-fst_su     4       clk     835 to 836   3,343  PASS
+fst_su     4       clk     840 to 841   3,363  PASS
 fst_stu    4       clk     496 to 497   1,986  PASS
 fst_top    4       clk     608 to 611   2,441  PASS
 fst_top    1       pclk    84           84     PASS
 =========  ======  ======  ===========  =====  ======
 
 At the top the 25 chains were shifted together, the partitions' through the
-top's port buffers, 17,883 flops in all.
+top's port buffers, 17,963 flops in all.
 
 Not checked: capture with ``scan_en`` low, shift timing and hold (left to
 sign-off's ``shift`` mode), and the delay of the ``scan_en`` tree.
@@ -148,9 +148,9 @@ noted. The placed layouts gave the shares below.
 =========  =======  =======  =======  =======  ======  ======
 Level      LVT      RVT      SLVT     Cells    SLVT    Result
 =========  =======  =======  =======  =======  ======  ======
-fst_su     8,335    7,014    1,972    17,321   11.4%   PASS
+fst_su     9,268    6,595    2,884    18,747   15.4%   PASS
 fst_stu    4,343    5,670    481      10,494   4.6%    PASS
-fst_top    3,171    8,633    575      12,379   4.6%    PASS
+fst_top    3,780    8,245    795      12,820   6.2%    PASS
 =========  =======  =======  =======  =======  ======  ======
 
 4. IR drop per rail
