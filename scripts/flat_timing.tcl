@@ -1,9 +1,6 @@
 # ----------------------------------------------------------------------------
 # flat_timing.tcl : setup and hold of the whole hierarchy, flat
 # ----------------------------------------------------------------------------
-# One mode at one corner a session, from the project's root. Sets of files
-# come as NAME=PATH words: FLAT_NETLISTS (one per level, the top's first)
-# and FLAT_SPEFS (the same levels at this corner, or the word none).
 set mode    $::env(FLAT_MODE)
 set corner  $::env(FLAT_CORNER)
 set top     fst_top
@@ -19,6 +16,8 @@ proc pairs {words} {
     return $found
 }
 
+# Files come as LEVEL=PATH words. FLAT_SPEFS=none times the netlists without
+# parasitics, for an estimate before routing, and the run then fails.
 set libs     $::env(FLAT_LIBS)
 set netlists [pairs $::env(FLAT_NETLISTS)]
 set spefs    [expr {$::env(FLAT_SPEFS) eq "none" ? {} : [pairs $::env(FLAT_SPEFS)]}]
