@@ -11,6 +11,7 @@ SIM_COMMAND ?=
 
 # Layout stage that the scan and SLVT checks read: placed, or final once routed
 CHECK_STAGE_FILE ?= placed
+CHECK_TOP_DIR    ?= $(BUILD)/fst_top/layout
 
 .PHONY: check-scan check-reset check-reset-gates check-slvt check-ir flat-timing checks-all \
         check-scan-selftest check-reset-selftest check-slvt-selftest check-ir-selftest \
@@ -18,7 +19,7 @@ CHECK_STAGE_FILE ?= placed
 
 check_netlist_fst_su  = $(BUILD)/fst_su/$(CHECK_STAGE_FILE).$(1)
 check_netlist_fst_stu = $(BUILD)/fst_stu/$(CHECK_STAGE_FILE).$(1)
-check_netlist_fst_top = $(BUILD)/fst_top/layout/$(CHECK_STAGE_FILE).$(1)
+check_netlist_fst_top = $(CHECK_TOP_DIR)/$(CHECK_STAGE_FILE).$(1)
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain

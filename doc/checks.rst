@@ -35,7 +35,7 @@ Target                   Script               Reads                             
 of section 6. The simulator is reached through ``SIM_COMMAND`` and the timer
 through ``pnr_command``, both from ``tools/tools.mk``. The scan and SLVT
 checks read the stage that ``CHECK_STAGE_FILE`` names (``placed`` by default,
-``final`` once the levels are routed).
+``final`` once the levels are routed), the top's from ``CHECK_TOP_DIR``.
 
 1. Scan shift
 =============
