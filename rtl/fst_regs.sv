@@ -516,18 +516,30 @@ module fst_regs
     end
   end
 
+  // The drop and loss counts of a slot are registered before they are added
   logic        dropped_clear;
-  logic [2:0]  dropped_add;
+  logic [2:0]  dropped_add_q;
   logic [32:0] dropped_sum;
   logic        dropped_gclk;
+  logic [2:0]  lost_add;
+  logic [2:0]  lost_add_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dropped_add_q <= '0;
+      lost_add_q    <= '0;
+    end else begin
+      dropped_add_q <= (event_total == 3'd0) ? 3'd0 : event_total - 1'b1;
+      lost_add_q    <= lost_add;
+    end
+  end
 
   assign dropped_clear = local_write & write_dropped;
-  assign dropped_add   = (event_total == 3'd0) ? 3'd0 : event_total - 1'b1;
-  assign dropped_sum   = {1'b0, dropped_q} + 33'(dropped_add);
+  assign dropped_sum   = {1'b0, dropped_q} + 33'(dropped_add_q);
 
   fst_clock_gate u_dropped_gate (
     .clk     (clk),
-    .enable  (!rst_n || dropped_clear || dropped_add != 3'd0),
+    .enable  (!rst_n || dropped_clear || dropped_add_q != 3'd0),
     .scan_en (scan_en),
     .gclk    (dropped_gclk)
   );
@@ -604,17 +616,16 @@ module fst_regs
 
   // Lost events, overflow and the first event
   logic        lost_clear;
-  logic [2:0]  lost_add;
   logic [32:0] lost_sum;
   logic        lost_gclk;
 
   assign lost_clear = local_write & write_lost;
   assign lost_add   = event_logged_kinds - 3'(log_push);
-  assign lost_sum   = {1'b0, lost_q} + 33'(lost_add);
+  assign lost_sum   = {1'b0, lost_q} + 33'(lost_add_q);
 
   fst_clock_gate u_lost_gate (
     .clk     (clk),
-    .enable  (!rst_n || lost_clear || lost_add != 3'd0),
+    .enable  (!rst_n || lost_clear || lost_add_q != 3'd0),
     .scan_en (scan_en),
     .gclk    (lost_gclk)
   );

@@ -206,9 +206,22 @@ module fst_top
     end
   end
 
-  // The request fields load only with a valid request
+  // The request fields load only with a valid request. Each SU and the STU
+  // take their own copy of the valid bit to keep its load small.
+  logic [3:0] request_su_valid;
+  logic       request_stu_valid_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_request_q) begin
+      request_stu_valid_q <= 1'b0;
+    end else begin
+      request_stu_valid_q <= req_valid;
+    end
+  end
+
   for (genvar i = 0; i < 4; i++) begin : g_request
     logic                 gclk;
+    logic                 valid_q;
     logic [1:0]           op_q;
     logic [INDEX_W-1:0]   index_q;
     logic [OPERAND_W-1:0] operand_q;
@@ -220,15 +233,24 @@ module fst_top
       .gclk    (gclk)
     );
 
+    always_ff @(posedge clk) begin
+      if (!rst_request_q) begin
+        valid_q <= 1'b0;
+      end else begin
+        valid_q <= req_valid;
+      end
+    end
+
     always_ff @(posedge gclk) begin
       op_q      <= req_su_op[2*i +: 2];
       index_q   <= req_su_index[INDEX_W*i +: INDEX_W];
       operand_q <= req_su_operand[OPERAND_W*i +: OPERAND_W];
     end
 
-    assign request_op[i]      = op_q;
-    assign request_index[i]   = index_q;
-    assign request_operand[i] = operand_q;
+    assign request_su_valid[i] = valid_q;
+    assign request_op[i]       = op_q;
+    assign request_index[i]    = index_q;
+    assign request_operand[i]  = operand_q;
   end
 
   logic                           request_lane_gclk;
@@ -270,7 +292,7 @@ module fst_top
       su_in_kind[i]  = SLOT_IDLE;
       su_in_op[i]    = OP_NOP;
       su_in_index[i] = erase_index;
-      if (request_valid_q) begin
+      if (request_su_valid[i]) begin
         su_in_op[i]    = request_op[i];
         su_in_index[i] = request_index[i];
         if (request_op[i] != OP_NOP) begin
@@ -296,7 +318,7 @@ module fst_top
     stu_kind_next   = SLOT_IDLE;
     stu_enable_next = '0;
     stu_index_next  = {LANES{erase_index}};
-    if (request_valid_q) begin
+    if (request_stu_valid_q) begin
       stu_enable_next = request_lane_enable;
       stu_index_next  = request_lane_index;
       if (|request_lane_enable) begin
