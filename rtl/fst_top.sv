@@ -574,8 +574,21 @@ module fst_top
   // --------------------------------------------------------------------------
   // STU results: capture (end of 8)
   // --------------------------------------------------------------------------
+  // The STU takes its reset one cycle after the top, so its output can still
+  // carry a slot from before a reset when the top leaves it. Lane events are
+  // taken only where the top sent an update or read slot to the STU.
+  logic [7:2]                    stu_slot_pipe_q;
   logic                          stu_result_gclk;
   logic [1:0]                    stu_kind_capture_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_result_q) begin
+      stu_slot_pipe_q <= '0;
+    end else begin
+      stu_slot_pipe_q <= {stu_slot_pipe_q[6:2], stu_kind_q[0]};
+    end
+  end
+
   logic [LANES-1:0][1:0]         stu_status_capture_q;
   logic [LANES-1:0][INDEX_W-1:0] stu_index_capture_q;
 
@@ -583,13 +596,13 @@ module fst_top
     if (!rst_result_q) begin
       stu_kind_capture_q <= SLOT_IDLE;
     end else begin
-      stu_kind_capture_q <= stu_out_kind;
+      stu_kind_capture_q <= stu_slot_pipe_q[7] ? stu_out_kind : SLOT_IDLE;
     end
   end
 
   fst_clock_gate u_stu_result_gate (
     .clk     (clk),
-    .enable  (stu_out_kind[0]),
+    .enable  (stu_slot_pipe_q[7]),
     .scan_en (scan_en),
     .gclk    (stu_result_gclk)
   );
