@@ -131,9 +131,27 @@ proc port_names {pattern} {
 set channel_centre_y  [expr {$su_y_south + $su_height + $horizontal_channel / 2.0}]
 set channel_centre_x  [expr {$su_x_west + $su_width + $vertical_channel / 2.0}]
 
-# Requests on the west edge, results on the north edge
+# Requests on the west edge
 place_edge_pins [port_names req_*] west $pin_layer_west $channel_centre_y $pin_pitch_horizontal
-place_edge_pins [port_names res_*] north $pin_layer_north $channel_centre_x $pin_pitch_vertical
+
+# Results on the north edge, each SU's above its own column, so that they
+# rise over the SUs on M7 and stay out of the horizontal channel. Slice i of
+# res_su_* belongs to the i-th SU by name: 0 and 2 in the west column, 1 and
+# 3 in the east, with the shared result ports between them.
+proc su_result_ports {index} {
+    set ports {}
+    foreach port [port_names res_su_*] {
+        regexp {^res_su_(\w+)\[(\d+)\]$} $port -> field bit
+        set width [expr {$field eq "value" ? 64 : 3}]
+        if {$bit / $width == $index} {
+            lappend ports $port
+        }
+    }
+    return $ports
+}
+set shared_results [lsearch -all -inline -not -glob [port_names res_*] res_su_*]
+set north_order [concat [su_result_ports 0] [su_result_ports 2] $shared_results [su_result_ports 1] [su_result_ports 3]]
+place_edge_pins $north_order north $pin_layer_north $channel_centre_x $result_pin_pitch
 
 # Each qm_report bit faces the STU pin that drives it
 foreach port [port_names qm_report*] {
@@ -147,9 +165,25 @@ foreach port [port_names qm_report*] {
     place_pin -pin_name $port -layer $pin_layer_east -location [list $die_width $y] -force_to_die_boundary
 }
 
-# South edge: APB and the pclk domain west of clk, reset, test and scan east of it
+# South edge: APB and the pclk domain west of clk, reset, test and scan east
+# of it. The STU's scan ports go to the east end, next to the STU, because its
+# scan pins lie at mid-height and its chains end far from them.
+set stu_scan {}
+foreach iterm [$stu_inst getITerms] {
+    if {[regexp {^scan_in\[\d+\]$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        foreach bterm [[$iterm getNet] getBTerms] {
+            regexp {\[(\d+)\]} [$bterm getName] -> bit
+            lappend stu_scan "scan_in\[$bit\]" "scan_out\[$bit\]"
+        }
+    }
+}
 set south_west [concat [lreverse [port_names apb_*]] [list presetn pclk]]
-set south_east [concat [list rst_n scan_en test_mode] [port_names scan_in*] [port_names scan_out*]]
+set south_east {}
+foreach port [concat [list rst_n scan_en test_mode] [port_names scan_in*] [port_names scan_out*]] {
+    if {$port ni $stu_scan} {
+        lappend south_east $port
+    }
+}
 place_pin -pin_name clk -layer $pin_layer_south -location [list $channel_centre_x 0] -force_to_die_boundary
 set x $channel_centre_x
 foreach port $south_west {
@@ -161,6 +195,12 @@ foreach port $south_east {
     set x [expr {$x + $pin_pitch_vertical}]
     place_pin -pin_name $port -layer $pin_layer_south -location [list $x 0] -force_to_die_boundary
 }
+set x [expr {$stu_x - $stu_gap}]
+foreach port [lreverse [lsort -dictionary $stu_scan]] {
+    set x [expr {$x - $pin_pitch_vertical}]
+    place_pin -pin_name $port -layer $pin_layer_south -location [list $x 0] -force_to_die_boundary
+}
+puts "pins south [expr {[llength $south_west] + [llength $south_east] + 1}] around clk, [llength $stu_scan] next to the STU"
 
 # ----------------------------------------------------------------------------
 # Port buffers
@@ -169,6 +209,20 @@ foreach port $south_east {
 # partition pin directly. Constant outputs (scan_out in the RTL) get theirs
 # when the chains are stitched.
 buffer_ports -buffer_cell $port_buffer
+
+# Repair would take some port buffers out again as it rebuffers, so they are
+# kept as placed here.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq $port_buffer} {
+            [$iterm getInst] setDoNotTouch 1
+        }
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Power grid and scan flops

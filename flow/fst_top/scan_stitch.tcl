@@ -53,6 +53,7 @@ proc buffered_input {port} {
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $out
     place_near_port $buffer $bterm
+    $buffer setDoNotTouch 1
     return $out
 }
 
@@ -78,6 +79,7 @@ proc drive_output {port net} {
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $out
     place_near_port $buffer $bterm
+    $buffer setDoNotTouch 1
 }
 
 proc place_near_port {inst bterm} {

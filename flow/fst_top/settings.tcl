@@ -25,6 +25,7 @@ set pin_layer_north     M5
 set pin_layer_south     M5
 set pin_pitch_horizontal 0.096
 set pin_pitch_vertical  0.096
+set result_pin_pitch    0.576
 
 # Rows and taps
 set site                asap7sc7p5t

@@ -151,7 +151,7 @@ check-floorplan-selftest:
 	done
 
 top-image: $(TOP_LAYOUT)/placed.odb $(TOP_SCRIPTS)/image.tcl
-	IMAGE_DEF=$(TOP_LAYOUT)/placed.def IMAGE_FILE=$(abspath $(TOP_LAYOUT))/fst_top.png IMAGE_RESOLUTION=0.26 \
+	IMAGE_DEF=$(TOP_LAYOUT)/placed.def IMAGE_FILE=$(abspath $(TOP_LAYOUT))/fst_top.png IMAGE_RESOLUTION=0.27 \
 	    $(call image_command,$(TOP_SCRIPTS)/image.tcl,$(TOP_LAYOUT)/image.log)
 	@mkdir -p doc/images
 	@test $$(stat -c %s $(TOP_LAYOUT)/fst_top.png) -lt 204800 || { echo "fst_top.png is over 200 KB"; exit 1; }
