@@ -103,32 +103,38 @@ their two end taps and room for one buffer.
 =======
 
 The die pins are found by their port names and placed on their edges in the
-order given below, two tracks apart (0.096 um). The request pins are centred
-on the horizontal channel, the result pins on the vertical channel, and the
-south pins on the same line as ``clk``. The north and south pins all lie west
-of the STU, clear of the strip that the later revision removes.
+order given below. The request pins are centred on the horizontal channel two
+tracks apart (0.096 um). The result pins are centred on the vertical channel
+but spread at 0.576 um, so that each SU's results lie above its own column:
+slice i of ``res_su_*`` belongs to the i-th SU by name, and slices 0 and 2
+(west column) come first, then the shared result ports, then slices 1 and 3
+(east column). The south pins are packed around ``clk``, except the STU's
+scan ports, which sit at the east end next to the STU because its scan pins
+lie at mid-height. The north and south pins all lie west of the STU, clear of
+the strip that the later revision removes.
 
-=======  ===================================  =====  ======  =====================
+=======  ===================================  =====  ======  =======================
 Edge     Ports                                Count  Layer   Span (um)
-=======  ===================================  =====  ======  =====================
+=======  ===================================  =====  ======  =======================
 West     ``req_*``, by name and bit           353    M4      y 132.6 to 166.4
-North    ``res_*``, by name and bit           275    M5      x 78.8 to 105.2
+North    ``res_*``, by SU column              275    M5      x 13.1 to 170.9
 East     ``qm_report[15:0]``                  16     M4      each facing ``qm_out``
 South    ``clk``                              1      M5      x 92.0
-South    ``presetn``, ``pclk``, ``apb_*``     83     M5      x 84.0 to 91.9
-South    ``rst_n``, ``scan_en``,              53     M5      x 92.1 to 97.1
+South    ``presetn``, ``pclk``, ``apb_*``     83     M5      x 84.1 to 91.9
+South    ``rst_n``, ``scan_en``,              45     M5      x 92.1 to 96.3
          ``test_mode``, ``scan_in``,
-         ``scan_out``
-=======  ===================================  =====  ======  =====================
+         ``scan_out`` of SUs and top
+South    ``scan_in``, ``scan_out`` [19:16]    8      M5      x 173.2 to 173.9
+=======  ===================================  =====  ======  =======================
 
 Each ``qm_report[i]`` is placed at the height of the STU pin ``qm_out[i]``
 that drives it, so the path crosses the 2 um column straight through its
 buffer. The bits rise from bit 0 at the south when the STU places its
 ``qm_out`` pins in that order, which the floorplan check requires.
 
-Every switching port meets exactly one buffer (``BUFx4_ASAP7_75t_L``,
-resized by repair), which the floorplan inserts, so no port meets a partition
-pin directly. The scan outputs of the top's own chains are tied low in the
+Every switching port meets exactly one buffer (``BUFx4_ASAP7_75t_L``), which
+the floorplan inserts and marks to be kept, since repair would otherwise take
+some of them out again, so no port meets a partition pin directly. The scan outputs of the top's own chains are tied low in the
 RTL and get their buffer when the chains are stitched. The clock ports get
 theirs from the clock tree. Inputs that no logic reads carry no buffer.
 
@@ -192,8 +198,8 @@ below.
 =================  ==============  ==============
 Pitch per rail     VDD drop        VSS drop
 =================  ==============  ==============
-45.44 um           4.2 mV (0.60%)  3.4 mV (0.48%)
-90.88 um           6.9 mV (0.98%)  6.0 mV (0.85%)
+45.44 um           2.9 mV (0.41%)  3.1 mV (0.44%)
+90.88 um           5.8 mV (0.82%)  5.9 mV (0.84%)
 =================  ==============  ==============
 
 At 45.44 um the worst point lies at cells in the vertical channel, where the
@@ -201,8 +207,8 @@ rails reach the M5 straps, so the drop there is set by the top's own rows
 more than by the feeds. At 90.88 um the drop across the M8 and M9 mesh adds
 0.4 points. The estimate takes the M8 and M9 resistance from the extraction
 rules and leaves out the workload's own distribution of power, so sign-off's
-drop can be higher. The pitch of 45.44 um keeps the estimate at under a third
-of the top's share, which covers that uncertainty.
+drop can be higher. The pitch of 45.44 um keeps the estimate at under a
+quarter of the top's share, which covers that uncertainty.
 
 6. Scan
 =======
@@ -217,13 +223,13 @@ clock by tracing its clock pin back through buffers and clock gates to
 of 10 um from south to north and cut into four chains of equal length, and
 the ``pclk`` flops form one chain. Each chain starts at the buffer of its
 ``scan_in`` bit, and its last ``QN`` drives a new buffer at its ``scan_out``
-bit. The top holds 2,530 flops, of which 2,525 are scan flops and five are
+bit. The top holds 2,547 flops, of which 2,542 are scan flops and five are
 synchronizer first stages. The chains of the placed top are given below.
 
 ===========  =========  ==========  ====================================
 Port bit     Clock      Flops       Contents
 ===========  =========  ==========  ====================================
-20 to 23     clk        608 to 611  the top's core flops, four chains
+20 to 23     clk        613 to 615  the top's core flops, four chains
 24           pclk       84          the APB bridge
 0 to 19      clk                    the partitions' own chains, through
                                     the top's port buffers
@@ -246,38 +252,38 @@ and the SRAM inside them has a typical view only.
 =====================================  ===================================
 Figure                                 Placed top
 =====================================  ===================================
-Cells of the top (no taps, no blocks)  12,523
-Cell area                              1,819 um2
+Cells of the top (no taps, no blocks)  12,528
+Cell area                              1,841 um2
 Tap cells                              6,795
 Row area of the top                    9,667 um2
-Utilization of the top's rows          20.9% (cells and taps)
-Worst setup slack, SS                  +55.6 ps
+Utilization of the top's rows          21.1% (cells and taps)
+Worst setup slack, SS                  +34.7 ps
 WNS / TNS, SS                          0 / 0 ps
-SU utilization (placed partition)      50.2%
-STU utilization (placed partition)     41.5%
+SU utilization (placed partition)      49.7%
+STU utilization (placed partition)     41.6%
 =====================================  ===================================
 
-The worst path runs from the STU's ``scan_out[1]`` pin (173 ps from its clock
-in the view) through two buffers to ``scan_out[17]``, against the 500 ps
-output budget of the scan ports. The top's own worst register path, into a
-counter of the error report (``dropped_q``), has 112 ps to spare, the result
-ports 203 ps and the request ports 408 ps.
+The worst paths run from ``scan_en`` into the partitions' ``scan_en`` pins and
+from the SUs' ``scan_out`` pins to their ports, both against the 450 ps and
+500 ps budgets that the constraints give the scan ports. The top's own worst
+register path, into the register bank (``u_regs``), has 105 ps to spare, the
+result ports 193 ps, the report ports 203 ps and the request ports 277 ps.
 
 7.1 Routing estimate
 --------------------
 
 A global route of the placed top on M2 to M7 (``make top-route-estimate``,
 with the platform's 25% adjustment) finds 5% of the die over capacity, up to
-3.2 times it, and reads -40.6 ps of worst slack and -302 ps of TNS on its
+3.3 times it, and reads -6.6 ps of worst slack and -7.5 ps of TNS on its
 wires. The table below gives where the overflow lies.
 
 =====================  ==================
 Region                 Share of overflow
 =====================  ==================
-Horizontal channel     64%
-Over the partitions    23%
-Vertical channel       13%
-Strips and gap         under 1%
+Horizontal channel     71%
+Over the partitions    20%
+Vertical channel       8%
+Strips and gap         1%
 =====================  ==================
 
 The horizontal channel is 10.84 um high and the only horizontal passage
@@ -285,8 +291,10 @@ between the west strip, the SUs' pin edges and the STU, so it carries the
 request buses, the register bus and, where the placer puts the result
 registers near the channel's crossing, the results as well. Over the
 partitions only M7 is free, so any horizontal demand there is overflow.
-Routing therefore needs the result registers kept on paths that rise on M7
-over the SUs, and the STU's west pins, which now span 30 um against the
+Spreading the result pins over the SU columns took the estimate from
+-40.6 ps and -302 ps of TNS to the figures above, but the channel stays
+full. Routing further needs the result registers kept on paths that rise on
+M7 over the SUs, and the STU's west pins, which now span 30 um against the
 channel's 10.84 um, gathered into the channel's height on M4 and M6.
 
 8. Floorplan check
