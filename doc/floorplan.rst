@@ -302,7 +302,8 @@ channel's 10.84 um, gathered into the channel's height on M4 and M6.
 
 ``make check-floorplan`` holds the placed top and partitions and the flow's
 settings to the floorplan and scan targets, and prints one line for each
-check. It fails on any miss and on any input that it cannot read. Partition
+check. ``CHECK_TOP`` and ``CHECK_PARTITIONS`` name other layouts, such as a
+partition's global placement in CI. It fails on any miss and on any input that it cannot read. Partition
 utilization (cells, taps and macros over the die) must lie within 3 points
 of its target (SU 56%, STU 52%), a figure that grows by a few points through
 clock tree and repair. ``make check-floorplan-selftest`` runs it on a top

@@ -133,9 +133,13 @@ top-ir: $(TOP_FEEDS)VDD.vsrc
 # ----------------------------------------------------------------------------
 CHECK_FLOORPLAN := python3 scripts/check_floorplan.py
 
-check-floorplan: $(TOP_LAYOUT)/placed.odb
-	$(CHECK_FLOORPLAN) --top $(TOP_LAYOUT)/placed.def \
-	    --partition fst_su=$(BUILD)/fst_su/placed.def --partition fst_stu=$(BUILD)/fst_stu/placed.def
+# The layouts checked; CI may name a partition's earlier stage or leave the
+# top out (CHECK_TOP=)
+CHECK_TOP        ?= $(TOP_LAYOUT)/placed.def
+CHECK_PARTITIONS ?= fst_su=$(BUILD)/fst_su/placed.def fst_stu=$(BUILD)/fst_stu/placed.def
+
+check-floorplan:
+	$(CHECK_FLOORPLAN) $(if $(CHECK_TOP),--top $(CHECK_TOP)) $(addprefix --partition ,$(CHECK_PARTITIONS))
 
 # The bad case must fail, and fail on the check that it was made for
 check-floorplan-selftest:
