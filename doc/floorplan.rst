@@ -151,7 +151,7 @@ Layer   Width (um)  Spacing (um)  Pitch (um)  Direction   Extent
 M1      0.018                     0.54        horizontal  rails of the top's rows
 M2      0.018                     0.54        horizontal  rails, over M1
 M5      0.120       0.072         4.32        vertical    top regions only
-M6      0.288       0.096         4.32        horizontal  top regions only
+M6      0.288       0.096         8.64        horizontal  top regions only
 M7      0.544       0.160         5.40        vertical    whole die
 M8      1.600       1.000         10.80       horizontal  whole die
 M9      1.600       1.000         10.80       vertical    whole die
@@ -198,8 +198,8 @@ below.
 =================  ==============  ==============
 Pitch per rail     VDD drop        VSS drop
 =================  ==============  ==============
-45.44 um           2.9 mV (0.41%)  3.1 mV (0.44%)
-90.88 um           5.8 mV (0.82%)  5.9 mV (0.84%)
+45.44 um           4.1 mV (0.58%)  3.8 mV (0.54%)
+90.88 um           6.9 mV (0.99%)  6.7 mV (0.95%)
 =================  ==============  ==============
 
 At 45.44 um the worst point lies at cells in the vertical channel, where the
@@ -208,7 +208,7 @@ more than by the feeds. At 90.88 um the drop across the M8 and M9 mesh adds
 0.4 points. The estimate takes the M8 and M9 resistance from the extraction
 rules and leaves out the workload's own distribution of power, so sign-off's
 drop can be higher. The pitch of 45.44 um keeps the estimate at under a
-quarter of the top's share, which covers that uncertainty.
+third of the top's share, which covers that uncertainty.
 
 6. Scan
 =======
@@ -252,50 +252,56 @@ and the SRAM inside them has a typical view only.
 =====================================  ===================================
 Figure                                 Placed top
 =====================================  ===================================
-Cells of the top (no taps, no blocks)  12,528
-Cell area                              1,841 um2
+Cells of the top (no taps, no blocks)  12,769
+Cell area                              1,857 um2
 Tap cells                              6,795
 Row area of the top                    9,667 um2
-Utilization of the top's rows          21.1% (cells and taps)
-Worst setup slack, SS                  +34.7 ps
+Utilization of the top's rows          21.3% (cells and taps)
+Worst setup slack, SS                  +35.6 ps
 WNS / TNS, SS                          0 / 0 ps
-SU utilization (placed partition)      49.7%
+SU utilization (placed partition)      50.5%
 STU utilization (placed partition)     41.6%
 =====================================  ===================================
 
-The worst paths run from ``scan_en`` into the partitions' ``scan_en`` pins and
-from the SUs' ``scan_out`` pins to their ports, both against the 450 ps and
-500 ps budgets that the constraints give the scan ports. The top's own worst
-register path, into the register bank (``u_regs``), has 105 ps to spare, the
-result ports 193 ps, the report ports 203 ps and the request ports 277 ps.
+The worst paths run from the SUs' ``scan_out`` pins to their ports and from
+``scan_en`` into the partitions' ``scan_en`` pins, against the 500 ps and
+450 ps budgets that the constraints give the scan ports. The top's own worst
+register path, into the register bank (``u_regs``), has 87 ps to spare, the
+result ports 120 ps, the report ports 204 ps and the request ports 224 ps.
 
 7.1 Routing estimate
 --------------------
 
 A global route of the placed top on M2 to M7 (``make top-route-estimate``,
-with the platform's 25% adjustment) finds 5% of the die over capacity, up to
-3.3 times it, and reads -6.6 ps of worst slack and -7.5 ps of TNS on its
-wires. The table below gives where the overflow lies.
+with the platform's 25% adjustment) finds 4% of the die over capacity, up to
+1.5 times it. The table below gives where the overflow lies.
 
 =====================  ==================
 Region                 Share of overflow
 =====================  ==================
-Horizontal channel     71%
-Over the partitions    20%
-Vertical channel       8%
+Horizontal channel     70%
+Vertical channel       22%
+Over the partitions    7%
 Strips and gap         1%
 =====================  ==================
+
+On the global routes the worst slack is -128 ps and the TNS -777 ps. The
+worst path runs from an SU's alignment register through the error report's
+arbiter to ``report_q``, about 15 cells deep, which met timing on placement
+estimates and loses its margin on the detours of the crowded channels.
 
 The horizontal channel is 10.84 um high and the only horizontal passage
 between the west strip, the SUs' pin edges and the STU, so it carries the
 request buses, the register bus and, where the placer puts the result
 registers near the channel's crossing, the results as well. Over the
 partitions only M7 is free, so any horizontal demand there is overflow.
-Spreading the result pins over the SU columns took the estimate from
--40.6 ps and -302 ps of TNS to the figures above, but the channel stays
-full. Routing further needs the result registers kept on paths that rise on
-M7 over the SUs, and the STU's west pins, which now span 30 um against the
-channel's 10.84 um, gathered into the channel's height on M4 and M6.
+On the same inputs, halving the top's M6 straps (pitch 8.64 um) took the
+overflow from 5% to 3% of the die and its peak from 3.3 to 1.8 times the
+capacity, and spreading the result pins over the SU columns raised the routed
+worst slack by about 40 ps. The channel still stays full. Routing further
+needs the result registers kept on paths that rise on M7 over the
+SUs, and the STU's west pins, which now span 30 um against the channel's
+10.84 um, gathered into the channel's height on M4 and M6.
 
 8. Floorplan check
 ==================

@@ -42,7 +42,7 @@ set rail_width          0.018
 set m5_width            0.12
 set m5_pitch            4.32
 set m6_width            0.288
-set m6_pitch            4.32
+set m6_pitch            8.64
 set m7_width            0.544
 set m7_pitch            5.4
 set m8_width            1.6
