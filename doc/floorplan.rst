@@ -198,8 +198,8 @@ below.
 =================  ==============  ==============
 Pitch per rail     VDD drop        VSS drop
 =================  ==============  ==============
-45.44 um           4.1 mV (0.58%)  3.8 mV (0.54%)
-90.88 um           6.9 mV (0.99%)  6.7 mV (0.95%)
+45.44 um           5.9 mV (0.85%)  4.3 mV (0.61%)
+90.88 um           8.8 mV (1.25%)  7.1 mV (1.01%)
 =================  ==============  ==============
 
 At 45.44 um the worst point lies at cells in the vertical channel, where the
@@ -207,8 +207,8 @@ rails reach the M5 straps, so the drop there is set by the top's own rows
 more than by the feeds. At 90.88 um the drop across the M8 and M9 mesh adds
 0.4 points. The estimate takes the M8 and M9 resistance from the extraction
 rules and leaves out the workload's own distribution of power, so sign-off's
-drop can be higher. The pitch of 45.44 um keeps the estimate at under a
-third of the top's share, which covers that uncertainty.
+drop can be higher. The pitch of 45.44 um keeps the estimate under half of
+the top's share, which covers that uncertainty.
 
 6. Scan
 =======
@@ -252,43 +252,46 @@ and the SRAM inside them has a typical view only.
 =====================================  ===================================
 Figure                                 Placed top
 =====================================  ===================================
-Cells of the top (no taps, no blocks)  12,769
-Cell area                              1,857 um2
+Cells of the top (no taps, no blocks)  12,791
+Cell area                              1,863 um2
 Tap cells                              6,795
 Row area of the top                    9,667 um2
 Utilization of the top's rows          21.3% (cells and taps)
-Worst setup slack, SS                  +35.6 ps
+Worst setup slack, SS                  +44.2 ps
 WNS / TNS, SS                          0 / 0 ps
 SU utilization (placed partition)      50.5%
 STU utilization (placed partition)     41.6%
 =====================================  ===================================
 
-The worst paths run from the SUs' ``scan_out`` pins to their ports and from
-``scan_en`` into the partitions' ``scan_en`` pins, against the 500 ps and
-450 ps budgets that the constraints give the scan ports. The top's own worst
-register path, into the register bank (``u_regs``), has 87 ps to spare, the
-result ports 120 ps, the report ports 204 ps and the request ports 224 ps.
+Setup is repaired to a margin of 60 ps, because the detours of the crowded
+channels take about that much on global routes (section 7.1). The worst
+paths run from ``scan_en`` into the partitions' ``scan_en`` pins and from the
+SUs' ``scan_out`` pins to their ports, against the 450 ps and 500 ps budgets
+that the constraints give the scan ports. The top's own worst register path,
+into a result output register, has 107 ps to spare, the report ports 203 ps,
+the result ports 206 ps and the request ports 246 ps.
 
 7.1 Routing estimate
 --------------------
 
 A global route of the placed top on M2 to M7 (``make top-route-estimate``,
 with the platform's 25% adjustment) finds 4% of the die over capacity, up to
-1.5 times it. The table below gives where the overflow lies.
+1.9 times it. The table below gives where the overflow lies.
 
 =====================  ==================
 Region                 Share of overflow
 =====================  ==================
-Horizontal channel     70%
-Vertical channel       22%
+Horizontal channel     68%
+Vertical channel       23%
 Over the partitions    7%
 Strips and gap         1%
 =====================  ==================
 
-On the global routes the worst slack is -128 ps and the TNS -777 ps. The
+On the global routes the worst slack is -45.4 ps and the TNS -71.9 ps. The
 worst path runs from an SU's alignment register through the error report's
-arbiter to ``report_q``, about 15 cells deep, which met timing on placement
+arbiter to ``report_q``, about 15 cells deep, which meets timing on placement
 estimates and loses its margin on the detours of the crowded channels.
+Without the 60 ps repair margin the same estimate read -128 ps and -777 ps.
 
 The horizontal channel is 10.84 um high and the only horizontal passage
 between the west strip, the SUs' pin edges and the STU, so it carries the

@@ -19,8 +19,10 @@ repair_design
 detailed_placement
 check_placement -verbose
 
+# Setup is repaired to a margin, because the detours of the crowded channels
+# take about that much from the placed slack on global routes.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement
 check_placement -verbose
 

@@ -64,6 +64,7 @@ set sync_first_stage    {*sync.stage1_q*}
 
 # Placement
 set place_density       0.55
+set place_setup_margin  60
 set clock_period        1000
 
 # Drop estimate: macros at 1.5 mW each and logic, in W, at the typical supply
