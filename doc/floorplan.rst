@@ -291,7 +291,8 @@ On the global routes the worst slack is -45.4 ps and the TNS -71.9 ps. The
 worst path runs from an SU's alignment register through the error report's
 arbiter to ``report_q``, about 15 cells deep, which meets timing on placement
 estimates and loses its margin on the detours of the crowded channels.
-Without the 60 ps repair margin the same estimate read -128 ps and -777 ps.
+With no repair margin, the estimate on the previous partition views read
+-128 ps and -777 ps.
 
 The horizontal channel is 10.84 um high and the only horizontal passage
 between the west strip, the SUs' pin edges and the STU, so it carries the
