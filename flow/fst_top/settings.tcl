@@ -55,7 +55,6 @@ set feed_pitch          45.44
 set feed_size           16.0
 
 # Scan
-set scan_cell           SDFHx1_ASAP7_75t_L
 set scan_core_chains    4
 set scan_core_first     20
 set scan_pclk_bit       24
@@ -65,7 +64,6 @@ set sync_first_stage    {*sync.stage1_q*}
 # Placement
 set place_density       0.55
 set place_setup_margin  60
-set clock_period        1000
 
 # Drop estimate: macros at 1.5 mW each and logic, in W, at the typical supply
 set su_power            0.020
