@@ -33,11 +33,12 @@ if {![llength $macros]} { error "no instance of $macro_master" }
 
 set placed {}
 foreach column $macro_columns {
-    lassign $column pattern edge orientation y
+    lassign $column pattern edge orientation y inset
+    if {$inset eq ""} { set inset 0.0 }
     set master [[ord::get_db] findMaster $macro_master]
     set width  [expr {[$master getWidth] / double($dbu)}]
     set height [expr {[$master getHeight] / double($dbu)}]
-    set x [expr {$edge eq "west" ? 0.0 : $die_width - $width}]
+    set x [expr {$edge eq "west" ? $inset : $die_width - $width - $inset}]
     set members {}
     foreach name $macros {
         if {[regexp -- $pattern [string map {\\ {}} $name]]} { lappend members $name }

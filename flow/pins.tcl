@@ -12,13 +12,14 @@ set die_height [expr {[$die yMax] / double($dbu)}]
 
 # Clock pin at its fixed place
 lassign $clock_pin clock_name clock_edge clock_offset
+# The shape runs along its layer's direction, into the die
 switch $clock_edge {
-    bottom { set location [list $clock_offset 0]; set layer $pin_layer_vertical }
-    top    { set location [list $clock_offset $die_height]; set layer $pin_layer_vertical }
-    left   { set location [list 0 $clock_offset]; set layer $pin_layer_horizontal }
-    right  { set location [list $die_width $clock_offset]; set layer $pin_layer_horizontal }
+    bottom { set location [list $clock_offset 0]; set layer $pin_layer_vertical; set size {0.024 0.240} }
+    top    { set location [list $clock_offset $die_height]; set layer $pin_layer_vertical; set size {0.024 0.240} }
+    left   { set location [list 0 $clock_offset]; set layer $pin_layer_horizontal; set size {0.240 0.024} }
+    right  { set location [list $die_width $clock_offset]; set layer $pin_layer_horizontal; set size {0.240 0.024} }
 }
-place_pin -pin_name $clock_name -layer $layer -location $location -pin_size {0.024 0.240} -force_to_die_boundary
+place_pin -pin_name $clock_name -layer $layer -location $location -pin_size $size -force_to_die_boundary
 
 # Signal pins by query, each group on its stretch of edge
 set assigned [list $clock_name]
