@@ -12,21 +12,24 @@ RTL_DIR      ?= rtl
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan power pins scan global place checks ci-flow early eqcheck image validate clean FORCE
+.PHONY: all synth floorplan power pins scan global place cts route gds views shift-hold checks ci-flow early eqcheck image validate clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
 
 # ----------------------------------------------------------------------------
-# Libraries: SS corner, LVT first so that flops and clock buffers are LVT
+# Libraries by corner, LVT first so that flops and clock buffers are LVT
 # ----------------------------------------------------------------------------
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
-lib_set = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
-          $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
-          $(LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz \
-          $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib \
-          $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz
-LIB_FILES_SLOW := $(call lib_set,LVT) $(call lib_set,RVT) $(call lib_set,SLVT)
+lib_set = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib \
+          $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib.gz
+corner_libs = $(call lib_set,LVT,$(1)) $(call lib_set,RVT,$(1)) $(call lib_set,SLVT,$(1))
+LIB_FILES_SLOW    := $(call corner_libs,SS)
+LIB_FILES_FAST    := $(call corner_libs,FF)
+LIB_FILES_TYPICAL := $(call corner_libs,TT)
 
 # Run-time copy of the macro view without its power groups
 MACRO_LIB := $(RUNTIME_DIR)/fakeregfile_128x64.lib
@@ -81,6 +84,7 @@ export LEVEL PLATFORM_DIR SDC_FILE MACRO_LIB
 export WORK_DIR  := $(LEVEL_DIR)
 export NETLIST
 export LIB_FILES := $(LIB_FILES_SLOW)
+export LIB_FILES_FAST LIB_FILES_TYPICAL
 
 SETTINGS := flow/open.tcl flow/$(LEVEL).tcl
 
@@ -119,12 +123,114 @@ $(STAMPS)/placed.md5: FORCE
 $(LEVEL_DIR)/placed.odb: $(LEVEL_DIR)/global.odb $(STAMPS)/placed.md5
 	$(call layout_stage,placed,flow/detail.tcl)
 
+$(STAMPS)/cts.md5: FORCE
+	$(call stamp,$(SETTINGS) flow/cts.tcl $(LEVEL_DIR)/placed.odb $(SDC_FILE) $(LIB_FILES_FAST),$(LEVEL))
+$(LEVEL_DIR)/cts.odb: $(LEVEL_DIR)/placed.odb $(STAMPS)/cts.md5
+	$(call layout_stage,cts,flow/cts.tcl)
+
+# Routing in three steps, each restarting from the database of the one before
+ROUTE_SCRIPTS := flow/route.tcl $(SDC_FILE) $(LIB_FILES_FAST)
+
+$(STAMPS)/route_global.md5: FORCE
+	$(call stamp,$(SETTINGS) $(ROUTE_SCRIPTS) $(LEVEL_DIR)/cts.odb,global)
+$(LEVEL_DIR)/route_global.odb: $(LEVEL_DIR)/cts.odb $(STAMPS)/route_global.md5
+	ROUTE_STEP=global $(call layout_stage,route_global,flow/route.tcl)
+
+$(STAMPS)/route_detail.md5: FORCE
+	$(call stamp,$(SETTINGS) $(ROUTE_SCRIPTS) $(LEVEL_DIR)/route_global.odb,detail)
+$(LEVEL_DIR)/route_detail.odb: $(LEVEL_DIR)/route_global.odb $(STAMPS)/route_detail.md5
+	ROUTE_STEP=detail $(call layout_stage,route_detail,flow/route.tcl)
+
+$(STAMPS)/final.md5: FORCE
+	$(call stamp,$(SETTINGS) $(ROUTE_SCRIPTS) $(LEVEL_DIR)/route_detail.odb,fill)
+$(LEVEL_DIR)/final.odb: $(LEVEL_DIR)/route_detail.odb $(STAMPS)/final.md5
+	ROUTE_STEP=fill $(call layout_stage,final,flow/route.tcl)
+
+# ----------------------------------------------------------------------------
+# GDS: the routed DEF merged with the cells' layouts
+# ----------------------------------------------------------------------------
+# The macro has no layout in the kit, so its cell stays empty. Pin shapes
+# are copied onto drawn metal, which the top's wires then meet.
+LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+               $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+               $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+LAYOUT_GDS  := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY := fakeregfile_128x64
+
+$(LEVEL_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	    --lef-files $(LAYOUT_LEFS) --reference-dir $(LEVEL_DIR)
+
+$(LEVEL_DIR)/final.gds: $(LEVEL_DIR)/final.odb $(LEVEL_DIR)/klayout.lyt flow/gds_pins.py
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(LEVEL) \
+	    -rd in_def=$(LEVEL_DIR)/final.def -rd in_files="$(LAYOUT_GDS)" -rd seal_file="" \
+	    -rd out_file=$(@:.gds=.merged.gds) -rd tech_file=$(LEVEL_DIR)/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(LEVEL_DIR)/gds.log 2>&1 || { tail -20 $(LEVEL_DIR)/gds.log; exit 1; }
+	python3 flow/gds_pins.py $(@:.gds=.merged.gds) --pin-datatype 251 --drawing-datatype 0 >> $(LEVEL_DIR)/gds.log
+	mv $(@:.gds=.merged.gds) $@
+
+gds: $(LEVEL_DIR)/final.gds
+
+# ----------------------------------------------------------------------------
+# Hand-off views: abstract, one timing view a corner and session, netlist,
+# parasitics and constraints
+# ----------------------------------------------------------------------------
+VIEW_DIR   := $(LEVEL_DIR)/views
+VIEW_SDC   := $(VIEW_DIR)/$(LEVEL).views.sdc
+VIEW_FILES := $(VIEW_DIR)/$(LEVEL).lef $(VIEW_DIR)/$(LEVEL).sdc \
+              $(foreach corner,SS FF TT,$(VIEW_DIR)/$(LEVEL)_$(corner).lib) \
+              $(VIEW_DIR)/$(LEVEL).v $(VIEW_DIR)/$(LEVEL).spef $(VIEW_DIR)/$(LEVEL).gds
+
+# The views' constraints leave out set_driving_cell, which write_timing_model
+# would count into every arc
+$(VIEW_SDC): $(SDC_FILE)
+	@mkdir -p $(@D)
+	grep -v '^\s*set_driving_cell' $< > $@
+
+# $(1) corner, $(2) libraries
+define view_run
+	VIEW_CORNER=$(1) VIEW_LIBS="$(2)" VIEW_DIR=$(VIEW_DIR) VIEW_SDC=$(VIEW_SDC) \
+	    $(call layout_stage,views_$(1),flow/views.tcl)
+endef
+
+$(VIEW_DIR)/$(LEVEL).lef $(VIEW_DIR)/$(LEVEL).sdc $(foreach corner,SS FF TT,$(VIEW_DIR)/$(LEVEL)_$(corner).lib) &: \
+        $(LEVEL_DIR)/final.odb $(VIEW_SDC) flow/views.tcl
+	$(call view_run,SS,$(LIB_FILES_SLOW))
+	$(call view_run,FF,$(LIB_FILES_FAST))
+	$(call view_run,TT,$(LIB_FILES_TYPICAL))
+
+$(VIEW_DIR)/$(LEVEL).v: $(LEVEL_DIR)/final.odb
+	cp $(LEVEL_DIR)/final.v $@
+$(VIEW_DIR)/$(LEVEL).spef: $(LEVEL_DIR)/final.odb
+	cp $(LEVEL_DIR)/final.spef $@
+$(VIEW_DIR)/$(LEVEL).gds: $(LEVEL_DIR)/final.gds
+	cp $< $@
+
+views: $(VIEW_FILES)
+
+# ----------------------------------------------------------------------------
+# Scan shift hold at the fast corner, after the tree: the shift mode, then
+# the chain hops under the flow's constraints, which clock the gated flops
+# ----------------------------------------------------------------------------
+HOLD_STAGE ?= cts
+
+shift-hold: $(LEVEL_DIR)/$(HOLD_STAGE).odb
+	CHECK_STAGE=$(HOLD_STAGE) CHECK_SDC=constraints/$(LEVEL).shift.sdc \
+	    $(call pnr_command,flow/shift_hold.tcl,$(LEVEL_DIR)/shift_hold_$(HOLD_STAGE).log) || \
+	    { grep -h "Error\|shift hold" $(LEVEL_DIR)/shift_hold_$(HOLD_STAGE).log; exit 1; }
+	CHECK_STAGE=$(HOLD_STAGE) CHECK_SDC=$(SDC_FILE) \
+	    $(call pnr_command,flow/shift_hold.tcl,$(LEVEL_DIR)/shift_hold_flow_$(HOLD_STAGE).log) || \
+	    { grep -h "Error\|shift hold" $(LEVEL_DIR)/shift_hold_flow_$(HOLD_STAGE).log; exit 1; }
+	@grep -h "^shift hold" $(LEVEL_DIR)/shift_hold_$(HOLD_STAGE).log $(LEVEL_DIR)/shift_hold_flow_$(HOLD_STAGE).log
+
 floorplan: $(LEVEL_DIR)/floorplan.odb
 power:     $(LEVEL_DIR)/power.odb
 pins:      $(LEVEL_DIR)/pins.odb
 scan:      $(LEVEL_DIR)/scan.odb
 global:    $(LEVEL_DIR)/global.odb
 place:     $(LEVEL_DIR)/placed.odb
+cts:       $(LEVEL_DIR)/cts.odb
+route:     $(LEVEL_DIR)/final.odb
 else
 place: top-place
 endif

@@ -50,3 +50,34 @@ set path_groups {
     {"cycle 6, counter update loop"          ""                    g_lane*.u_table.result_*}
     {"cycle 7, encode and write"             g_lane*.u_table.result_*  g_lane*u_macro}
 }
+
+# Clock tree: BUFx12f throughout, trunks estimated on M5, and buffers at the
+# root that bring the registers to the same insertion delay in both units
+set cts_root_buffer     BUFx12f_ASAP7_75t_L
+set cts_buffers         {BUFx12f_ASAP7_75t_L}
+set cts_sink_buffer     BUFx12f_ASAP7_75t_L
+set cts_max_skew        20
+set cts_max_slew        60
+set register_tree_delay 4
+
+# Macro clock branch: trunk, branch and one buffer for each macro's 50 fF of
+# clock pins, leading the registers by about 40 ps
+set macro_trunk_buffer  BUFx12f_ASAP7_75t_L
+set macro_branch_buffer BUFx16f_ASAP7_75t_L
+set macro_leaf_buffer   BUFx24_ASAP7_75t_L
+set macro_buffer_delay  30
+set macro_clock_lead    40
+set macro_tries         12
+
+# Repair margins after the tree and at global route (ps)
+set cts_setup_margin    5
+set cts_hold_margin     10
+set route_setup_margin  5
+set route_hold_margin   10
+
+# Routing
+set route_signal_layers M2-M6
+set route_clock_layers  M4-M6
+set route_adjustment    0.25
+set fill_cells          {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R
+                         FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
