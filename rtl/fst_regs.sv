@@ -59,6 +59,11 @@ module fst_regs
 
   localparam int LOG_DEPTH = 8;
 
+  // Width of a partition's read data: ERD_DATA3 holds bits [119:96]
+  localparam logic [1:0] READ_FULL  = 2'd0;
+  localparam logic [1:0] READ_DATA3 = 2'd1;
+  localparam logic [1:0] READ_KIND  = 2'd2;
+
   // --------------------------------------------------------------------------
   // Address decode
   // --------------------------------------------------------------------------
@@ -100,7 +105,7 @@ module fst_regs
   logic                       read_busy;
   logic                       read_source_valid_q;
   logic [2:0]                 read_source_q;
-  logic [TABLES-1:0][2:0][31:0] count_q;
+  logic [TABLES-1:0][2:0][31:0] count;
   logic [31:0]                lost_q;
   logic                       overflow_q;
   logic [14:0]                first_q;
@@ -113,7 +118,7 @@ module fst_regs
     cfg_access    = 1'b0;
     cfg_target    = '0;
     cfg_word      = '0;
-    read_width    = 2'd0;
+    read_width    = READ_FULL;
     local_rdata   = '0;
     write_action  = 1'b0;
     write_range   = 1'b0;
@@ -132,8 +137,8 @@ module fst_regs
         local_rdata = ID_VALUE;
       end
       10'h001: begin
-        mapped                   = 1'b1;
-        write_action             = 1'b1;
+        mapped                    = 1'b1;
+        write_action              = 1'b1;
         local_rdata[2*TABLES-1:0] = action_q;
       end
       10'h003: begin
@@ -163,20 +168,20 @@ module fst_regs
       10'h008, 10'h009, 10'h00A, 10'h00B, 10'h00C: begin
         mapped     = 1'b1;
         cfg_access = read_source_valid_q & ~reg_write;
-        read_width = (word == 10'h00B) ? 2'd1 : (word == 10'h00C) ? 2'd2 : 2'd0;
+        read_width = (word == 10'h00B) ? READ_DATA3 : (word == 10'h00C) ? READ_KIND : READ_FULL;
         if (read_source_q[2]) begin
           cfg_target[4] = 1'b1;
           cfg_word      = (word == 10'h00C) ? STU_CFG_ERD_KIND : STU_CFG_ERD_DATA | CFG_ADDR_W'(word[1:0]);
         end else begin
           cfg_target[{1'b0, read_source_q[1:0]}] = 1'b1;
-          cfg_word = (word == 10'h00C) ? SU_CFG_ERD_KIND : SU_CFG_ERD_DATA | CFG_ADDR_W'(word[1:0]);
+          cfg_word                                = (word == 10'h00C) ? SU_CFG_ERD_KIND : SU_CFG_ERD_DATA | CFG_ADDR_W'(word[1:0]);
         end
       end
       10'h010: begin
-        mapped            = 1'b1;
-        local_rdata[3:0]  = log_count_q;
-        local_rdata[8]    = overflow_q;
-        local_rdata[9]    = first_q[14];
+        mapped           = 1'b1;
+        local_rdata[3:0] = log_count_q;
+        local_rdata[8]   = overflow_q;
+        local_rdata[9]   = first_q[14];
       end
       10'h011: begin
         mapped      = 1'b1;
@@ -217,7 +222,7 @@ module fst_regs
         if (word[9:6] == 4'b0001 && word[5:3] == 3'(t) && word[2:0] == 3'(k)) begin
           mapped            = 1'b1;
           write_count[t][k] = 1'b1;
-          local_rdata       = count_q[t][k];
+          local_rdata       = count[t][k];
         end
       end
     end
@@ -231,16 +236,16 @@ module fst_regs
         cfg_word      = STU_CFG_RSTVAL | CFG_ADDR_W'({word[3:2], 1'b0, word[1:0]});
       end else begin
         cfg_target[{1'b0, word[3:2]}] = 1'b1;
-        cfg_word              = SU_CFG_RSTVAL | CFG_ADDR_W'(word[1:0]);
+        cfg_word                      = SU_CFG_RSTVAL | CFG_ADDR_W'(word[1:0]);
       end
     end
 
     // Meter profiles
     if (word[9:8] == 2'b01) begin
-      mapped                = 1'b1;
-      cfg_access            = 1'b1;
+      mapped                        = 1'b1;
+      cfg_access                    = 1'b1;
       cfg_target[{1'b0, word[7:6]}] = 1'b1;
-      cfg_word              = SU_CFG_PROFILE | CFG_ADDR_W'(word[5:0]);
+      cfg_word                      = SU_CFG_PROFILE | CFG_ADDR_W'(word[5:0]);
     end
   end
 
@@ -312,9 +317,9 @@ module fst_regs
   always_ff @(posedge answer_gclk) begin
     if (step_cfg_q) begin
       case (step_width_q)
-        2'd1:    rdata_q <= {8'd0, partition_rdata[23:0]};
-        2'd2:    rdata_q <= {30'd0, partition_rdata[1:0]};
-        default: rdata_q <= partition_rdata;
+        READ_DATA3: rdata_q <= {8'd0, partition_rdata[23:0]};
+        READ_KIND:  rdata_q <= {30'd0, partition_rdata[1:0]};
+        default:    rdata_q <= partition_rdata;
       endcase
     end else begin
       rdata_q <= step_rdata_q;
@@ -497,7 +502,7 @@ module fst_regs
         end
       end
 
-      assign count_q[t][k] = value_q;
+      assign count[t][k] = value_q;
     end
   end
 

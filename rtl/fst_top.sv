@@ -194,9 +194,6 @@ module fst_top
   logic [3:0][1:0]                request_op;
   logic [3:0][INDEX_W-1:0]        request_index;
   logic [3:0][OPERAND_W-1:0]      request_operand;
-  logic [LANES-1:0]               request_lane_enable;
-  logic [LANES-1:0][INDEX_W-1:0]  request_lane_index;
-  logic [LANES-1:0][LENGTH_W-1:0] request_lane_length;
 
   always_ff @(posedge clk) begin
     if (!rst_request_q) begin
@@ -271,10 +268,6 @@ module fst_top
     lane_length_q <= req_lane_length;
   end
 
-  assign request_lane_enable = lane_enable_q;
-  assign request_lane_index  = lane_index_q;
-  assign request_lane_length = lane_length_q;
-
   // --------------------------------------------------------------------------
   // Slot formation (cycle 1)
   // --------------------------------------------------------------------------
@@ -319,9 +312,9 @@ module fst_top
     stu_enable_next = '0;
     stu_index_next  = {LANES{erase_index}};
     if (request_stu_valid_q) begin
-      stu_enable_next = request_lane_enable;
-      stu_index_next  = request_lane_index;
-      if (|request_lane_enable) begin
+      stu_enable_next = lane_enable_q;
+      stu_index_next  = lane_index_q;
+      if (|lane_enable_q) begin
         stu_kind_next = SLOT_UPDATE;
       end
     end else if (read_pending) begin
@@ -363,7 +356,7 @@ module fst_top
 
   always_ff @(posedge stu_slot_gclk) begin
     stu_index_q  <= stu_index_next;
-    stu_length_q <= request_lane_length;
+    stu_length_q <= lane_length_q;
   end
 
   // --------------------------------------------------------------------------
