@@ -27,6 +27,11 @@ synth_command = $(SYNTH_TOOL) tools/synth.tcl \
 # $(1) stage script, $(2) log
 pnr_command = $(PNR_TOOL) -threads $(NUM_THREADS) -exit -no_init $(1) > $(2) 2>&1
 
+# Simulation for the project checks: {top} and {files} are filled in by the
+# scripts; -nospecify, since the cell models' timing is not used
+SIM_TOOL    ?= poppy
+SIM_COMMAND ?= $(SIM_TOOL) sim -nospecify --threads $(NUM_THREADS) --top {top} -f {files}
+
 # Layout picture from a DEF
 image_command = QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) -exit -no_init -no_splash $(1) > $(2) 2>&1
 
