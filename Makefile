@@ -306,3 +306,10 @@ FORCE:
 
 # The top level's layout
 -include flow/fst_top/top.mk
+include checks.mk
+-include model/murphi/model.mk
+
+# Continuous integration: the steps and their tally
+.PHONY: ci
+ci:
+	python3 scripts/ci.py --threads $(NUM_THREADS)
