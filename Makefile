@@ -12,7 +12,7 @@ RTL_DIR      ?= rtl
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan power pins scan global place cts route gds views shift-hold checks ci-flow early eqcheck image validate clean FORCE
+.PHONY: all synth floorplan power pins scan global place cts route gds views shift-hold checks ci-flow early equiv image validate clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -271,7 +271,7 @@ early: $(EARLY_INPUT)
 EQUIV_STAGE ?= global
 EQUIV_DIR   := $(LEVEL_DIR)/equiv
 
-eqcheck: $(LEVEL_DIR)/$(EQUIV_STAGE).odb $(NETLIST)
+equiv: $(LEVEL_DIR)/$(EQUIV_STAGE).odb $(NETLIST)
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	$(call equiv_reference,$(LEVEL),$(EQUIV_DIR)/in/ref.v,$(RTL_TOP_FILES),scan_out)
 	python3 scripts/remove_port.py $(LEVEL_DIR)/$(EQUIV_STAGE).v $(EQUIV_DIR)/in/netlist.v $(LEVEL) scan_out

@@ -28,7 +28,7 @@ def steps(threads):
     # Flow of the stateful unit through global placement, then equivalence
     result += [
         ("flow-fst_su", make + ["ci-flow"]),
-        ("eqcheck-fst_su", make + ["eqcheck", "LEVEL=fst_su"]),
+        ("equiv-fst_su", make + ["equiv", "LEVEL=fst_su"]),
         ("floorplan-fst_su", make + ["check-floorplan", "CHECK_TOP=", "CHECK_PARTITIONS=fst_su"]),
         ("floorplan-selftest", make + ["check-floorplan-selftest"]),
     ]
