@@ -1,0 +1,1751 @@
+// ----------------------------------------------------------------------------
+// fst_bench_pkg.sv : stimulus, checks and tests of the testbench
+// ----------------------------------------------------------------------------
+package fst_bench_pkg;
+  import fst_ref_pkg::*;
+
+class fst_bench;
+
+  virtual fst_tb_if vif;
+  real               clk_period;
+
+  function new(virtual fst_tb_if tb_if, real period);
+    vif = tb_if;
+    clk_period = period;
+    model = new();
+    for (int n = 0; n < 16; n++) rst_ring[n] = 1'b0;
+  endfunction
+
+  // ==========================================================================
+  // Run state
+  // ==========================================================================
+  fst_ref      model;
+  string       test_name = "workload";
+  logic [63:0] rng = 64'h9E37_79B9_7F4A_7C15;
+  int          errors = 0;
+  longint      cycle = 0;
+  longint      cycle_limit = 400000;
+  bit          checking = 0;
+  longint      trace_from = -1;
+  longint      trace_to = -1;
+  bit          done = 0;
+
+  // Steps the driver takes, one a cycle
+  typedef struct packed {
+    request_t   req;
+    logic       rst_n;
+    logic       inject;
+    logic [2:0] inject_table;
+    word_t      inject_flip;
+  } step_t;
+
+  step_t       steps[$];
+  bit          hold = 0;
+  logic        rst_level = 1'b0;
+  logic        rst_ring[16];
+
+  // Expected outputs
+  typedef struct packed {
+    longint  due;
+    result_t result;
+  } expected_result_t;
+
+  typedef struct packed {
+    longint  due;
+    events_t events;
+  } expected_report_t;
+
+  expected_result_t expected_results[$];
+  expected_report_t expected_reports[$];
+
+  // Core reset bookkeeping
+  longint      reset_clear_cycle = -1;
+  longint      reset_edge = -1;
+  longint      release_edge = -1;
+  longint      last_unaware_slot = -100;
+
+  // Figures
+  bit          measuring = 0;
+  longint      issue_cycles[$];
+  longint      longest_latency = 0;
+  longint      window_first = -1;
+  longint      window_last = -1;
+  longint      results_in_window = 0;
+
+  // Entry read results seen
+  data_t       read_data;
+  logic [1:0]  read_kind;
+
+  // Last TIME_LO load
+  longint      time_load_first = 0;
+  longint      time_load_last = 0;
+  logic [60:0] time_loaded = '0;
+
+  // ==========================================================================
+  // Utilities
+  // ==========================================================================
+  function automatic logic [63:0] random64();
+    rng = rng ^ (rng << 13);
+    rng = rng ^ (rng >> 7);
+    rng = rng ^ (rng << 17);
+    return rng;
+  endfunction
+
+  function automatic logic [31:0] random32();
+    logic [63:0] v = random64();
+    return v[31:0];
+  endfunction
+
+  function automatic int random_below(int n);
+    return int'(random64() % 64'(n));
+  endfunction
+
+  function automatic void mismatch(string what);
+    errors++;
+    $display("MISMATCH cycle %0d: %s", cycle, what);
+    if (errors >= 25) begin
+      $display("BENCH FAIL: %0d mismatches in test %s", errors, test_name);
+      $error("testbench stopped after %0d mismatches", errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic request_t idle_request();
+    request_t r;
+    r = {random64(), random64(), random64(), random64(), random64(), random64()};
+    r.valid = 1'b0;
+    return r;
+  endfunction
+
+  function automatic request_t nop_request();
+    request_t r;
+    r = idle_request();
+    r.valid = 1'b1;
+    r.op = '0;
+    r.lane_enable = '0;
+    return r;
+  endfunction
+
+  function automatic step_t make_step(request_t r);
+    step_t s;
+    s = '0;
+    s.req = r;
+    s.rst_n = rst_level;
+    return s;
+  endfunction
+
+  function automatic void push(request_t r);
+    steps.push_back(make_step(r));
+  endfunction
+
+  function automatic void push_injected(request_t r, int t, word_t flip);
+    step_t s = make_step(r);
+    s.inject = 1'b1;
+    s.inject_table = 3'(t);
+    s.inject_flip = flip;
+    steps.push_back(s);
+  endfunction
+
+  function automatic void push_idle(int n);
+    for (int i = 0; i < n; i++) push(idle_request());
+  endfunction
+
+  function automatic void push_nop(int n);
+    for (int i = 0; i < n; i++) push(nop_request());
+  endfunction
+
+  function automatic void push_reset_level(logic level, int n);
+    rst_level = level;
+    for (int i = 0; i < n; i++) push(idle_request());
+  endfunction
+
+  task automatic drain();
+    while (steps.size() != 0) @(posedge vif.clk);
+  endtask
+
+  task automatic settle(int n);
+    drain();
+    repeat (n) @(posedge vif.clk);
+  endtask
+
+  // After this the next step pushed runs in cycle + 1
+  task automatic align();
+    drain();
+    @(posedge vif.clk);
+  endtask
+
+  function automatic request_t su_op(request_t r, int u, logic [1:0] op, int index, logic [63:0] operand);
+    r.op[u] = op;
+    r.su_index[u] = 9'(index);
+    r.operand[u] = operand;
+    return r;
+  endfunction
+
+  function automatic request_t lane_op(request_t r, int l, int index, logic [15:0] length);
+    r.lane_enable[l] = 1'b1;
+    r.lane_index[l] = 9'(index);
+    r.lane_length[l] = length;
+    return r;
+  endfunction
+
+  function automatic request_t add_request(int t, int index, logic [63:0] operand);
+    request_t r = nop_request();
+    if (t < SUS) r = su_op(r, t, OP_ADD, index, operand);
+    else r = lane_op(r, t - SUS, index, operand[15:0]);
+    return r;
+  endfunction
+
+  function automatic word_t bit_mask(int position);
+    word_t w = '0;
+    w[position] = 1'b1;
+    return w;
+  endfunction
+
+  // ==========================================================================
+  // Error injection through the macro model
+  // ==========================================================================
+  int inject_slot = 0;
+
+  function automatic void arm_half(bit stored, logic [6:0] address, logic [63:0] data, logic [63:0] flip);
+    for (int tries = 0; tries < 16; tries++) begin
+      if (fst_sram_inject::entry[inject_slot].armed !== 1'b1) begin
+        if (stored) fst_sram_inject::arm_stored(4'(inject_slot), address, data, flip);
+        else fst_sram_inject::arm_write(4'(inject_slot), address, data, flip);
+        inject_slot = (inject_slot + 1) % 16;
+        return;
+      end
+      inject_slot = (inject_slot + 1) % 16;
+    end
+    mismatch("testbench: every injection entry is still armed");
+  endfunction
+
+  bit injection_optional = 0;
+
+  // Arms the write that the slot of this cycle makes to table t, entry i. A write still pending in
+  // the design with the same half-word at the same macro address would take the flip instead.
+  function automatic bit arm_on_write(int t, int i, word_t written, word_t flip);
+    foreach (model.recent[n]) begin
+      write_t w = model.recent[n];
+      if (w.cycle >= cycle - 7 && !(w.cycle == cycle && int'(w.table_number) == t) && w.index[6:0] == 7'(i)) begin
+        if ((flip[63:0] != 0 && w.word[63:0] == written[63:0]) || (flip[127:64] != 0 && w.word[127:64] == written[127:64])) begin
+          if (!injection_optional)
+            mismatch($sformatf("testbench: injection on table %0d entry %0d is ambiguous with table %0d entry %0d", t, i,
+                               w.table_number, w.index));
+          return 0;
+        end
+      end
+    end
+    if (flip[63:0] != 0) arm_half(0, 7'(i), written[63:0], flip[63:0]);
+    if (flip[127:64] != 0) arm_half(0, 7'(i), written[127:64], flip[127:64]);
+    return 1;
+  endfunction
+
+  // Flips bits of a word at rest; the model follows at once
+  task automatic inject_stored(int t, int i, word_t flip);
+    word_t target = model.stored[t][i];
+    for (int t2 = 0; t2 < TABLES; t2++)
+      for (int bank = 0; bank < 4; bank++) begin
+        int i2 = bank * 128 + (i % 128);
+        if (t2 == t && i2 == i) continue;
+        if ((flip[63:0] != 0 && model.stored[t2][i2][63:0] == target[63:0]) ||
+            (flip[127:64] != 0 && model.stored[t2][i2][127:64] == target[127:64]))
+          mismatch($sformatf("testbench: stored injection on table %0d entry %0d is ambiguous with table %0d entry %0d (%h, %h)",
+                             t, i, t2, i2, target, model.stored[t2][i2]));
+      end
+    if (flip[63:0] != 0) arm_half(1, 7'(i), target[63:0], flip[63:0]);
+    if (flip[127:64] != 0) arm_half(1, 7'(i), target[127:64], flip[127:64]);
+    model.stored[t][i] = target ^ flip;
+    repeat (2) @(posedge vif.clk);
+  endtask
+
+  // An update that makes both halves of a word differ from every other word at its macro address
+  function automatic bit unique_word(int t, int index, word_t w);
+    for (int t2 = 0; t2 < TABLES; t2++)
+      for (int bank = 0; bank < 4; bank++) begin
+        int i2 = bank * 128 + (index % 128);
+        if (t2 == t && i2 == index) continue;
+        if (model.stored[t2][i2][63:0] == w[63:0] || model.stored[t2][i2][127:64] == w[127:64]) return 0;
+      end
+    return 1;
+  endfunction
+
+  task automatic touch(int t, int index);
+    logic [63:0] operand;
+    data_t       d = model.data_of(t, index);
+    for (int tries = 0; tries < 100; tries++) begin
+      operand = 64'h1_0000 + 64'(random_below(4096));
+      if (t < SUS && unique_word(t, index, encode({d[119:64], d[63:0] + operand}))) break;
+      if (t >= SUS && unique_word(t, index, encode({d[119:64] + 56'd1, d[63:0] + 64'(operand[15:0])}))) break;
+    end
+    push(add_request(t, index, operand));
+    settle(8);
+  endtask
+
+  // ==========================================================================
+  // Driver and checker: one step a cycle, outputs compared every cycle
+  // ==========================================================================
+  function automatic logic planned_reset(longint v);
+    if (v <= cycle) return rst_ring[v % 16];
+    if (v - cycle - 1 < steps.size()) return steps[v - cycle - 1].rst_n;
+    return rst_level;
+  endfunction
+
+  function automatic void check_outputs();
+    result_t     expected = '0;
+    result_t     seen;
+    logic [15:0] report = '0;
+    bit          ambiguous;
+    if (expected_results.size() != 0 && expected_results[0].due < cycle)
+      mismatch($sformatf("testbench: result due in cycle %0d was never checked", expected_results[0].due));
+    if (expected_results.size() != 0 && expected_results[0].due == cycle) begin
+      expected = expected_results[0].result;
+      expected_results.delete(0);
+    end
+    seen = {vif.res_valid, vif.res_su_value, vif.res_su_status, vif.res_lane_status, vif.res_action};
+    if (cycle >= trace_from && cycle <= trace_to)
+      $display("TRACE %0d out: valid %b status %h lanes %b action %0d qm %h values %h", cycle, seen.valid, seen.status,
+               seen.lane_status, seen.action, vif.qm_report, seen.value);
+    if (checking && seen !== expected) begin
+      if (vif.res_valid !== expected.valid)
+        mismatch($sformatf("res_valid %b, expected %b (interface 6.2)", vif.res_valid, expected.valid));
+      for (int u = 0; u < SUS; u++) begin
+        if (seen.value[u] !== expected.value[u])
+          mismatch($sformatf("SU %0d value %h, expected %h (interface 4)", u, seen.value[u], expected.value[u]));
+        if (seen.status[u] !== expected.status[u])
+          mismatch($sformatf("SU %0d status %b, expected %b (interface 4.5, 6.2)", u, seen.status[u], expected.status[u]));
+      end
+      for (int l = 0; l < LANES; l++)
+        if (seen.lane_status[l] !== expected.lane_status[l])
+          mismatch($sformatf("lane %0d status %b, expected %b (interface 4.7, 6.2)", l, seen.lane_status[l], expected.lane_status[l]));
+      if (seen.action !== expected.action)
+        mismatch($sformatf("res_action %b, expected %b (interface 4.6)", seen.action, expected.action));
+    end
+
+    if (expected_reports.size() != 0 && expected_reports[0].due == cycle) begin
+      events_t events = expected_reports[0].events;
+      expected_reports.delete(0);
+      report = model.report(events, vif.qm_report, ambiguous);
+    end
+    if (checking && vif.qm_report !== report)
+      mismatch($sformatf("qm_report %h, expected %h (interface 10.2)", vif.qm_report, report));
+
+    if (measuring && vif.res_valid === 1'b1 && issue_cycles.size() != 0) begin
+      longint latency = cycle - issue_cycles[0];
+      issue_cycles.delete(0);
+      if (latency > longest_latency) longest_latency = latency;
+    end
+    if (vif.res_valid === 1'b1 && window_first >= 0 && cycle >= window_first + 10 && cycle <= window_last + 10)
+      results_in_window++;
+  endfunction
+
+  function automatic void take_step();
+    step_t    s;
+    result_t  result;
+    events_t  events;
+    string    problem;
+    bit       ok = 1;
+    bit       accepted;
+    longint   falling = -1;
+    bit       lose_su, lose_lane, lose_result, lose_report;
+    int       slot_kind;
+    int       target = -1;
+
+    if (steps.size() != 0) begin
+      s = steps[0];
+      steps.delete(0);
+    end else begin
+      s = make_step(hold ? nop_request() : idle_request());
+    end
+
+    vif.req_valid       = s.req.valid;
+    vif.req_su_op       = s.req.op;
+    vif.req_su_index    = s.req.su_index;
+    vif.req_su_operand  = s.req.operand;
+    vif.req_lane_enable = s.req.lane_enable;
+    vif.req_lane_index  = s.req.lane_index;
+    vif.req_lane_length = s.req.lane_length;
+    vif.rst_n           = s.rst_n;
+    rst_ring[cycle % 16] = s.rst_n;
+
+    // Reset edges
+    if (cycle > 0 && !s.rst_n && rst_ring[(cycle - 1) % 16]) begin
+      if (last_unaware_slot >= cycle - 6)
+        mismatch("testbench: a core reset was planned too late for the model");
+      reset_edge = cycle;
+      reset_clear_cycle = cycle + 5;
+    end
+    if (cycle > 0 && s.rst_n && !rst_ring[(cycle - 1) % 16]) begin
+      release_edge = cycle;
+    end
+
+    if (cycle >= trace_from && cycle <= trace_to)
+      $display("TRACE %0d in: valid %b rst_n %b ops %b index %h operand %h lanes %b index %h length %h", cycle, s.req.valid,
+               s.rst_n, s.req.op, s.req.su_index, s.req.operand, s.req.lane_enable, s.req.lane_index, s.req.lane_length);
+    accepted = cycle >= 4 && rst_ring[(cycle - 4) % 16];
+    if (!accepted) return;
+    if (cycle >= 5 && !rst_ring[(cycle - 5) % 16]) model.start_time(cycle);
+
+    // First falling edge of rst_n ahead of this slot, within the cycles that matter
+    for (longint v = cycle - 3; v <= cycle + 6 && falling < 0; v++)
+      if (!planned_reset(v) && planned_reset(v - 1)) falling = v;
+    lose_su     = falling >= 0 && falling <= cycle + 1;
+    lose_lane   = lose_su;
+    lose_result = falling >= 0 && falling <= cycle + 5;
+    lose_report = falling >= 0 && falling <= cycle + 6;
+    if (falling < 0) last_unaware_slot = cycle;
+
+    // Injection on the write of this slot
+    if (s.inject) begin
+      int t = int'(s.inject_table);
+      if (s.req.valid) target = t < SUS ? int'(s.req.su_index[t]) : int'(s.req.lane_index[t - SUS]);
+      else target = model.erd_pending ? int'(model.erd_index) : model.erst_next;
+      model.flip[t][target] = s.inject_flip;
+    end
+
+    if (s.req.valid) ok = model.update_slot(cycle, s.req, lose_su, lose_lane, result, events, problem);
+    else ok = model.idle_slot(cycle, lose_su, lose_lane, events, slot_kind, problem);
+    if (!ok) mismatch({"testbench: ", problem});
+
+    if (s.inject) begin
+      int t = int'(s.inject_table);
+      if (model.last_cycle[t][target] != cycle) mismatch("testbench: the injected slot does not write its table");
+      else if (!arm_on_write(t, target, model.written[t][target], s.inject_flip)) model.stored[t][target] = model.written[t][target];
+    end
+
+    if (s.req.valid && !lose_result) begin
+      expected_results.push_back('{cycle + 10, result});
+      if (measuring) issue_cycles.push_back(cycle);
+    end
+    if (events != '0 && !lose_report) expected_reports.push_back('{cycle + 11, events});
+  endfunction
+
+  // Inputs change a quarter period after the rising edge that ends the previous cycle, well
+  // before the design's clock-gate latches open at the falling edge.
+  function automatic void on_clk_drive();
+    cycle++;
+    if (cycle == reset_clear_cycle) begin
+      model.core_reset();
+      model.abandon();
+      expected_reports.delete();
+    end
+    take_step();
+  endfunction
+
+  // Outputs are compared at the falling edge
+  function automatic void on_clk_fall();
+    if (cycle == 6) checking = 1;
+    check_outputs();
+    if (cycle > cycle_limit && !done) begin
+      $display("BENCH FAIL: watchdog at cycle %0d in test %s", cycle, test_name);
+      $error("watchdog");
+      $finish;
+    end
+  endfunction
+
+  // ==========================================================================
+  // APB master
+  // ==========================================================================
+  logic [3:0] presetn_seen = '0;
+
+  // Called at every rising edge of pclk. presetn reaches the bridge through two stages, so pready
+  // is judged only once presetn has been low at three edges in a row.
+  function automatic void on_pclk_rise();
+    presetn_seen = {presetn_seen[2:0], vif.presetn};
+    if (cycle >= trace_from && cycle <= trace_to)
+      $display("TRACE %0d pclk: presetn %b psel %b penable %b pready %b pslverr %b", cycle, vif.presetn, vif.apb_psel,
+               vif.apb_penable, vif.apb_pready, vif.apb_pslverr);
+    if (presetn_seen[3:1] == 3'b000 && vif.apb_pready === 1'b1 && checking)
+      mismatch("apb_pready high while the bridge is in reset (interface 9.3)");
+    if (presetn_seen[1:0] == 2'b11 && vif.apb_pready !== 1'b1 && vif.apb_prdata !== '0 && checking)
+      mismatch($sformatf("apb_prdata %h while apb_pready is low (interface 9.3)", vif.apb_prdata));
+  endfunction
+
+  // Signals change 2.5 ns after a rising edge of pclk; with at_edge the task starts at such a time
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit error, output bit aborted,
+                            output longint first, output longint last, input bit at_edge = 0);
+    int waited = 0;
+    if (!at_edge) @(vif.pclk_drive);
+    vif.apb_psel    = 1'b1;
+    vif.apb_penable = 1'b0;
+    vif.apb_pwrite  = write;
+    vif.apb_paddr   = address;
+    vif.apb_pwdata  = wdata;
+    first       = cycle;
+    aborted     = 0;
+    rdata       = '0;
+    error       = 0;
+    @(vif.pclk_drive);
+    vif.apb_penable = 1'b1;
+    forever begin
+      @(posedge vif.pclk);
+      if (!vif.presetn) begin
+        aborted = 1;
+        break;
+      end
+      if (vif.apb_pready === 1'b1) begin
+        rdata = vif.apb_prdata;
+        error = vif.apb_pslverr;
+        break;
+      end
+      waited++;
+      if (waited > 3000) begin
+        mismatch($sformatf("apb_pready never rose for address %h (interface 8.1)", address));
+        break;
+      end
+    end
+    last = cycle;
+    @(vif.pclk_drive);
+    vif.apb_psel    = 1'b0;
+    vif.apb_penable = 1'b0;
+    vif.apb_pwrite  = 1'b0;
+    vif.apb_pwdata  = random32();
+    vif.apb_paddr   = 12'(random32());
+  endtask
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] data);
+    logic [31:0] rdata;
+    bit          error, aborted;
+    longint      first, last;
+    apb_access(1, address, data, rdata, error, aborted, first, last);
+    if (error !== !fst_ref::mapped(address))
+      mismatch($sformatf("write of %h: pslverr %b, expected %b (interface 8.1)", address, error, !fst_ref::mapped(address)));
+    if (fst_ref::mapped(address)) model.register_write(address, data, first);
+    if (address == A_TIME_LO) begin
+      time_load_first = first;
+      time_load_last = last;
+      time_loaded = {model.time_staged, data};
+    end
+  endtask
+
+  task automatic reg_read_value(input logic [11:0] address, output logic [31:0] data, output bit error,
+                                output longint first, output longint last);
+    bit aborted;
+    apb_access(0, address, '0, data, error, aborted, first, last);
+  endtask
+
+  // Read and compare with the model; care narrows the compare further
+  task automatic reg_read(logic [11:0] address, logic [31:0] care = 32'hFFFF_FFFF, string where = "interface 8.2");
+    logic [31:0] data, expected, defined;
+    bit          error;
+    longint      first, last;
+    reg_read_value(address, data, error, first, last);
+    if (!fst_ref::mapped(address)) begin
+      if (error !== 1'b1 || data !== '0)
+        mismatch($sformatf("read of unmapped %h: data %h pslverr %b, expected 0 and 1 (interface 8.1)", address, data, error));
+      return;
+    end
+    expected = model.register_read(address, first, last, defined);
+    defined = defined & care;
+    if (error !== 1'b0) mismatch($sformatf("read of %h: pslverr %b (interface 8.1)", address, error));
+    if ((data & defined) !== (expected & defined))
+      mismatch($sformatf("read of %h: %h, expected %h under mask %h (%s)", address, data & defined, expected & defined, defined, where));
+    model.register_read_done(address, data);
+  endtask
+
+  // ==========================================================================
+  // Register-level procedures
+  // ==========================================================================
+  task automatic write_rstval(int t, data_t d);
+    for (int w = 0; w < 4; w++)
+      if (model.rstval[t][w] != 32'(d >> (32 * w)) || w == 3) reg_write(a_rstval(t, w), 32'(d >> (32 * w)));
+  endtask
+
+  task automatic write_profile(int u, int p, logic [16:0] cir, logic [16:0] pir, logic [25:0] cbs, logic [25:0] pbs);
+    reg_write(a_profile(u, p, 0), 32'(cir));
+    reg_write(a_profile(u, p, 1), 32'(pir));
+    reg_write(a_profile(u, p, 2), 32'(cbs));
+    reg_write(a_profile(u, p, 3), 32'(pbs));
+  endtask
+
+  // The start is written while every cycle carries a request, so the sequencer takes exactly
+  // the idle cycles that follow this task
+  task automatic erst_start(int first, int last, logic [5:0] mask);
+    if (model.erst_first != 9'(first) || model.erst_last != 9'(last))
+      reg_write(A_ERST_RANGE, {7'b0, 9'(last), 7'b0, 9'(first)});
+    drain();
+    hold = 1;
+    reg_write(A_ERST_CTRL, {1'b1, 24'b0, 7'(mask)});
+    hold = 0;
+  endtask
+
+  task automatic erst_wait();
+    logic [31:0] data;
+    bit          error;
+    longint      first, last;
+    for (int polls = 0; polls < 200; polls++) begin
+      settle(8);
+      reg_read_value(A_ERST_CTRL, data, error, first, last);
+      if (!model.erst_active && model.erst_end_cycle + 40 < first && data[31] !== 1'b0)
+        mismatch("ERST_CTRL.busy still set after the last write (interface 7.1)");
+      if (model.erst_active && data[31] !== 1'b1)
+        mismatch("ERST_CTRL.busy clear while writes remain (interface 7.1)");
+      if (data[31] === 1'b0 && !model.erst_active) return;
+    end
+    mismatch("entry-reset sequence never ended (interface 7.1)");
+  endtask
+
+  // Whole entry reset of one index in several tables, each to its own value
+  task automatic reset_entry(int index, logic [5:0] mask);
+    erst_start(index, index, mask);
+    erst_wait();
+  endtask
+
+  task automatic erd_start(int t, int index);
+    drain();
+    hold = 1;
+    reg_write(A_ERD_CTRL, {1'b1, 12'b0, 3'(t), 7'b0, 9'(index)});
+    hold = 0;
+  endtask
+
+  // Polls done, then reads and checks the holding registers
+  task automatic erd_finish(bit compare = 1);
+    logic [31:0] data;
+    bit          error;
+    longint      first, last;
+    int          polls = 0;
+    settle(12);
+    do begin
+      reg_read_value(A_ERD_CTRL, data, error, first, last);
+      polls++;
+    end while (data[30] !== 1'b1 && polls < 50);
+    if (data[30] !== 1'b1) mismatch("ERD_CTRL.done never rose (interface 7.2)");
+    if (data[31] !== 1'b0) mismatch("ERD_CTRL.busy set with done (interface 7.2)");
+    for (int w = 0; w < 4; w++) begin
+      reg_read_value(A_ERD_DATA + 12'(4 * w), data, error, first, last);
+      read_data[32 * w +: 24] = data[23:0];
+      if (w < 3) read_data[32 * w + 24 +: 8] = data[31:24];
+    end
+    reg_read_value(A_ERD_STATUS, data, error, first, last);
+    read_kind = data[1:0];
+    if (compare) begin
+      check_entry_read();
+      reg_read(A_ERD_CTRL);
+    end
+  endtask
+
+  function automatic void check_entry_read();
+    if (read_data !== model.erd_data || read_kind !== model.erd_kind)
+      mismatch($sformatf("entry read of table %0d entry %0d: data %h kind %0d, expected %h kind %0d (interface 7.2)",
+                         model.erd_table, model.erd_index, read_data, read_kind, model.erd_data, model.erd_kind));
+  endfunction
+
+  task automatic entry_read(int t, int index);
+    erd_start(t, index);
+    erd_finish();
+  endtask
+
+  task automatic read_counters(int t);
+    for (int k = 1; k <= 3; k++) reg_read(a_counter(t, k), 32'hFFFF_FFFF, "interface 10.1");
+  endtask
+
+  task automatic read_log_state();
+    reg_read(A_LOG_STATUS, 32'hFFFF_FFFF, "interface 10.3");
+    reg_read(A_LOG_LOST, 32'hFFFF_FFFF, "interface 10.3");
+    reg_read(A_LOG_FIRST, 32'hFFFF_FFFF, "interface 10.3");
+    reg_read(A_REPORT_DROPPED, 32'hFFFF_FFFF, "interface 10.2");
+  endtask
+
+  task automatic drain_log();
+    int held = model.log_fifo.size();
+    for (int n = 0; n <= held; n++) reg_read(A_LOG_DATA, 32'hFFFF_FFFF, "interface 10.3");
+    reg_read(A_LOG_STATUS, 32'hFFFF_FFFF, "interface 10.3");
+  endtask
+
+  // Clears every error counter, the log state and the drop count
+  task automatic clear_errors();
+    for (int t = 0; t < TABLES; t++) for (int k = 1; k <= 3; k++) reg_write(a_counter(t, k), 32'hFFFF_FFFF);
+    drain_log();
+    reg_write(A_LOG_LOST, '0);
+    reg_write(A_LOG_FIRST, '0);
+    reg_write(A_REPORT_DROPPED, '0);
+  endtask
+
+  // ==========================================================================
+  // Power-up: reset, then an entry reset of every entry of every table
+  // ==========================================================================
+  function automatic data_t base_value(int t);
+    data_t d = '0;
+    d[31:0]  = 32'h0A00_05A5 ^ (32'(t + 1) << 20);
+    d[95:64] = 32'h0000_10C3 + (32'(t + 1) << 12);
+    return d;
+  endfunction
+
+  task automatic release_resets();
+    rst_level = 1'b0;
+    vif.presetn = 1'b0;
+    repeat (6) @(vif.pclk_drive);
+    vif.presetn = 1'b1;
+    push_reset_level(1'b1, 1);
+    settle(10);
+    repeat (5) @(vif.pclk_drive);
+  endtask
+
+  task automatic power_up();
+    release_resets();
+    for (int t = 0; t < TABLES; t++) write_rstval(t, base_value(t));
+    erst_start(0, ENTRIES - 1, 6'h3F);
+    settle(ENTRIES + 20);
+    erst_wait();
+  endtask
+
+  // ==========================================================================
+  // TIME and its calibration through a METER stamp
+  // ==========================================================================
+  // A scratch word with a stamp in the future refills to full whatever the count, so its color is
+  // known; its stamp then tells the count of the cycle that metered it.
+  function automatic data_t scratch_meter_word();
+    data_t d = '0;
+    d[60:0] = '1;
+    return d;
+  endfunction
+
+  task automatic load_time(logic [60:0] value);
+    reg_write(A_TIME_HI, 32'(value[60:32]));
+    reg_write(A_TIME_LO, value[31:0]);
+  endtask
+
+  task automatic calibrate(int index, bit all_units = 1);
+    request_t r = nop_request();
+    longint   metered;
+    data_t    words[SUS];
+    longint   load_cycle;
+    for (int u = 0; u < SUS; u++) r = su_op(r, u, OP_METER, index, 64'h1);
+    align();
+    metered = cycle + 1;
+    model.time_known = 1;
+    model.time_origin = 0;
+    push(r);
+    settle(16);
+    erd_start(0, index);
+    erd_finish(0);
+    model.time_origin = metered - longint'(read_data[60:0]);
+    for (int u = 0; u < SUS; u++) begin
+      words[u] = model.data_of(u, index);
+      words[u][60:0] = read_data[60:0];
+      model.set_word(u, index, words[u]);
+    end
+    model.erd_data = words[0];
+    check_entry_read();
+    if (all_units) for (int u = 1; u < SUS; u++) entry_read(u, index);
+    load_cycle = model.time_origin + longint'(time_loaded);
+    if (load_cycle < time_load_first - 2 || load_cycle > time_load_last + 2)
+      mismatch($sformatf("TIME_LO load took effect in cycle %0d, outside the access %0d to %0d (interface 4.3)",
+                         load_cycle, time_load_first, time_load_last));
+  endtask
+
+  // TIME_LO then TIME_HI, checked against the count over the two accesses
+  task automatic check_time_read();
+    logic [31:0] low, high;
+    bit          error;
+    longint      first, last, first_high, last_high;
+    logic [60:0] value;
+    reg_read_value(A_TIME_LO, low, error, first, last);
+    reg_read_value(A_TIME_HI, high, error, first_high, last_high);
+    value = {high[28:0], low};
+    model.time_kept = high[28:0];
+    if (longint'(value) < longint'(model.now_of(first)) - 2 || longint'(value) > longint'(model.now_of(last)) + 2)
+      mismatch($sformatf("TIME read %h, expected between %h and %h (interface 4.3, 8.2)", value,
+                         model.now_of(first), model.now_of(last)));
+  endtask
+
+  // ==========================================================================
+  // Random traffic with hot words at every distance
+  // ==========================================================================
+  logic [8:0] su_recent[SUS][6];
+  logic [8:0] lane_recent[LANES][6];
+  bit         traffic_meter = 1;
+
+  // SU words are typed by index: 0-127 counters, 128-255 meters, 256-383 states
+  function automatic logic [1:0] op_of(logic [8:0] index);
+    return index < 128 ? OP_ADD : index < 256 ? OP_METER : OP_CAS;
+  endfunction
+
+  function automatic logic [8:0] fresh_su_index();
+    int kind = traffic_meter ? random_below(3) : (random_below(2) == 0 ? 0 : 2);
+    int offset = random_below(8) == 0 ? random_below(128) : random_below(6);
+    return 9'(128 * kind + offset);
+  endfunction
+
+  function automatic request_t random_request();
+    request_t r = nop_request();
+    for (int u = 0; u < SUS; u++) begin
+      int         distance = random_below(8);
+      logic [8:0] index = distance < 5 ? su_recent[u][distance] : fresh_su_index();
+      for (int n = 5; n > 0; n--) su_recent[u][n] = su_recent[u][n - 1];
+      su_recent[u][0] = index;
+      r.su_index[u] = index;
+      if (random_below(10) == 0) continue;
+      r.op[u] = op_of(index);
+      case (r.op[u])
+        OP_ADD: r.operand[u] = random_below(4) == 0 ? random64() : 64'(random_below(1000));
+        OP_METER: r.operand[u] = {48'(random64() >> 16), 16'(40 + random_below(1500))};
+        default: begin
+          logic [31:0] state = model.written[u][index][31:0];
+          r.operand[u] = {random_below(2) == 0 ? state : random32(), random32()};
+        end
+      endcase
+    end
+    for (int l = 0; l < LANES; l++) begin
+      int         distance = random_below(8);
+      logic [8:0] index = distance < 5 ? lane_recent[l][distance] : 9'(random_below(8) == 0 ? random_below(384) : random_below(6));
+      for (int n = 5; n > 0; n--) lane_recent[l][n] = lane_recent[l][n - 1];
+      lane_recent[l][0] = index;
+      if (random_below(6) == 0) continue;
+      r = lane_op(r, l, index, 16'(random64()));
+    end
+    return r;
+  endfunction
+
+  function automatic void init_recent();
+    for (int n = 0; n < 6; n++) begin
+      for (int u = 0; u < SUS; u++) su_recent[u][n] = fresh_su_index();
+      for (int l = 0; l < LANES; l++) lane_recent[l][n] = 9'(n);
+    end
+  endfunction
+
+  // Profile 0 of every SU: rates and bursts that give every color under hot traffic
+  task automatic program_traffic_profiles();
+    write_profile(0, 0, 17'd40000, 17'd90000, 26'd3000, 26'd9000);
+    write_profile(1, 0, 17'd1500, 17'd131071, 26'd2000, 26'd60000);
+    write_profile(2, 0, 17'd100000, 17'd120000, 26'd1600, 26'd3200);
+    write_profile(3, 0, 17'd7, 17'd50000, 26'd500, 26'd5000);
+  endtask
+
+  bit traffic_on = 0;
+
+  // Keeps a few requests ahead of the driver while traffic_on
+  task automatic background_traffic();
+    while (traffic_on) begin
+      if (steps.size() < 4) push(random_request());
+      @(posedge vif.clk);
+    end
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  // --------------------------------------------------------------------------
+  // workload: a request every cycle, hot words at every distance
+  // --------------------------------------------------------------------------
+  task automatic test_workload();
+    int length = 4000;
+    power_up();
+    program_traffic_profiles();
+    init_recent();
+    align();
+    window_first = cycle + 1;
+    window_last = cycle + length;
+    measuring = 1;
+    for (int n = 0; n < length; n++) push(random_request());
+    settle(14);
+    measuring = 0;
+    for (int t = 0; t < TABLES; t++) read_counters(t);
+    read_log_state();
+    for (int u = 0; u < SUS; u++) entry_read(u, int'(su_recent[u][0]));
+    for (int l = 0; l < LANES; l++) entry_read(SUS + l, int'(lane_recent[l][0]));
+    $display("FIGURE packets_per_cycle %0.3f", real'(results_in_window) / real'(window_last - window_first + 1));
+    $display("FIGURE latency_cycles %0d", longest_latency);
+    $display("FIGURE window_from_ns %0.1f", real'(window_first) * clk_period);
+    $display("FIGURE window_to_ns %0.1f", real'(window_last + 10) * clk_period);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // reset_core: rst_n alone in mid-traffic
+  // --------------------------------------------------------------------------
+  task automatic test_reset_core();
+    int          hot = 9;
+    int          reset_at;
+    longint      edge_a;
+    logic [31:0] data;
+    bit          error, aborted;
+    longint      first, last;
+    power_up();
+    program_traffic_profiles();
+    reg_write(A_ACTION, 32'h0000_0E4B);
+    write_profile(1, 3, 17'd2000, 17'd4000, 26'd1500, 26'd3000);
+
+    // A sequence that the reset abandons half-way
+    write_rstval(3, 120'h00_0000_0000_0000_0000_1234_5678_9ABC);
+    erst_start(300, 420, 6'b001000);
+    push_idle(20);
+
+    // Hot words every cycle up to the reset, then requests that the reset makes lost or ignored
+    init_recent();
+    for (int n = 0; n < 60; n++) begin
+      request_t r = random_request();
+      for (int u = 0; u < SUS; u++) r = su_op(r, u, OP_ADD, hot + u, 64'(n + 1));
+      r = su_op(r, 1, OP_METER, 140, {48'h0, 16'd100});
+      r = lane_op(r, 0, hot, 16'(n + 7));
+      r = lane_op(r, 1, hot + 1, 16'(3 * n + 1));
+      push(r);
+    end
+    reset_at = 40;
+    for (int n = 0; n < 60; n++) if (n >= reset_at) steps[steps.size() - 60 + n].rst_n = 1'b0;
+    rst_level = 1'b0;
+    push_idle(300);
+    align();
+    edge_a = -1;
+    while (reset_edge < 0 || release_edge > reset_edge) @(posedge vif.clk);
+    edge_a = reset_edge;
+
+    // APB while the core is in reset ends with pslverr
+    while (cycle < edge_a + 60) @(posedge vif.clk);
+    apb_access(0, A_ID, '0, data, error, aborted, first, last);
+    if (error !== 1'b1) mismatch("read of ID during core reset: no pslverr (interface 8.1, 9.3)");
+    apb_access(1, A_ACTION, 32'h0000_0555, data, error, aborted, first, last);
+    if (error !== 1'b1) mismatch("write of ACTION during core reset: no pslverr (interface 8.1, 9.3)");
+
+    // Release; the request of the last ignored cycle and the first accepted one
+    drain();
+    rst_level = 1'b1;
+    push_idle(3);
+    begin
+      request_t r = nop_request();
+      for (int u = 0; u < SUS; u++) r = su_op(r, u, OP_ADD, hot + u, 64'h100);
+      r = lane_op(r, 0, hot, 16'h100);
+      push(r);
+      r = nop_request();
+      for (int u = 0; u < SUS; u++) r = su_op(r, u, OP_ADD, hot + u, 64'h1000);
+      r = su_op(r, 1, OP_METER, 140, {48'h0, 16'd100});
+      r = lane_op(r, 0, hot, 16'h1000);
+      r = lane_op(r, 1, hot + 1, 16'h1000);
+      push(r);
+    end
+    settle(20);
+    repeat (5) @(vif.pclk_drive);
+
+    // Registers back at their reset values
+    reg_read(A_ACTION);
+    reg_read(a_rstval(3, 0));
+    reg_read(a_profile(1, 3, 0));
+    reg_read(a_profile(1, 3, 2));
+    reg_read(A_ERST_CTRL);
+    reg_read(A_ERST_RANGE);
+    read_log_state();
+    for (int t = 0; t < TABLES; t++) read_counters(t);
+    check_time_read();
+
+    // Tables kept their words
+    for (int u = 0; u < SUS; u++) entry_read(u, hot + u);
+    entry_read(SUS, hot);
+    entry_read(SUS + 1, hot + 1);
+    entry_read(1, 140);
+    entry_read(3, 300);
+    entry_read(3, 319);
+    entry_read(3, 320);
+    entry_read(3, 420);
+
+    // Traffic runs again
+    program_traffic_profiles();
+    init_recent();
+    for (int n = 0; n < 400; n++) push(random_request());
+    settle(20);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // reset_apb: vif.presetn alone in mid-transfer, traffic running
+  // --------------------------------------------------------------------------
+  task automatic test_reset_apb();
+    logic [31:0] data, old_value, new_value;
+    bit          error, aborted;
+    longint      first, last;
+    power_up();
+    program_traffic_profiles();
+    reg_write(a_rstval(5, 1), 32'h5A5A_0F0F);
+    init_recent();
+    traffic_on = 1;
+    fork
+      background_traffic();
+    join_none
+
+    for (int trial = 0; trial < 10; trial++) begin
+      old_value = model.rstval[5][1];
+      new_value = ~old_value;
+      fork
+        apb_access(1, a_rstval(5, 1), new_value, data, error, aborted, first, last);
+        begin
+          @(vif.pclk_drive);
+          repeat (trial) @(vif.pclk_drive);
+          vif.presetn = 1'b0;
+        end
+      join
+      if (!aborted && (trial < 2 || error !== 1'b0))
+        mismatch($sformatf("trial %0d: transfer not abandoned by presetn", trial));
+      repeat (2) @(vif.pclk_drive);
+
+      // An access in the first cycle after the reset ends
+      vif.presetn = 1'b1;
+      apb_access(0, a_rstval(5, 1), '0, data, error, aborted, first, last, 1);
+      if (error !== 1'b0) mismatch("read after presetn: pslverr (interface 9.3)");
+      if (data !== old_value && data !== new_value)
+        mismatch($sformatf("trial %0d: register holds %h, neither %h nor %h (interface 9.3)", trial, data, old_value, new_value));
+      else model.rstval[5][1] = data;
+      reg_read(a_rstval(5, 1));
+      reg_read(A_ACTION);
+      reg_read(a_profile(2, 0, 1));
+    end
+
+    // A write in the first cycle after a reset during an idle bus
+    vif.presetn = 1'b0;
+    repeat (3) @(vif.pclk_drive);
+    vif.presetn = 1'b1;
+    apb_access(1, a_rstval(4, 2), 32'h1357_9BDF, data, error, aborted, first, last, 1);
+    if (error !== 1'b0) mismatch("write after presetn: pslverr (interface 9.3)");
+    model.register_write(a_rstval(4, 2), 32'h1357_9BDF, first);
+    reg_read(a_rstval(4, 2));
+
+    traffic_on = 0;
+    settle(20);
+    for (int u = 0; u < SUS; u++) entry_read(u, int'(su_recent[u][0]));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // errors: single and double errors on a hot word at every distance, poison and resets
+  // --------------------------------------------------------------------------
+  // Two updates of one word k slots apart, the first write corrupted
+  task automatic distance_case(int t, int index, int k, word_t flip);
+    align();
+    push_injected(add_request(t, index, 64'h11), t, flip);
+    push_nop(k - 1);
+    push(add_request(t, index, 64'h22));
+    push_nop(3);
+    push(add_request(t, index, 64'h33));
+    push_nop(8);
+    settle(4);
+  endtask
+
+  task automatic test_errors();
+    word_t flip;
+    power_up();
+    reg_write(A_ACTION, 32'h0000_06E4);
+
+    // Single and double errors at k = 1 to 5 on SU 0, lane 0 (single) and SU 1, lane 1 (double)
+    for (int k = 1; k <= 5; k++) begin
+      distance_case(0, 400 + k, k, bit_mask(random_below(128)));
+      distance_case(SUS, 400 + k, k, bit_mask(random_below(128)));
+      distance_case(1, 400 + k, k, bit_mask(3) | bit_mask(70 + k));
+      flip = bit_mask(random_below(60));
+      distance_case(SUS + 1, 400 + k, k, flip | (flip << 1));
+    end
+    settle(20);
+    for (int t = 0; t < TABLES; t++) read_counters(t);
+    read_log_state();
+    drain_log();
+
+    // A packet right after an entry reset of its poisoned word, at k = 1 to 5
+    for (int k = 1; k <= 5; k++) begin
+      write_rstval(1, 120'h0_0000_0000_0000_0000_0000_7700_0000 + 120'(k));
+      write_rstval(SUS + 1, 120'h0_0000_0000_0000_0000_0000_0000_1000 + 120'(k << 4));
+      reset_entry(405, 6'b100010);
+      distance_case(1, 405, 5, bit_mask(9) | bit_mask(100));
+      drain();
+      erst_start(405, 405, 6'b100010);
+      push_idle(1);
+      push_nop(k - 1);
+      begin
+        request_t r = add_request(1, 405, 64'h5);
+        r = lane_op(r, 1, 405, 16'h40);
+        push(r);
+      end
+      push_nop(6);
+      settle(10);
+      erst_wait();
+    end
+
+    // An entry read corrects a stored single error and writes it back
+    touch(2, 410);
+    inject_stored(2, 410, bit_mask(77));
+    entry_read(2, 410);
+    entry_read(2, 410);
+    inject_stored(SUS, 402, bit_mask(125));
+    entry_read(SUS, 402);
+
+    // Uncorrectable by entry read, then updates meet the poison
+    touch(3, 411);
+    inject_stored(3, 411, bit_mask(1) | bit_mask(2));
+    entry_read(3, 411);
+    entry_read(3, 411);
+    begin
+      request_t r = add_request(3, 411, 64'h1);
+      r = su_op(r, 2, OP_ADD, 410, 64'h4);
+      r = lane_op(r, 1, 405, 16'h9);
+      push(r);
+      r = su_op(r, 1, OP_ADD, 405, 64'h1);
+      push(r);
+    end
+    settle(20);
+
+    // Default action of the lowest poisoned table
+    touch(0, 412);
+    touch(SUS, 412);
+    inject_stored(0, 412, bit_mask(5) | bit_mask(6));
+    inject_stored(SUS, 412, bit_mask(5) | bit_mask(66));
+    begin
+      request_t r = add_request(0, 412, 64'h1);
+      r = lane_op(r, 0, 412, 16'h10);
+      push(r);
+      push_nop(5);
+      r = lane_op(nop_request(), 0, 412, 16'h10);
+      r = su_op(r, 3, OP_ADD, 411, 64'h2);
+      push(r);
+      push_nop(5);
+      r = lane_op(nop_request(), 0, 412, 16'h10);
+      push(r);
+    end
+    settle(20);
+    for (int t = 0; t < TABLES; t++) read_counters(t);
+    read_log_state();
+    drain_log();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // poison: the poison word under every single flip, counter words near it, cleared words
+  // --------------------------------------------------------------------------
+  task automatic test_poison();
+    request_t r;
+    int       index;
+    power_up();
+    clear_errors();
+
+    // Poison SU 2 entry 480, then flip each of the 128 bits of the stored poison word in turn
+    index = 480;
+    distance_case(2, index, 5, bit_mask(10) | bit_mask(11));
+    align();
+    for (int b = 0; b < 128; b++) begin
+      push_injected(add_request(2, index, 64'(b)), 2, bit_mask(b));
+      push_nop(7);
+    end
+    push(add_request(2, index, 64'h1));
+    settle(20);
+    read_counters(2);
+
+    // Counter words, random and swept near the poison pattern, with one flip each: always corrected
+    write_rstval(3, {3'b0, 53'(random64()), random64()});
+    write_rstval(SUS, {56'(random64()), random64()});
+    reset_entry(490, 6'b010000 | 6'b001000);
+    align();
+    for (int n = 0; n < 160; n++) begin
+      data_t       now_data = model.written[3][490][119:0];
+      logic [63:0] operand = random64();
+      int          position = n < 128 ? n : random_below(128);
+      // Every fourth step brings the low word to the poison's low half
+      if (n % 4 == 1) operand = 64'hE000_0000_0000_0000 - now_data[63:0];
+      if (n % 4 == 3) operand = 64'hE000_0000_0000_0000 - now_data[63:0] + 64'(1 + random_below(16));
+      if (operand == 0) operand = 64'h1;
+      r = add_request(3, 490, operand);
+      push_injected(r, 3, bit_mask(position));
+      push_nop(4);
+      // Only every fifth step is later read at k = 5, so the model sees the write's data
+      drain();
+    end
+    push(add_request(3, 490, 64'h1));
+    settle(20);
+    for (int n = 0; n < 60; n++) begin
+      r = lane_op(nop_request(), 0, 490, 16'(random64()) | 16'h1);
+      push_injected(r, SUS, bit_mask(random_below(128)));
+      push_nop(4);
+      drain();
+    end
+    settle(20);
+    read_counters(3);
+    read_counters(SUS);
+
+    // A cleared word with check bit 0 flipped is corrected, not poisoned
+    write_rstval(0, '0);
+    write_rstval(SUS, '0);
+    reset_entry(470, 6'b010000);
+    erst_start(470, 470, 6'b000001);
+    begin
+      step_t s = make_step(idle_request());
+      s.inject = 1'b1;
+      s.inject_table = 3'd0;
+      s.inject_flip = bit_mask(120);
+      steps.push_back(s);
+    end
+    push_nop(6);
+    push(add_request(0, 470, 64'h3));
+    settle(10);
+    erst_wait();
+    entry_read(0, 470);
+    inject_stored(SUS, 470, bit_mask(120));
+    entry_read(SUS, 470);
+    entry_read(SUS, 470);
+
+    // A legal lane word two bits from the poison word reads as poison after one more flip
+    write_rstval(SUS + 1, POISON[119:0]);
+    erst_start(475, 476, 6'b100000);
+    erst_wait();
+    inject_stored(SUS + 1, 475, bit_mask(120));
+    entry_read(SUS + 1, 475);
+    inject_stored(SUS + 1, 476, bit_mask(0));
+    entry_read(SUS + 1, 476);
+
+    // A double error is rewritten as the poison word
+    distance_case(0, 495, 5, bit_mask(64) | bit_mask(127));
+    entry_read(0, 495);
+    for (int t = 0; t < TABLES; t++) read_counters(t);
+    read_log_state();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // report: poisoned hot words while other tables take errors
+  // --------------------------------------------------------------------------
+  task automatic test_report();
+    request_t r;
+    power_up();
+    reg_write(A_ACTION, 32'h0000_0D27);
+
+    // Poison hot words of SU 0, 1 and 2
+    for (int u = 0; u < 3; u++) distance_case(u, 410 + u, 5, bit_mask(20 + u) | bit_mask(90));
+    settle(10);
+    read_log_state();
+
+    // Every cycle the three poisoned words; other tables take errors now and then. An error is put
+    // on one write and met five slots later, so it is decoded.
+    align();
+    for (int n = 0; n < 300; n++) begin
+      int    t = -1;
+      word_t flip = '0;
+      r = nop_request();
+      for (int u = 0; u < 3; u++) r = su_op(r, u, OP_ADD, 410 + u, 64'(n));
+      r = su_op(r, 3, OP_ADD, 413, 64'h1);
+      case (n)
+        90, 95:   r = lane_op(r, 0, 421, 16'h5);
+        150, 155: r = su_op(r, 3, OP_ADD, 414, 64'h7);
+        199:      r = lane_op(r, 1, 422, 16'h8);
+        200:      r = su_op(r, 3, OP_ADD, 415, 64'h7);
+        205: begin
+          r = su_op(r, 3, OP_ADD, 415, 64'h7);
+          r = lane_op(r, 1, 422, 16'h8);
+        end
+        default: ;
+      endcase
+      case (n)
+        90: begin
+          t = SUS;
+          flip = bit_mask(8) | bit_mask(9);
+        end
+        150: begin
+          t = 3;
+          flip = bit_mask(50);
+        end
+        199: begin
+          t = SUS + 1;
+          flip = bit_mask(30) | bit_mask(100);
+        end
+        200: begin
+          t = 3;
+          flip = bit_mask(64) | bit_mask(65);
+        end
+        default: ;
+      endcase
+      if (t >= 0) push_injected(r, t, flip);
+      else push(r);
+    end
+    settle(20);
+    for (int t = 0; t < TABLES; t++) read_counters(t);
+    read_log_state();
+    drain_log();
+
+    // Fill the log past its depth, then clear lost and first
+    clear_errors();
+    for (int n = 0; n < 11; n++) touch(3, 440 + n);
+    for (int n = 0; n < 11; n++) begin
+      inject_stored(3, 440 + n, bit_mask(n * 7));
+      push(add_request(3, 440 + n, 64'h1));
+      settle(3);
+    end
+    settle(15);
+    read_log_state();
+    for (int n = 0; n < 4; n++) reg_read(A_LOG_DATA, 32'hFFFF_FFFF, "interface 10.3");
+    read_log_state();
+    reg_write(A_LOG_LOST, 32'h1);
+    reg_write(A_LOG_FIRST, 32'h1);
+    read_log_state();
+    drain_log();
+    reg_read(A_LOG_DATA, 32'hFFFF_FFFF, "interface 10.3");
+    read_counters(3);
+    reg_write(a_counter(3, 1), 32'h0);
+    read_counters(3);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // meter: absolute-time credit, both k = 1 rules, stamps far from the count
+  // --------------------------------------------------------------------------
+  function automatic data_t meter_word(int profile, int tc, int tp, logic [60:0] stamp);
+    data_t d = '0;
+    d[60:0] = stamp;
+    d[86:61] = 26'(tc);
+    d[112:87] = 26'(tp);
+    d[116:113] = 4'(profile);
+    return d;
+  endfunction
+
+  function automatic request_t meter_request(int u, int index, int length);
+    return su_op(nop_request(), u, OP_METER, index, {48'(random64() >> 16), 16'(length)});
+  endfunction
+
+  task automatic test_meter();
+    request_t    r;
+    longint      target;
+    logic [60:0] now;
+    power_up();
+
+    // Profiles: 1 fractional rates, 2 no refill, 3 1 Gb/s, 4 1/1024 byte a cycle
+    for (int u = 0; u < SUS; u++) begin
+      write_profile(u, 1, 17'd1500, 17'd3000, 26'd2000, 26'd4000);
+      write_profile(u, 2, 17'd0, 17'd0, 26'd1000, 26'd1000);
+      write_profile(u, 3, 17'd128, 17'd256, 26'd3000, 26'd6000);
+    end
+    write_profile(0, 4, 17'd1, 17'd3, 26'd10, 26'd20);
+
+    // Scratch words for calibration, a new one each time
+    for (int u = 0; u < SUS; u++) write_rstval(u, scratch_meter_word());
+    erst_start(500, 503, 6'h0F);
+    erst_wait();
+
+    // TIME near 2^50
+    load_time(61'h4_0000_FFFF_F000);
+    calibrate(500);
+    check_time_read();
+
+    // R1: stamps 2^40 in the past and future, 2^32 + 1000 in the past, 2^54 ahead
+    now = 61'(model.now_of(cycle));
+    write_rstval(0, meter_word(3, 0, 0, now - (61'd1 << 40)));
+    write_rstval(1, meter_word(3, 0, 0, now + (61'd1 << 40)));
+    write_rstval(2, meter_word(3, 0, 0, now - (61'd1 << 32) - 61'd1000));
+    write_rstval(3, meter_word(3, 0, 0, now + (61'd1 << 54)));
+    reset_entry(130, 6'h0F);
+    align();
+    for (int n = 0; n < 40; n++) begin
+      r = nop_request();
+      for (int u = 0; u < SUS; u++) r = su_op(r, u, OP_METER, 130, {48'h0, 16'd1500});
+      push(r);
+      push_nop(random_below(3));
+    end
+    settle(20);
+
+    // Two words one cycle apart in stamp, metered 2^36 - 1 and 2^36 after the later stamp
+    now = 61'(model.now_of(cycle));
+    write_rstval(2, meter_word(2, 0, 0, now + 61'd100000));
+    write_rstval(3, meter_word(2, 0, 0, now + 61'd100000 - 61'd1));
+    reset_entry(131, 6'b001100);
+    load_time(now + 61'd100000 + (61'd1 << 36) - 61'd1 - 61'd3000);
+    calibrate(501, 0);
+    align();
+    target = model.time_origin + longint'(now + 61'd100000 + (61'd1 << 36) - 61'd1);
+    if (target <= cycle + 1) mismatch("testbench: calibration overran the boundary case");
+    else begin
+      push_nop(int'(target - cycle - 1));
+      r = meter_request(2, 131, 100);
+      r = su_op(r, 3, OP_METER, 131, 64'd100);
+      push(r);
+    end
+    settle(20);
+
+    // k = 1 behind an entry reset: profile and stamp from the reset value
+    now = 61'(model.now_of(cycle));
+    write_rstval(0, meter_word(2, 5, 5, now + 61'd5000));
+    reset_entry(150, 6'b000001);
+    push(meter_request(0, 150, 3));
+    settle(10);
+    write_rstval(0, meter_word(1, 100, 150, now - 61'd10));
+    erst_start(150, 150, 6'b000001);
+    push_idle(1);
+    push(meter_request(0, 150, 120));
+    push(meter_request(0, 150, 120));
+    settle(10);
+    erst_wait();
+
+    // k = 1 behind an entry read: as without it
+    erd_start(0, 150);
+    push_idle(1);
+    push(meter_request(0, 150, 5));
+    erd_finish();
+
+    // k = 1 behind an ADD that carries into the profile, and behind a CAS on the stamp bits
+    write_rstval(1, {3'b0, 4'd1, 49'h1_FFFF_FFFF_FFFF, 64'hFFFF_FFFF_FFFF_FFFB});
+    write_rstval(2, meter_word(1, 20, 40, 61'(model.now_of(cycle)) - 61'd200));
+    reset_entry(160, 6'b000110);
+    reset_entry(161, 6'b000110);
+    align();
+    r = su_op(nop_request(), 1, OP_ADD, 160, 64'h5);
+    r = su_op(r, 2, OP_CAS, 160, {model.written[2][160][31:0], 32'h0000_0010});
+    push(r);
+    r = meter_request(1, 160, 1);
+    r = su_op(r, 2, OP_METER, 160, 64'd2);
+    push(r);
+    r = su_op(nop_request(), 1, OP_ADD, 161, 64'h5);
+    r = su_op(r, 2, OP_CAS, 161, {model.written[2][161][31:0], 32'h0000_0010});
+    push(r);
+    push_nop(1);
+    r = meter_request(1, 161, 1);
+    r = su_op(r, 2, OP_METER, 161, 64'd2);
+    push(r);
+    settle(12);
+    entry_read(1, 160);
+    entry_read(1, 161);
+
+    // Fractions of a byte a cycle, metered every cycle and at k = 2, 3 and 5
+    now = 61'(model.now_of(cycle));
+    write_rstval(0, meter_word(4, 0, 0, now - 61'd3000));
+    write_rstval(1, meter_word(1, 0, 0, now - 61'd50));
+    write_rstval(2, meter_word(1, 0, 0, now - 61'd50));
+    write_rstval(3, meter_word(1, 0, 0, now - 61'd50));
+    reset_entry(180, 6'h0F);
+    align();
+    for (int n = 0; n < 2400; n++) begin
+      r = meter_request(0, 180, 1);
+      r = su_op(r, 1, OP_METER, 180, {48'h0, 16'(1 + random_below(3))});
+      if (n % 2 == 0) r = su_op(r, 2, OP_METER, 180, 64'd3);
+      if (n % 3 == 0 || n % 5 == 0) r = su_op(r, 3, OP_METER, 180, 64'(2 + random_below(5)));
+      push(r);
+    end
+    settle(12);
+    for (int u = 0; u < SUS; u++) entry_read(u, 180);
+
+    // Bursts: a full bucket drained by back-to-back packets
+    now = 61'(model.now_of(cycle));
+    write_rstval(2, meter_word(3, 0, 0, now - (61'd1 << 35)));
+    reset_entry(190, 6'b000100);
+    align();
+    for (int n = 0; n < 12; n++) push(meter_request(2, 190, 700));
+    push_nop(40);
+    for (int n = 0; n < 12; n++) push(meter_request(2, 190, 700));
+    settle(12);
+
+    // Across 2^54 of the count
+    load_time(61'h40_0000_0000_0000 - 61'd1200);
+    calibrate(502, 0);
+    align();
+    for (int n = 0; n < 2000; n++) begin
+      r = meter_request(1, 180, 1 + random_below(3));
+      if (n % 2 == 1) r = su_op(r, 0, OP_METER, 180, 64'd1);
+      push(r);
+    end
+    settle(12);
+    check_time_read();
+    entry_read(1, 180);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // registers: map, reset values, counters, log, entry reads of counts, invalid addresses
+  // --------------------------------------------------------------------------
+  task automatic test_registers();
+    logic [11:0] address;
+    logic [31:0] value;
+    logic [11:0] unmapped[14] = '{12'h008, 12'h01C, 12'h034, 12'h03C, 12'h054, 12'h05C, 12'h068, 12'h0FC,
+                                  12'h10C, 12'h11C, 12'h280, 12'h3FC, 12'h800, 12'hFFC};
+    release_resets();
+
+    // Reset values
+    reg_read(A_ID);
+    reg_read(A_ACTION);
+    reg_read(A_PARAMS);
+    reg_read(A_ERST_RANGE);
+    reg_read(A_ERST_CTRL);
+    reg_read(A_ERD_CTRL);
+    for (int w = 0; w < 4; w++) reg_read(A_ERD_DATA + 12'(4 * w));
+    reg_read(A_ERD_STATUS);
+    read_log_state();
+    reg_read(A_LOG_DATA);
+    reg_read(A_TIME_HI);
+    for (int t = 0; t < TABLES; t++) read_counters(t);
+    for (int t = 0; t < TABLES; t++) reg_read(a_rstval(t, random_below(4)));
+    for (int n = 0; n < 6; n++) reg_read(a_profile(random_below(4), random_below(16), random_below(4)));
+    check_time_read();
+
+    // Read as written; SU reserved bits stay clear
+    for (int n = 0; n < 3; n++) begin
+      reg_write(A_ACTION, random32() & 32'h0FFF);
+      reg_read(A_ACTION);
+    end
+    reg_write(A_ERST_RANGE, 32'h0155_00AA);
+    reg_read(A_ERST_RANGE);
+    reg_write(A_ERST_CTRL, 32'h0000_002A);
+    reg_read(A_ERST_CTRL);
+    for (int t = 0; t < TABLES; t++)
+      for (int w = 0; w < 4; w++) begin
+        reg_write(a_rstval(t, w), w == 3 ? 32'h00FF_FFFF : random32());
+        reg_read(a_rstval(t, w));
+      end
+    for (int n = 0; n < 16; n++) begin
+      address = a_profile(random_below(4), random_below(16), random_below(4));
+      reg_write(address, random32() & (address[3] ? 32'h03FF_FFFF : 32'h0001_FFFF));
+      reg_read(address);
+    end
+
+    // Writes to read-only registers are ignored; unnamed bits read as zero
+    reg_write(A_ID, 32'h0);
+    reg_write(A_PARAMS, 32'hFFFF_FFFF);
+    reg_write(A_ERD_STATUS, 32'h3);
+    reg_write(A_LOG_STATUS, 32'hFFFF_FFFF);
+    reg_write(A_LOG_DATA, 32'hFFFF_FFFF);
+    reg_read(A_ID);
+    reg_read(A_PARAMS);
+    reg_read(A_ERD_STATUS);
+    reg_read(A_LOG_STATUS);
+    reg_write(A_ACTION, 32'hFFFF_FFFF);
+    reg_read(A_ACTION);
+    reg_write(A_ERST_RANGE, 32'hFFFF_FFFF);
+    reg_read(A_ERST_RANGE);
+    reg_write(A_ERST_CTRL, 32'h7FFF_FFFF);
+    reg_read(A_ERST_CTRL);
+    reg_write(A_ERST_CTRL, 32'h0000_0000);
+    reg_write(A_ERST_RANGE, 32'h0);
+    reg_write(A_TIME_HI, 32'hFFFF_FFFF);
+    reg_read(A_TIME_HI);
+    reg_write(a_profile(3, 15, 0), 32'hFFFF_FFFF);
+    reg_write(a_profile(3, 15, 3), 32'hFFFF_FFFF);
+    reg_read(a_profile(3, 15, 0));
+    reg_read(a_profile(3, 15, 3));
+    reg_write(a_rstval(2, 3), 32'hFFFF_FFFF);
+    reg_write(a_rstval(5, 3), 32'hFFFF_FFFF);
+    reg_read(a_rstval(2, 3));
+    reg_read(a_rstval(5, 3));
+
+    // Unmapped addresses
+    foreach (unmapped[n]) begin
+      reg_write(unmapped[n], 32'hFFFF_FFFF);
+      reg_read(unmapped[n]);
+    end
+    reg_read(A_ID);
+
+    // Tables, then entry reads of counts after N packets
+    for (int t = 0; t < TABLES; t++) write_rstval(t, base_value(t));
+    erst_start(0, ENTRIES - 1, 6'h3F);
+    settle(ENTRIES + 20);
+    erst_wait();
+    align();
+    for (int n = 0; n < 37; n++) begin
+      request_t r = lane_op(nop_request(), 0, 33, 16'(64 + 29 * n));
+      r = lane_op(r, 1, 290, 16'(1500 - 13 * n));
+      r = su_op(r, 0, OP_ADD, 33, 64'hFFFF_FFFF_FFFF_FFF0);
+      r = su_op(r, 3, OP_CAS, 290, {32'(n), 32'(n + 1)});
+      push(r);
+      push_nop(random_below(6));
+    end
+    settle(12);
+    entry_read(SUS, 33);
+    entry_read(SUS + 1, 290);
+    entry_read(0, 33);
+    entry_read(3, 290);
+
+    // A table that does not exist
+    reg_write(A_ERD_CTRL, {1'b1, 12'b0, 3'd7, 7'b0, 9'd12});
+    reg_read(A_ERD_CTRL);
+    for (int w = 0; w < 4; w++) reg_read(A_ERD_DATA + 12'(4 * w));
+    reg_read(A_ERD_STATUS);
+
+    // Error counters count and clear, each on its own
+    touch(1, 33);
+    touch(2, 33);
+    inject_stored(1, 33, bit_mask(40));
+    inject_stored(2, 33, bit_mask(40) | bit_mask(41));
+    push(su_op(su_op(nop_request(), 1, OP_ADD, 33, 64'h1), 2, OP_ADD, 33, 64'h1));
+    push_nop(5);
+    push(su_op(nop_request(), 2, OP_ADD, 33, 64'h1));
+    settle(15);
+    read_counters(1);
+    read_counters(2);
+    reg_write(a_counter(2, 3), 32'h0);
+    read_counters(2);
+    reg_write(a_counter(2, 2), 32'h1234);
+    read_counters(2);
+    reg_write(a_counter(1, 1), 32'h0);
+    read_counters(1);
+    read_log_state();
+    reg_write(A_REPORT_DROPPED, 32'h0);
+    read_log_state();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // sequencer: entry-reset atomicity against packets, busy flag, ignored starts, read priority
+  // --------------------------------------------------------------------------
+  task automatic test_sequencer();
+    request_t    r;
+    logic [31:0] data;
+    bit          error;
+    longint      first, last;
+    power_up();
+    program_traffic_profiles();
+
+    // Packets interleaved with the reset writes of 100 to 131 in every table
+    for (int t = 0; t < TABLES; t++) write_rstval(t, base_value(t) ^ {56'h0, 32'h0000_7700, 24'h0, 8'(t)});
+    erst_start(100, 131, 6'h3F);
+    for (int n = 0; n < 64; n++) begin
+      int index = 100 + n / 2 - 3 + random_below(7);
+      if (random_below(2) == 0) push_idle(1 + random_below(2));
+      r = nop_request();
+      for (int u = 0; u < SUS; u++) r = su_op(r, u, OP_ADD, index, 64'h1);
+      r = su_op(r, 1, OP_CAS, index, 64'h0);
+      for (int l = 0; l < LANES; l++) r = lane_op(r, l, index, 16'h10);
+      push(r);
+    end
+    reg_read(A_ERST_CTRL);
+    erst_wait();
+    for (int t = 0; t < TABLES; t++) entry_read(t, 131);
+
+    // A start while busy is ignored, mask and range included
+    reg_write(A_ERST_RANGE, {7'b0, 9'd260, 7'b0, 9'd200});
+    drain();
+    hold = 1;
+    reg_write(A_ERST_CTRL, {1'b1, 24'b0, 7'b000011});
+    reg_write(A_ERST_CTRL, {1'b1, 24'b0, 7'b111100});
+    reg_write(A_ERST_RANGE, {7'b0, 9'd201, 7'b0, 9'd201});
+    reg_read(A_ERST_CTRL);
+    reg_read(A_ERST_RANGE);
+    hold = 0;
+    push_idle(80);
+    erst_wait();
+    entry_read(0, 260);
+    entry_read(2, 260);
+    entry_read(SUS, 230);
+    entry_read(1, 202);
+
+    // Nothing is written for FIRST > LAST or an empty mask
+    for (int t = 0; t < TABLES; t++) write_rstval(t, '0);
+    reg_write(A_ERST_RANGE, {7'b0, 9'd10, 7'b0, 9'd20});
+    reg_write(A_ERST_CTRL, {1'b1, 24'b0, 7'h3F});
+    settle(100);
+    reg_read(A_ERST_CTRL);
+    reg_write(A_ERST_RANGE, {7'b0, 9'd20, 7'b0, 9'd10});
+    reg_write(A_ERST_CTRL, {1'b1, 24'b0, 7'h00});
+    settle(100);
+    reg_read(A_ERST_CTRL);
+    entry_read(0, 15);
+    entry_read(SUS + 1, 15);
+
+    // A pending read goes ahead of a running sequence; a second read start is ignored
+    for (int t = 0; t < TABLES; t++) write_rstval(t, base_value(t) ^ 120'h55);
+    reg_write(A_ERST_RANGE, {7'b0, 9'd60, 7'b0, 9'd50});
+    drain();
+    hold = 1;
+    reg_write(A_ERST_CTRL, {1'b1, 24'b0, 7'h3F});
+    reg_write(A_ERD_CTRL, {1'b1, 12'b0, 3'd2, 7'b0, 9'd50});
+    reg_write(A_ERD_CTRL, {1'b1, 12'b0, 3'd4, 7'b0, 9'd77});
+    reg_read(A_ERD_CTRL);
+    hold = 0;
+    r = nop_request();
+    for (int u = 0; u < SUS; u++) r = su_op(r, u, OP_ADD, 50, 64'h1);
+    push_idle(1);
+    push(r);
+    push_idle(1);
+    push(r);
+    settle(30);
+    erd_finish();
+    erst_wait();
+    entry_read(2, 50);
+
+    // Traffic while a long sequence runs in the idle cycles
+    erst_start(0, 127, 6'b110001);
+    init_recent();
+    for (int n = 0; n < 600; n++) begin
+      if (random_below(2) == 0) push_idle(1);
+      push(random_request());
+    end
+    settle(20);
+    erst_wait();
+    reg_read_value(A_ERST_CTRL, data, error, first, last);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // random: mixed traffic with injected errors and entry resets and reads
+  // --------------------------------------------------------------------------
+  task automatic test_random();
+    power_up();
+    program_traffic_profiles();
+    reg_write(A_ACTION, random32() & 32'h0FFF);
+    init_recent();
+    injection_optional = 1;
+    for (int round = 0; round < 8; round++) begin
+      for (int n = 0; n < 300; n++) begin
+        request_t r = random_request();
+        if (random_below(4) == 0) push_idle(1 + random_below(3));
+        if (random_below(25) == 0) begin
+          int t = random_below(TABLES);
+          word_t flip = bit_mask(random_below(128));
+          if (random_below(3) == 0) flip = flip | bit_mask(random_below(128));
+          if (t >= SUS && !r.lane_enable[t - SUS]) t = random_below(SUS);
+          if (t < SUS && r.op[t] == OP_NOP) r.op[t] = op_of(r.su_index[t]);
+          push_injected(r, t, flip);
+        end else begin
+          push(r);
+        end
+      end
+      settle(12);
+      case (round % 3)
+        0: begin
+          int t = random_below(TABLES);
+          write_rstval(t, {56'(random64()), random64()});
+          reset_entry(int'(random_below(6)), 6'(1 << t));
+        end
+        1: entry_read(random_below(TABLES), random_below(6));
+        default: read_log_state();
+      endcase
+    end
+    for (int t = 0; t < TABLES; t++) read_counters(t);
+    read_log_state();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // models: the counterexamples of the protocol models
+  // --------------------------------------------------------------------------
+  task automatic test_models();
+    power_up();
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+  task automatic run();
+    int seed = 1;
+    fst_sram_inject::clear();
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("trace_from=%d", trace_from));
+    void'($value$plusargs("trace_to=%d", trace_to));
+    rng = rng ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
+    for (int n = 0; n < 8; n++) void'(random64());
+
+    // The code as the interface defines it
+    if (encode(POISON[119:0]) != (POISON ^ {8'h03, 120'h0}) || syndrome(POISON) != 7'd3 || ^POISON != 1'b0) begin
+      $display("BENCH FAIL: the model's code does not give the interface's poison word");
+      $error("model self-check");
+      $finish;
+    end
+
+    case (test_name)
+      "workload":   test_workload();
+      "reset_core": test_reset_core();
+      "reset_apb":  test_reset_apb();
+      "errors":     test_errors();
+      "poison":     test_poison();
+      "report":     test_report();
+      "meter":      test_meter();
+      "registers":  test_registers();
+      "sequencer":  test_sequencer();
+      "random":     test_random();
+      "models":     test_models();
+      default: mismatch({"unknown test ", test_name});
+    endcase
+
+    settle(30);
+    if (expected_results.size() != 0 || expected_reports.size() != 0)
+      mismatch("testbench: expected outputs left unchecked");
+    done = 1;
+    $display("FIGURE cycles %0d", cycle);
+    if (errors != 0) begin
+      $display("BENCH FAIL: %0d mismatches in test %s", errors, test_name);
+      $error("mismatches");
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+endclass
+
+endpackage
