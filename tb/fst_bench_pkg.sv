@@ -37,6 +37,9 @@ class fst_bench;
     logic       inject;
     logic [2:0] inject_table;
     word_t      inject_flip;
+    logic       arm_stored;
+    logic [6:0] arm_address;
+    word_t      arm_word;
   } step_t;
 
   step_t       steps[$];
@@ -369,8 +372,13 @@ class fst_bench;
 
     // Reset edges
     if (cycle > 0 && !s.rst_n && rst_ring[(cycle - 1) % 16]) begin
-      if (last_unaware_slot >= cycle - 6)
-        mismatch("testbench: a core reset was planned too late for the model");
+      // Results and reports that the reset cuts, of slots that did not see it coming
+      if (last_unaware_slot >= cycle - 1)
+        mismatch("testbench: a core reset was planned too late for a table write");
+      while (expected_results.size() != 0 && expected_results[expected_results.size() - 1].due >= cycle + 5)
+        expected_results.delete(expected_results.size() - 1);
+      while (expected_reports.size() != 0 && expected_reports[expected_reports.size() - 1].due >= cycle + 5)
+        expected_reports.delete(expected_reports.size() - 1);
       reset_edge = cycle;
       reset_clear_cycle = cycle + 5;
     end
@@ -392,7 +400,12 @@ class fst_bench;
     lose_lane   = lose_su;
     lose_result = falling >= 0 && falling <= cycle + 5;
     lose_report = falling >= 0 && falling <= cycle + 6;
-    if (falling < 0) last_unaware_slot = cycle;
+
+    // A flip of a word at rest, armed in this cycle; the model leaves it to the bench
+    if (s.arm_stored) begin
+      if (s.inject_flip[63:0] != 0) arm_half(1, s.arm_address, s.arm_word[63:0], s.inject_flip[63:0]);
+      if (s.inject_flip[127:64] != 0) arm_half(1, s.arm_address, s.arm_word[127:64], s.inject_flip[127:64]);
+    end
 
     // Injection on the write of this slot
     if (s.inject) begin
@@ -405,6 +418,7 @@ class fst_bench;
     if (s.req.valid) ok = model.update_slot(cycle, s.req, lose_su, lose_lane, result, events, problem);
     else ok = model.idle_slot(cycle, lose_su, lose_lane, events, slot_kind, problem);
     if (!ok) mismatch({"testbench: ", problem});
+    if (falling < 0 && model.recent.size() != 0 && model.recent[model.recent.size() - 1].cycle == cycle) last_unaware_slot = cycle;
 
     if (s.inject) begin
       int t = int'(s.inject_table);
@@ -1134,6 +1148,12 @@ class fst_bench;
       if (n % 4 == 1) operand = 64'hE000_0000_0000_0000 - now_data[63:0];
       if (n % 4 == 3) operand = 64'hE000_0000_0000_0000 - now_data[63:0] + 64'(1 + random_below(16));
       if (operand == 0) operand = 64'h1;
+      // Both halves must change, or the flip could land on the previous write
+      for (int tries = 0; tries < 64; tries++) begin
+        word_t next = encode({now_data[119:64] + 56'(({1'b0, now_data[63:0]} + {1'b0, operand}) >> 64), now_data[63:0] + operand});
+        if (next[127:64] != model.written[3][490][127:64] && next[63:0] != model.written[3][490][63:0]) break;
+        operand = operand + 64'd1;
+      end
       r = add_request(3, 490, operand);
       push_injected(r, 3, bit_mask(position));
       push_nop(4);
@@ -1693,8 +1713,179 @@ class fst_bench;
   // --------------------------------------------------------------------------
   // models: the counterexamples of the protocol models
   // --------------------------------------------------------------------------
+  // Core reset whose first low sample is reset_at cycles after the first pushed step
+  function automatic void push_with_reset(request_t requests[$], int reset_at, int low_cycles);
+    foreach (requests[n]) begin
+      step_t s = make_step(requests[n]);
+      if (n >= reset_at) s.rst_n = 1'b0;
+      steps.push_back(s);
+    end
+    rst_level = requests.size() > reset_at ? 1'b0 : rst_level;
+    for (int n = requests.size(); n < reset_at; n++) push(idle_request());
+    rst_level = 1'b0;
+    push_idle(low_cycles);
+    rst_level = 1'b1;
+  endfunction
+
+  task automatic handshake_read(logic [11:0] address, bit error_allowed, string what);
+    logic [31:0] data, expected, care;
+    bit          error, aborted;
+    longint      first, last;
+    apb_access(0, address, '0, data, error, aborted, first, last);
+    expected = model.register_read(address, first, last, care);
+    if (error === 1'b1 && error_allowed) return;
+    if (error !== 1'b0 || (data & care) !== (expected & care))
+      mismatch($sformatf("%s: read of %h gave %h pslverr %b, expected %h (interface 9.3)", what, address, data, error, expected));
+  endtask
+
   task automatic test_models();
+    request_t    r;
+    request_t    sequence_of[$];
+    word_t       before_word;
+    logic [31:0] data;
+    bit          error, aborted;
+    longint      first, last;
     power_up();
+    for (int u = 0; u < SUS; u++) write_profile(u, 1, 17'd1500, 17'd3000, 26'd2000, 26'd4000);
+
+    // T1, T2: k = 4, then k = 2 and 3 together, on SU and lane words
+    for (int t = 0; t < TABLES; t++) begin
+      align();
+      push(add_request(t, 20, 64'h3));
+      push_nop(3);
+      push(add_request(t, 20, 64'h5));
+      push_idle(8);
+      push(add_request(t, 21, 64'h7));
+      push(add_request(t, 21, 64'h9));
+      push_nop(1);
+      push(add_request(t, 21, 64'hB));
+      settle(14);
+    end
+
+    // T3, T4: one and two stored errors, then two back-to-back updates
+    for (int t = 0; t < TABLES; t++) begin
+      touch(t, 30);
+      touch(t, 31);
+      inject_stored(t, 30, bit_mask(17 + 11 * t));
+      push(add_request(t, 30, 64'h1));
+      push(add_request(t, 30, 64'h2));
+      settle(14);
+      inject_stored(t, 31, bit_mask(5 + t) | bit_mask(90 - t));
+      push(add_request(t, 31, 64'h1));
+      push(add_request(t, 31, 64'h2));
+      settle(14);
+    end
+    for (int t = 0; t < TABLES; t++) read_counters(t);
+    read_log_state();
+
+    // T5: two METER updates back to back, a double error on the stored word between their reads
+    write_rstval(2, {3'b0, 4'd1, 26'd300, 26'd100, 61'(model.now_of(cycle)) - 61'd40});
+    reset_entry(40, 6'b000100);
+    before_word = model.stored[2][40];
+    align();
+    push(su_op(nop_request(), 2, OP_METER, 40, 64'd150));
+    push(su_op(nop_request(), 2, OP_METER, 40, 64'd150));
+    push_nop(1);
+    begin
+      step_t s = make_step(nop_request());
+      s.arm_stored = 1'b1;
+      s.arm_address = 7'd40;
+      s.arm_word = before_word;
+      s.inject_flip = bit_mask(3) | bit_mask(4);
+      steps.push_back(s);
+    end
+    push_nop(10);
+    settle(10);
+    fst_sram_inject::clear();
+    read_counters(2);
+    entry_read(2, 40);
+
+    // T6: entry reset, then METER at k = 1
+    write_rstval(3, {3'b0, 4'd1, 26'd50, 26'd20, 61'(model.now_of(cycle)) - 61'd500});
+    erst_start(41, 41, 6'b001000);
+    push_idle(1);
+    push(su_op(nop_request(), 3, OP_METER, 41, 64'd60));
+    settle(12);
+    erst_wait();
+    entry_read(3, 41);
+
+    // T7: an entry reset of an SU table and a lane, cut or kept by a core reset on its write edges
+    for (int a = 1; a <= 3; a++) begin
+      write_rstval(0, {24'h00_5555, 96'(256 + a)});
+      write_rstval(SUS, {24'h0, 96'(512 + a)});
+      erst_start(50 + a, 50 + a, 6'b010001);
+      sequence_of.delete();
+      sequence_of.push_back(idle_request());
+      push_with_reset(sequence_of, a, 60);
+      settle(20);
+      repeat (5) @(vif.pclk_drive);
+      entry_read(0, 50 + a);
+      entry_read(SUS, 50 + a);
+    end
+
+    // T8, T9: an update, with a stored error, cut or kept by a core reset near its write edge
+    for (int a = 1; a <= 3; a++) begin
+      touch(1, 60 + a);
+      touch(SUS + 1, 60 + a);
+      inject_stored(1, 60 + a, bit_mask(33));
+      inject_stored(SUS + 1, 60 + a, bit_mask(70));
+      sequence_of.delete();
+      r = add_request(1, 60 + a, 64'h10);
+      r = lane_op(r, 1, 60 + a, 16'h10);
+      sequence_of.push_back(r);
+      push_with_reset(sequence_of, a, 60);
+      settle(20);
+      repeat (5) @(vif.pclk_drive);
+      push(r);
+      settle(20);
+      read_counters(1);
+      read_counters(SUS + 1);
+      entry_read(1, 60 + a);
+      entry_read(SUS + 1, 60 + a);
+    end
+
+    // T10, T14: presetn pulses and the next read, swept against the acknowledge
+    for (int delay = 0; delay < 6; delay++) begin
+      fork
+        apb_access(0, A_ID, '0, data, error, aborted, first, last);
+        begin
+          repeat (4 + delay) @(vif.pclk_drive);
+          vif.presetn = 1'b0;
+          @(vif.pclk_drive);
+          vif.presetn = 1'b1;
+        end
+      join
+      if (!aborted && (error !== 1'b0 || data !== ID_VALUE))
+        mismatch($sformatf("read of ID across a presetn pulse gave %h pslverr %b (interface 9.3)", data, error));
+      handshake_read(A_PARAMS, 0, "read after a presetn pulse");
+      handshake_read(A_ID, 0, "second read after a presetn pulse");
+    end
+
+    // T11, T12: a core reset during the setup or the wait of a read, then reads right after
+    for (int delay = 0; delay < 4; delay++) begin
+      fork
+        begin
+          apb_access(0, A_ID, '0, data, error, aborted, first, last);
+          if (error !== 1'b1 && data !== ID_VALUE)
+            mismatch($sformatf("read of ID across a core reset gave %h (interface 9.3)", data));
+        end
+        begin
+          repeat (delay) @(vif.pclk_drive);
+          align();
+          push_reset_level(1'b0, 50);
+          rst_level = 1'b1;
+        end
+      join
+      handshake_read(A_PARAMS, 1, "read right after a core reset");
+      settle(10);
+      repeat (4) @(vif.pclk_drive);
+      handshake_read(A_ID, 0, "read after a core reset");
+      handshake_read(A_PARAMS, 0, "second read after a core reset");
+    end
+
+    // T13: an unmapped address answers with pslverr once
+    reg_read(12'h0F0);
+    reg_read(A_ID);
   endtask
 
   // ==========================================================================

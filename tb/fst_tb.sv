@@ -1,6 +1,8 @@
 // ----------------------------------------------------------------------------
 // fst_tb.sv : self-checking testbench of the flow-state engine
 // ----------------------------------------------------------------------------
+`timescale 1ns / 1ps
+
 module fst_tb;
   import fst_ref_pkg::*;
   import fst_bench_pkg::*;
