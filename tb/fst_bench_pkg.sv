@@ -992,6 +992,8 @@ class fst_bench;
       // An access in the first cycle after the reset ends
       vif.presetn = 1'b1;
       apb_access(0, a_rstval(5, 1), '0, data, error, aborted, first, last, 1);
+      if (real'(last - first) * clk_period > 150.0)
+        mismatch($sformatf("access after presetn served after %0.1f ns (interface 9.3)", real'(last - first) * clk_period));
       if (error !== 1'b0) mismatch("read after presetn: pslverr (interface 9.3)");
       if (data !== old_value && data !== new_value)
         mismatch($sformatf("trial %0d: register holds %h, neither %h nor %h (interface 9.3)", trial, data, old_value, new_value));
