@@ -67,7 +67,8 @@
       "+test=registers +seed=1",
       "+test=sequencer +seed=1",
       "+test=random +seed=2",
-      "+test=models +seed=1"
+      "+test=models +seed=1",
+      "+test=models +seed=3 +period_ns=2.5"
     ]
   },
   "spec": "doc/interface.rst",

@@ -191,11 +191,13 @@ class fst_bench;
     return r;
   endfunction
 
+  function automatic request_t with_add(request_t r, int t, int index, logic [63:0] operand);
+    if (t < SUS) return su_op(r, t, OP_ADD, index, operand);
+    return lane_op(r, t - SUS, index, operand[15:0]);
+  endfunction
+
   function automatic request_t add_request(int t, int index, logic [63:0] operand);
-    request_t r = nop_request();
-    if (t < SUS) r = su_op(r, t, OP_ADD, index, operand);
-    else r = lane_op(r, t - SUS, index, operand[15:0]);
-    return r;
+    return with_add(nop_request(), t, index, operand);
   endfunction
 
   function automatic word_t bit_mask(int position);
@@ -847,6 +849,14 @@ class fst_bench;
     int length = 4000;
     power_up();
     program_traffic_profiles();
+
+    // Hot meter words 128 to 130 use profile 9, the others profile 0
+    for (int u = 0; u < SUS; u++) begin
+      write_profile(u, 9, 17'(3000 + 20000 * u), 17'(90000 - 9000 * u), 26'(1200 + 500 * u), 26'(7000 - 700 * u));
+      write_rstval(u, {3'b0, 4'd9, 26'd500, 26'd200, 61'd0});
+    end
+    erst_start(128, 130, 6'h0F);
+    erst_wait();
     init_recent();
     align();
     window_first = cycle + 1;
@@ -1271,6 +1281,25 @@ class fst_bench;
     read_log_state();
     drain_log();
 
+    // Round robin within each kind: three tables with corrected errors, then with uncorrectable
+    // ones, in consecutive slots
+    for (int kind = 1; kind <= 2; kind++) begin
+      for (int n = 0; n < 4; n++)
+        for (int t = 0; t < 3; t++) begin
+          touch(t + (kind == 2 ? 2 : 0), 450 + 4 * kind + n);
+          inject_stored(t + (kind == 2 ? 2 : 0), 450 + 4 * kind + n, kind == 1 ? bit_mask(7 * n + t) : bit_mask(n) | bit_mask(100 + t));
+        end
+      align();
+      for (int n = 0; n < 4; n++) begin
+        r = nop_request();
+        for (int t = 0; t < 3; t++) r = with_add(r, t + (kind == 2 ? 2 : 0), 450 + 4 * kind + n, 64'h1);
+        push(r);
+      end
+      settle(16);
+    end
+    read_log_state();
+    drain_log();
+
     // Fill the log past its depth, then clear lost and first
     clear_errors();
     for (int n = 0; n < 11; n++) touch(3, 440 + n);
@@ -1527,6 +1556,28 @@ class fst_bench;
     reg_write(a_rstval(5, 3), 32'hFFFF_FFFF);
     reg_read(a_rstval(2, 3));
     reg_read(a_rstval(5, 3));
+
+    // TIME_HI returns the bits kept by the last TIME_LO read, not by a TIME_LO write
+    load_time(61'h7_0000_0100);
+    begin
+      logic [31:0] low;
+      bit          error;
+      longint      first, last;
+      reg_read_value(A_TIME_LO, low, error, first, last);
+      model.time_kept = 29'h7;
+    end
+    reg_write(A_TIME_HI, 32'h12);
+    reg_write(A_TIME_LO, 32'h100);
+    reg_write(A_TIME_LO, 32'h200);
+    reg_read(A_TIME_HI);
+
+    // Every profile register of every SU holds its own value
+    for (int u = 0; u < SUS; u++)
+      for (int p = 0; p < 16; p++)
+        for (int f = 0; f < 4; f++) reg_write(a_profile(u, p, f), 32'(64 * u + 4 * p + f + 1) * (f < 2 ? 32'h101 : 32'h10101));
+    for (int u = 0; u < SUS; u++)
+      for (int p = 0; p < 16; p++)
+        for (int f = 0; f < 4; f++) reg_read(a_profile(u, p, f));
 
     // Unmapped addresses
     foreach (unmapped[n]) begin
