@@ -9,6 +9,29 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use $::env(TOP_DONT_USE)
 
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set halo [expr {round($partition_halo * $dbu)}]
+set die [$block getDieArea]
+
+# The east column holds the report port buffers alone: the placer would
+# spread other cells into it, whose wires then cross the STU.
+set east_x [expr {[[[$block findInst u_stu] getBBox] xMax] + $halo}]
+set region [odb::dbRegion_create $block east_column]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region $east_x [$die yMin] [$die xMax] [$die yMax]
+set group [odb::dbGroup_create $region east_column]
+foreach bterm [$block getBTerms] {
+    if {![string match qm_report* [$bterm getName]]} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+        $group addInst [$iterm getInst]
+    }
+}
+puts "region east_column      [llength [$group getInsts]] cells"
+
 # Global placement, then the chains by location
 global_placement -timing_driven -density $place_density
 source [file join [file dirname [info script]] scan_stitch.tcl]
@@ -19,8 +42,9 @@ repair_design
 detailed_placement
 check_placement -verbose
 
-# Setup is repaired to a margin, because the detours of the crowded channels
-# take about that much from the placed slack on global routes.
+# Setup is repaired with no margin here: the buffers that a margin asks
+# for land in the channels and crowd them, and the repair on global routes
+# does better with the real detours.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement

@@ -7,12 +7,12 @@ read_sdc $::env(TOP_SDC)
 source $platform_dir/setRC.tcl
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 
 # Congestion is kept to be reported, not repaired
 set report_dir $build_dir/reports
 file mkdir $report_dir
-global_route -congestion_report_file $report_dir/route_congestion.rpt -allow_congestion
+global_route -congestion_report_file $report_dir/route_congestion.rpt -guide_file $report_dir/route.guide -allow_congestion
 
 estimate_parasitics -global_routing
 report_worst_slack -max > $report_dir/route_worst.rpt

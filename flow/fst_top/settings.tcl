@@ -9,8 +9,8 @@ set west_strip          10.0
 set vertical_channel    10.0
 set stu_gap             2.0
 set east_column         2.0
-set south_strip         8.0
-set north_strip         8.0
+set south_strip         7.43
+set north_strip         7.43
 set max_channel         12.0
 
 # Partitions, north-west, north-east, south-west, south-east in instance name order
@@ -62,8 +62,33 @@ set scan_max_length     1000
 set sync_first_stage    {*sync.stage1_q*}
 
 # Placement
-set place_density       0.55
-set place_setup_margin  60
+set place_density       0.25
+set place_setup_margin  0
+
+# Clock tree: BUFx12f throughout, trunks estimated on M5. The tree builder
+# takes the partitions' insertion delays from their views and balances the
+# top's registers against the registers inside them.
+set cts_root_buffer     BUFx12f_ASAP7_75t_L
+set cts_buffers         {BUFx12f_ASAP7_75t_L}
+set cts_max_skew        20
+set cts_max_slew        60
+
+# Repair margins after the tree and on global routes (ps)
+set cts_setup_margin    10
+set cts_hold_margin     10
+set route_setup_margin  5
+set route_hold_margin   10
+
+# Routing: the global router counts every track of the channels. With a
+# quarter of them held back it reports overflow where the detailed router
+# still finds room, and leads nets over the partitions, which it cannot route.
+set route_adjustment    0.0
+set fill_cells          {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R
+                         FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Resistance of the supply layers above M7, from the extraction rules
+set m8_resistance       8.4e-3
+set m9_resistance       8.9e-3
 
 # Drop estimate: macros at 1.5 mW each and logic, in W, at the typical supply
 set su_power            0.020

@@ -8,14 +8,15 @@ TOP_STAMPS     := $(TOP_DIR)/stamps
 TOP_SCRIPTS    := flow/fst_top
 TOP_PARTITIONS := fst_su fst_stu
 
-# Partition stage that the abstracts are written from: pins (a floorplan with
-# its pins) serves until the partitions are placed. With PARTITIONS_BUILT=1
-# the partitions' databases are taken as they stand.
-ABSTRACT_STAGE   ?= placed
+# Partition stage that the abstracts are written from: views takes the
+# partitions' routed hand-off views as they stand, placed or pins write them
+# from an earlier database. With PARTITIONS_BUILT=1 the partitions' databases
+# are taken as they stand.
+ABSTRACT_STAGE   ?= views
 ABSTRACT_CTS     ?= 0
 PARTITIONS_BUILT ?= 0
 
-.PHONY: top-synth top-partitions top-abstract top-floorplan top-place top-route-estimate top-feeds top-ir \
+.PHONY: top-synth top-partitions top-abstract top-floorplan top-place top-cts top-route top-gds top-route-estimate top-feeds top-ir \
         top-image top-validate check-floorplan check-floorplan-selftest
 
 # ----------------------------------------------------------------------------
@@ -38,7 +39,7 @@ top-synth:
 
 top-partitions:
 	@test "$(PARTITIONS_BUILT)" = 1 || for part in $(TOP_PARTITIONS); do \
-	    $(MAKE) LEVEL=$$part $(BUILD)/$$part/$(ABSTRACT_STAGE).odb || exit 1; \
+	    $(MAKE) LEVEL=$$part $(if $(filter views,$(ABSTRACT_STAGE)),views,$(BUILD)/$$part/$(ABSTRACT_STAGE).odb) || exit 1; \
 	done
 
 # ----------------------------------------------------------------------------
@@ -56,6 +57,19 @@ define abstract_run
 	    { tail -20 $(TOP_ABSTRACT)/$(1)_$(2).log; exit 1; }
 endef
 
+ifeq ($(ABSTRACT_STAGE),views)
+# The partitions' views are copied, so that the top keeps one consistent set
+# while the partitions are rebuilt
+abstract_inputs = $(foreach file,$(1).lef $(1)_SS.lib $(1)_TT.lib $(1)_FF.lib $(1).gds,$(BUILD)/$(1)/views/$(file))
+
+$(TOP_STAMPS)/abstract_%.md5: FORCE | top-partitions
+	$(call stamp,$(call abstract_inputs,$*),views)
+
+$(TOP_ABSTRACT)/%.lef $(TOP_ABSTRACT)/%_SS.lib $(TOP_ABSTRACT)/%_TT.lib $(TOP_ABSTRACT)/%_FF.lib &: \
+        $(TOP_STAMPS)/abstract_%.md5
+	@mkdir -p $(TOP_ABSTRACT)
+	cp $(call abstract_inputs,$*) $(TOP_ABSTRACT)/
+else
 $(TOP_STAMPS)/abstract_%.md5: FORCE | top-partitions $(MACRO_LIB)
 	$(call stamp,$(BUILD)/$*/$(ABSTRACT_STAGE).odb constraints/$*.sdc $(TOP_SCRIPTS)/abstract.tcl $(MACRO_LIB),$(ABSTRACT_STAGE))
 
@@ -65,6 +79,7 @@ $(TOP_ABSTRACT)/%.lef $(TOP_ABSTRACT)/%_SS.lib $(TOP_ABSTRACT)/%_TT.lib $(TOP_AB
 	$(call abstract_run,$*,SS,1)
 	$(call abstract_run,$*,TT,0)
 	$(call abstract_run,$*,FF,0)
+endif
 
 top-abstract: $(TOP_VIEWS)
 
@@ -82,6 +97,8 @@ export TOP_LEFS      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                         $(foreach part,$(TOP_PARTITIONS),$(abspath $(TOP_ABSTRACT))/$(part).lef)
 export TOP_LIBS      := $(call top_libs,SS) \
                         $(foreach part,$(TOP_PARTITIONS),$(abspath $(TOP_ABSTRACT))/$(part)_SS.lib)
+export TOP_LIBS_FAST := $(call top_libs,FF) \
+                        $(foreach part,$(TOP_PARTITIONS),$(abspath $(TOP_ABSTRACT))/$(part)_FF.lib)
 
 TOP_SETTINGS := $(TOP_SCRIPTS)/settings.tcl $(TOP_SCRIPTS)/load.tcl
 
@@ -105,6 +122,53 @@ $(TOP_LAYOUT)/placed.odb: $(TOP_LAYOUT)/floorplan.odb $(TOP_STAMPS)/placed.md5
 
 top-floorplan: $(TOP_LAYOUT)/floorplan.odb
 top-place: $(TOP_LAYOUT)/placed.odb
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing in three steps, and the GDS
+# ----------------------------------------------------------------------------
+TOP_CORNERS := $(TOP_SETTINGS) $(TOP_SCRIPTS)/corners.tcl
+
+$(TOP_STAMPS)/cts.md5: FORCE
+	$(call stamp,$(TOP_CORNERS) $(TOP_SCRIPTS)/cts.tcl $(TOP_LAYOUT)/placed.odb $(TOP_SDC),cts)
+
+$(TOP_LAYOUT)/cts.odb: $(TOP_LAYOUT)/placed.odb $(TOP_STAMPS)/cts.md5
+	$(call pnr_command,$(TOP_SCRIPTS)/cts.tcl,$(TOP_LAYOUT)/cts.log) || \
+	    { tail -20 $(TOP_LAYOUT)/cts.log; exit 1; }
+	@grep -h "^cts " $(TOP_LAYOUT)/cts.log
+
+# $(1) step, $(2) database before, $(3) database written
+define top_route_step
+$(TOP_STAMPS)/route_$(1).md5: FORCE
+	$$(call stamp,$(TOP_CORNERS) $(TOP_SCRIPTS)/route.tcl $(TOP_LAYOUT)/$(2).odb $(TOP_SDC),$(1))
+
+$(TOP_LAYOUT)/$(3).odb: $(TOP_LAYOUT)/$(2).odb $(TOP_STAMPS)/route_$(1).md5
+	ROUTE_STEP=$(1) $$(call pnr_command,$(TOP_SCRIPTS)/route.tcl,$(TOP_LAYOUT)/$(3).log) || \
+	    { tail -20 $(TOP_LAYOUT)/$(3).log; exit 1; }
+	@grep -h "^$(3) \|^route_global_before " $(TOP_LAYOUT)/$(3).log || true
+endef
+$(eval $(call top_route_step,global,cts,route_global))
+$(eval $(call top_route_step,detail,route_global,route_detail))
+$(eval $(call top_route_step,fill,route_detail,final))
+
+# The partitions' GDS from the copied views stand in for their abstracts
+TOP_LAYOUT_LEFS := $(LAYOUT_LEFS) $(foreach part,$(TOP_PARTITIONS),$(abspath $(TOP_ABSTRACT))/$(part).lef)
+TOP_LAYOUT_GDS  := $(LAYOUT_GDS) $(foreach part,$(TOP_PARTITIONS),$(TOP_ABSTRACT)/$(part).gds)
+
+$(TOP_LAYOUT)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	    --lef-files $(TOP_LAYOUT_LEFS) --reference-dir $(TOP_LAYOUT)
+
+$(TOP_LAYOUT)/final.gds: $(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/klayout.lyt flow/gds_pins.py
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=fst_top \
+	    -rd in_def=$(TOP_LAYOUT)/final.def -rd in_files="$(TOP_LAYOUT_GDS)" -rd seal_file="" \
+	    -rd out_file=$(@:.gds=.merged.gds) -rd tech_file=$(TOP_LAYOUT)/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(TOP_LAYOUT)/gds.log 2>&1 || { tail -20 $(TOP_LAYOUT)/gds.log; exit 1; }
+	python3 flow/gds_pins.py $(@:.gds=.merged.gds) --pin-datatype 251 --drawing-datatype 0 >> $(TOP_LAYOUT)/gds.log
+	mv $(@:.gds=.merged.gds) $@
+
+top-cts: $(TOP_LAYOUT)/cts.odb
+top-route: $(TOP_LAYOUT)/final.odb
+top-gds: $(TOP_LAYOUT)/final.gds
 
 # Global route of the placed top, for its congestion and timing
 top-route-estimate: $(TOP_LAYOUT)/placed.odb

@@ -1,0 +1,69 @@
+# ----------------------------------------------------------------------------
+# route.tcl : top-level global route, detailed route and fill
+# ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] corners.tcl]
+set step $::env(ROUTE_STEP)
+set previous [dict get {global cts detail route_global fill route_detail} $step]
+read_db $build_dir/$previous.odb
+read_top_constraints
+set_dont_use $::env(TOP_DONT_USE)
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+set reports $build_dir/reports
+file mkdir $reports
+
+# ----------------------------------------------------------------------------
+# Global route, then repair on its parasitics
+# ----------------------------------------------------------------------------
+if {$step eq "global"} {
+    global_route -congestion_report_file $reports/route_global_congestion.rpt -congestion_iterations 100 \
+        -allow_congestion -verbose
+    estimate_parasitics -global_routing
+    report_top_timing route_global_before
+
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $route_setup_margin
+    repair_timing -hold -hold_margin $route_hold_margin
+    detailed_placement
+    global_connect
+    global_route -end_incremental -congestion_report_file $reports/route_global_repair_congestion.rpt
+    check_placement -verbose
+
+    estimate_parasitics -global_routing
+    report_top_timing route_global
+    write_db $build_dir/route_global.odb
+}
+
+# ----------------------------------------------------------------------------
+# Detailed route, M1 to M7
+# ----------------------------------------------------------------------------
+if {$step eq "detail"} {
+    detailed_route -bottom_routing_layer M1 -top_routing_layer $max_routing_layer \
+        -output_drc $reports/route_drc.rpt -verbose 1
+    check_antennas
+    write_db $build_dir/route_detail.odb
+}
+
+# ----------------------------------------------------------------------------
+# Fill, the final database and netlist, extracted timing
+# ----------------------------------------------------------------------------
+if {$step eq "fill"} {
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+    detailed_route -check_only -output_drc $reports/final_drc.rpt
+
+    # Extraction drops the router's patches, so the database is written first
+    write_db $build_dir/final.odb
+    write_def $build_dir/final.def
+    write_verilog -remove_cells {TAPCELL* FILLER*} $build_dir/final.v
+
+    set_layer_rc -layer M8 -resistance $m8_resistance
+    set_layer_rc -layer M9 -resistance $m9_resistance
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build_dir/final.spef
+    read_spef $build_dir/final.spef
+    report_top_timing final
+}
