@@ -486,8 +486,11 @@ While the core is in reset, requests are ignored and ``res_valid`` is low.
 9.3 APB reset and the bridge
 ----------------------------
 
-``presetn`` is synchronized in two stages in the ``pclk`` domain. While the
-bridge is in reset, ``apb_pready`` is low and no transfer is taken. A transfer
+``presetn`` is synchronized in two stages in the ``pclk`` domain. Let edge p be
+a rising edge of ``pclk`` that samples ``presetn`` low. The bridge is cleared
+from edge p + 2, and from then until it leaves reset ``apb_pready`` is low and
+no transfer is taken. Before the first such clear after power-up the bridge's
+outputs are not defined. A transfer
 whose setup or access phase is present when the bridge leaves reset is served,
 7 ``pclk`` cycles after the reset ends. ``apb_prdata`` is zero except in the
 cycle in which ``apb_pready`` is high.
