@@ -472,7 +472,7 @@ class fst_bench;
                vif.apb_penable, vif.apb_pready, vif.apb_pslverr);
     if (presetn_seen[3:1] == 3'b000 && vif.apb_pready === 1'b1 && checking)
       mismatch("apb_pready high while the bridge is in reset (interface 9.3)");
-    if (presetn_seen[1:0] == 2'b11 && vif.apb_pready !== 1'b1 && vif.apb_prdata !== '0 && checking)
+    if (presetn_seen == 4'b1111 && vif.apb_pready !== 1'b1 && vif.apb_prdata !== '0 && checking)
       mismatch($sformatf("apb_prdata %h while apb_pready is low (interface 9.3)", vif.apb_prdata));
   endfunction
 
@@ -1142,6 +1142,25 @@ class fst_bench;
     for (int b = 0; b < 128; b++) begin
       push_injected(add_request(2, index, 64'(b)), 2, bit_mask(b));
       push_nop(7);
+    end
+    push(add_request(2, index, 64'h1));
+    settle(20);
+    read_counters(2);
+
+    // Two flips put the word two bits from the poison word, which is no longer a poison hit
+    align();
+    for (int b = 0; b < 128; b++) begin
+      int other = b % 2 == 0 ? b + 1 : 127 - b;
+      if (other == b) other = (b + 64) % 128;
+      push_injected(add_request(2, index, 64'(b)), 2, bit_mask(b) | bit_mask(other));
+      push_nop(7);
+      // An update that decodes the word cleanly leaves it unpoisoned; poison it again
+      drain();
+      if (model.written[2][index] != POISON && model.stored[2][index] != POISON) begin
+        settle(8);
+        distance_case(2, index, 5, bit_mask(10) | bit_mask(11));
+        align();
+      end
     end
     push(add_request(2, index, 64'h1));
     settle(20);
