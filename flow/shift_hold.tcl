@@ -13,8 +13,8 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
-if {$stage in {route_detail final}} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+if {$stage eq "final"} {
+    read_spef $work/final.spef
 } else {
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement
