@@ -30,10 +30,15 @@ load_ff = 3.0
 name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib = "build/platform/fakeregfile_128x64.lib"
-model = ["rtl/fakeregfile_128x64.sv"]
+model = ["tb/models/fakeregfile_128x64.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by location after the first global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the stateful unit holds no test-only logic; the port keeps the partitions' scan interface alike"
