@@ -37,7 +37,7 @@ STU is the tallest whole number of rows within the top's 299 um.
 Every table holds eight ``fakeregfile_128x64`` macros (8.36 x 33.6 um, signal
 pins on M4 along the west long edge in R0). The floorplan finds them by
 master name and sorts each column's members by instance name, so bank 0 lies
-lowest. The columns stand flush with the west and east die edges, the west
+lowest. The columns stand at the west and east die edges, the west
 column mirrored (MY) and the east column unturned (R0), so all pins face the
 logic between them. Bits 63:0 of every bank are in the west column and bits
 127:64 in the east, so the 4:1 bank select of each half stays beside its
@@ -46,16 +46,24 @@ column and only the selected 64-bit halves cross to the decoder in the middle.
 The macro origins lie on multiples of 0.048 um in y, the M4 track pitch, so
 the macro pins fall on M4 tracks. The placement of each column is given below.
 
-=========  ======================  ======  ======  =================
-Level      Column                  Edge    Orient  Lowest y (um)
-=========  ======================  ======  ======  =================
-fst_su     bits 63:0, banks 0-3    west    MY      1.680
-fst_su     bits 127:64, banks 0-3  east    R0      1.680
-fst_stu    lane 0, bits 63:0       west    MY      164.448
-fst_stu    lane 0, bits 127:64     east    R0      164.448
-fst_stu    lane 1, bits 63:0       west    MY      0.000
-fst_stu    lane 1, bits 127:64     east    R0      0.000
-=========  ======================  ======  ======  =================
+=========  ======================  ======  ======  =================  ==========
+Level      Column                  Edge    Orient  Lowest y (um)      Inset (um)
+=========  ======================  ======  ======  =================  ==========
+fst_su     bits 63:0, banks 0-3    west    MY      1.680              0.000
+fst_su     bits 127:64, banks 0-3  east    R0      1.680              0.036
+fst_stu    lane 0, bits 63:0       west    MY      164.448            0.000
+fst_stu    lane 0, bits 127:64     east    R0      164.448            0.000
+fst_stu    lane 1, bits 63:0       west    MY      0.000              0.000
+fst_stu    lane 1, bits 127:64     east    R0      0.000              0.000
+=========  ======================  ======  ======  =================  ==========
+
+The macro's pins are 0.024 um squares at its edge, 0.024 um from the ends of
+its M4 supply stripes. Flush with the SU's east edge, the east column's pins
+lay under an M5 track, and the router dropped vias onto them whose M4
+enclosure broke end-of-line spacing to the stripes (1,085 markers, run 006).
+Set 0.036 um in from the edge, the column meets the M5 tracks exactly as the
+west column does, mirrored: the nearest track passes 0.004 um outside each
+pin. The STU's east columns already lie so.
 
 In the SU the four macros of a column (134.4 um) end at the north die edge,
 leaving 1.68 um at the south. In the STU the lane 1 columns start at the south
@@ -90,7 +98,9 @@ fst_stu    ``qm_out``                    east    y 137.0 to 162.0   M4
 fst_stu    all other signal ports        west    y 137.0 to 162.0   M4
 =========  ============================  ======  =================  ======
 
-Pins are placed after the power grid so that they avoid the M5 straps.
+Pins are placed after the power grid so that they avoid the M5 straps. The
+clock pin's shape (0.024 x 0.240 um) runs along its layer's direction, into
+the die.
 
 4. Power grid
 =============
@@ -163,32 +173,162 @@ which leave them free so that shift paths through the clock gates are
 repaired. The sign-off modes set them by case analysis: 0 in ``func``, 1 in
 ``shift``, where the clock runs at 10 ns.
 
-7. Placed results
+7. Clock tree
+=============
+
+Each partition's clock runs from its pin through a tree of
+``BUFx12f_ASAP7_75t_L`` (LVT) buffers, whose wires are estimated on M5, where
+the router puts the trunks. The tree builder balances the gated branches,
+which pass one ICG cell, against the free ones, and aims at 20 ps of skew and
+60 ps of slew at the registers. The macros' clock pins are taken off the
+clock net while the tree is built, since the builder would otherwise balance
+them against the registers, and are joined to a branch of their own
+afterwards.
+
+Buffers between the clock pin and the tree's root delay every register by
+the same amount, so that both partitions reach about the same insertion
+delay and the top can give its own boundary registers one latency. The SU's
+gated branches set its natural latency, about 210 ps at SS. The STU's tree
+is shallower, about 185 ps, and takes two more buffers. The figures are
+given below.
+
+======================================  =========  =========
+Figure (SS, 5% OCV)                     fst_su     fst_stu
+======================================  =========  =========
+Clock buffers of the tree               223        109
+Buffers ahead of the root               2          4
+Tree as built (ps)                      204-219    180-191
+Mean register arrival after CTS (ps)    224        234
+Mean register arrival, routed (ps)      214        222
+Macro lead on the registers, routed     46-58 ps   46-61 ps
+======================================  =========  =========
+
+The insertion delay therefore lies near 220 ps rather than the plan's
+200 ps, because every gated register waits behind its ICG.
+
+7.1 Macro clock branch
+----------------------
+
+Write data is launched by registers into the macros' input pins, which need
+50 ps of hold (55 ps after the 10% derate). The macros are therefore clocked
+about 40 ps before the registers that launch into them, which the read path
+from the macros can afford. Each stack of four touching macro rows (one in
+the SU, one per lane in the STU) gets three levels: a trunk buffer beside
+the clock net that feeds it, a branch buffer at the stack's centre, and a
+``BUFx24_ASAP7_75t_L`` beside each macro for its two clock pins (50 fF).
+The long wires thus stay off the register tree. The feed is chosen among the
+clock pin and the tree's nets by trying the nearest that leave time for
+three buffers and keeping the one whose lead, measured at SS with the feed
+in place, comes closest to 40 ps. In both partitions the clock pin's own net
+or the first root buffer's output is chosen.
+
+7.2 Repair margins
+------------------
+
+The constraints are read again once the tree stands, so that the port
+budgets count from the registers' mean arrival, and setup and hold are then
+repaired at SS and FF together. Repair after the tree and again on the
+global routes aims at 5 ps of setup slack and 10 ps of hold slack. The hold
+margin covers the 4 to 6 ps by which hold inside a block reads worse when
+the top is timed flat, and the difference between the flow's estimate and
+sign-off's extraction, which came out under 1 ps at FF in both partitions.
+Setup needs little margin because it improves from the global routes to the
+extracted layout (by 19 ps in the SU and 22 ps in the STU, with sign-off's
+extraction).
+
+7.3 Scan shift hold
+-------------------
+
+The flow's constraints leave ``scan_en`` and ``test_mode`` free, so the
+repair above also pads every chain hop, gated flops included. The shift
+mode's own constraints (``scan_en`` and ``test_mode`` at 1, 10 ns clocks) are
+then timed at FF on the tree and on the routed layout (``make shift-hold``),
+together with the chain hops under the flow's constraints. The clock reaches
+every scan flop in shift mode. The results are given below.
+
+=======================  ================  ================
+Worst hold at FF (ps)    fst_su            fst_stu
+=======================  ================  ================
+After the tree           +8.2              +10.0
+Routed, extracted        +8.8              +10.2
+=======================  ================  ================
+
+8. Routing
+==========
+
+Signal nets route on M2 to M6 and the clock on M4 to M6, so that the top's
+M7 passes over the partitions freely. The global router's capacity is cut
+by 25% on every layer. Routing runs in three steps, each from the database
+of the one before, so a changed step restarts alone:
+
+- global route, then repair of slew, setup and hold on its parasitics and an
+  incremental route of what changed (``route_global``),
+- detailed route (``route_detail``),
+- fill of every row gap with filler cells of the neighbours' threshold
+  voltage, extraction, and the netlist and parasitics of the hand-off
+  (``final``).
+
+Detailed routing starts only when the global route has no overflow left and
+setup and hold are met on its parasitics. The kit's technology LEF has no
+antenna rules and no diode cell, so the antenna check finds nothing and no
+repair is made.
+
+9. Hand-off views
 =================
 
-Both partitions were synthesized at 1.0 GHz and taken through floorplan, power
-grid, pins, scan, global and detailed placement. The figures below are at the
-SS corner with ideal clocks, scan flops and clock gates in place, 5% OCV and
-30 ps of setup uncertainty. The macro's timing is typical-only and derated by
-10%, so the slacks of paths through the macros are estimates.
+``make views LEVEL=...`` writes the views that the top and chip integration
+read, under ``build/LEVEL/views``. The timing views are written from the
+partition's constraints without their ``set_driving_cell`` lines, which
+would count the clock pin's driver into every arc, and each corner in a
+session of its own, because a session with several corners gives every view
+the slow corner's clock to output. The views are listed below.
+
+==================  ==================================================
+File                Contents
+==================  ==================================================
+``LEVEL.gds``       layout, cells merged from the kit's GDS, the macro
+                    left empty, pin shapes also drawn as metal
+``LEVEL.lef``       abstract, every used layer blocked over the die
+``LEVEL_SS.lib``    timing view at SS (also FF and TT)
+``LEVEL.v``         routed netlist without taps and fillers
+``LEVEL.spef``      extracted parasitics
+``LEVEL.sdc``       constraints as the views were written with
+==================  ==================================================
+
+The GDS pins are copied from the pin datatype (251) onto the drawn metal
+(datatype 0) of their layer, so that the top's wires meet metal.
+
+10. Results
+===========
+
+Both partitions were synthesized at 1.0 GHz and taken through every stage
+above. Placed figures are at SS with ideal clocks. Routed figures are from
+sign-off's own extraction, at SS for setup and FF for hold, with 5% OCV and
+30 ps of setup and 8 ps of hold uncertainty. The macro's timing is
+typical-only and derated by 10%, so the slacks of paths through the macros
+are estimates.
 
 =============================  ===========  ===========
 Figure                         fst_su       fst_stu
 =============================  ===========  ===========
-Cells after synthesis          17,247       8,443
-Registers                      3,285        1,985
-Cells after placement          19,079       10,184
-SLVT share after placement     23.8%        1.0%
-Utilization (cells, macros)    50%          42%
-WNS (ps)                       +43.2        +55.5
-TNS (ps)                       0            0
-Scan chains (flops)            821 to 822   496 to 497
+Cells after synthesis          17,576       8,688
+Registers                      3,343        1,986
+Cells after placement          19,420       10,406
+WNS placed (ps)                +42.1        +49.6
+Cells routed, without fill     21,374       11,591
+SLVT share routed              15.5%        0.9%
+Utilization routed             53%          42%
+Setup WNS routed, SS (ps)      +37.1        +41.1
+Hold WNS routed, FF (ps)       +8.3         +9.4
+Global route overflow          0            0
+Router DRC markers             0            0
+Scan chains (flops)            835 to 836   496 to 497
 =============================  ===========  ===========
 
-The worst paths of the SU end in the METER refill's carry-save sum registers
-(cycle 4) and in the update loop's result register (cycle 5). The macro read
-and decode of cycle 3 has 78.6 ps to spare. The run records under ``runs/``
-give the paths of each stage and the history of the figures.
-
+Sign-off passes every check of layout, timing and logic on both partitions.
+The gate-level runs of the top-level testbench still fail on the APB bridge
+in the top, and the STU's mutant score is 77% against 85%, so neither
+partition is signed off yet (runs 008 and 009). The run records under
+``runs/`` give the paths of each stage and the history of the figures.
 Utilization lies below the plan's 56% and 52% because the partitions came out
 smaller than their estimates of 24,000 and 21,000 cells.

@@ -20,6 +20,15 @@ Run    Level    Stage reached       WNS ps    TNS ps     Hold   Overflow    DRC 
 003    fst_su   detailed placement  -43.1     -83.9      n/a    0.099 (gp)  n/a    4,820 (46%)
 004    fst_su   detailed placement  +43.2     0.0        n/a    0.099 (gp)  n/a    5,259 (50%)
 005    fst_stu  detailed placement  +55.5     0.0        n/a    0.099 (gp)  n/a    6,108 (42%)
+006    fst_su   clock tree          +22.1     0.0        +8.2   n/a         n/a    5,443 (52%)
+006    fst_stu  clock tree          +30.7     0.0        +10.0  n/a         n/a    6,220 (42%)
+007    fst_su   routed, filled      +25.7     0.0        +8.8   0 (gr)      0      5,502 (53%)
+007    fst_stu  routed, filled      +34.9     0.0        +9.1   0 (gr)      0      6,237 (42%)
+008    fst_su   sign-off, 26 pass   +37.1     0.0        +8.3   0 (gr)      0      5,502 (53%)
+009    fst_stu  sign-off, 25 pass   +41.1     0.0        +9.4   0 (gr)      0      6,237 (42%)
 =====  =======  ==================  ========  =========  =====  ==========  =====  ================
 
-Overflow is the global placer's final density overflow (its target is 0.1).
+From run 006 on, clocks are propagated and hold is the worst at FF, and runs
+008 and 009 give sign-off's own figures on its extraction. Overflow
+is the global placer's final density overflow (gp, its target is 0.1) or the
+global router's overflow after repair (gr). DRC counts the router's markers.
