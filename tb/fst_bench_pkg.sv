@@ -910,7 +910,6 @@ class fst_bench;
     rst_level = 1'b0;
     push_idle(300);
     align();
-    edge_a = -1;
     while (reset_edge < 0 || release_edge > reset_edge) @(posedge vif.clk);
     edge_a = reset_edge;
 

@@ -231,10 +231,6 @@ package fst_ref_pkg;
     longint      time_origin;
     logic [28:0] time_staged, time_kept;
 
-    // Bookkeeping of the bench
-    int          mismatches;
-    int          events_reported;
-
     function new();
       for (int t = 0; t < TABLES; t++)
         for (int i = 0; i < ENTRIES; i++) begin
@@ -246,8 +242,6 @@ package fst_ref_pkg;
           known[t][i]      = 0;
           flip[t][i]       = '0;
         end
-      mismatches      = 0;
-      events_reported = 0;
       core_reset();
     endfunction
 
@@ -580,7 +574,6 @@ package fst_ref_pkg;
           end
         end
       end
-      events_reported++;
       return value;
     endfunction
 
