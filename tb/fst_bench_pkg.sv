@@ -461,18 +461,23 @@ class fst_bench;
   // ==========================================================================
   // APB master
   // ==========================================================================
-  logic [3:0] presetn_seen = '0;
+  logic [3:0] presetn_seen = '1;
+  bit         bridge_cleared = 0;
 
-  // Called at every rising edge of pclk. presetn reaches the bridge through two stages, so pready
-  // is judged only once presetn has been low at three edges in a row.
+  // Called at every rising edge of pclk, where pready and prdata still hold the values of the
+  // previous edge. The bridge is cleared from the second edge after one that samples presetn low,
+  // and its outputs are defined only from the first such clear.
   function automatic void on_pclk_rise();
     presetn_seen = {presetn_seen[2:0], vif.presetn};
     if (cycle >= trace_from && cycle <= trace_to)
       $display("TRACE %0d pclk: presetn %b psel %b penable %b pready %b pslverr %b", cycle, vif.presetn, vif.apb_psel,
                vif.apb_penable, vif.apb_pready, vif.apb_pslverr);
-    if (presetn_seen[3:1] == 3'b000 && vif.apb_pready === 1'b1 && checking)
-      mismatch("apb_pready high while the bridge is in reset (interface 9.3)");
-    if (presetn_seen == 4'b1111 && vif.apb_pready !== 1'b1 && vif.apb_prdata !== '0 && checking)
+    if (!presetn_seen[3]) begin
+      bridge_cleared = 1;
+      if (vif.apb_pready !== 1'b0)
+        mismatch($sformatf("apb_pready %b while the bridge is in reset (interface 9.3)", vif.apb_pready));
+    end
+    if (bridge_cleared && vif.apb_pready !== 1'b1 && vif.apb_prdata !== '0)
       mismatch($sformatf("apb_prdata %h while apb_pready is low (interface 9.3)", vif.apb_prdata));
   endfunction
 
