@@ -895,6 +895,10 @@ class fst_bench;
     reg_write(A_ACTION, 32'h0000_0E4B);
     write_profile(1, 3, 17'd2000, 17'd4000, 26'd1500, 26'd3000);
 
+    // Every reset-value word of the other tables set, to be cleared by the reset
+    for (int t = 0; t < TABLES; t++)
+      if (t != 3) write_rstval(t, base_value(t) | {24'h1A_5A5A, 32'h0, 32'h0000_C3C3, 32'h0});
+
     // A sequence that the reset abandons half-way
     write_rstval(3, 120'h00_0000_0000_0000_0000_1234_5678_9ABC);
     erst_start(300, 420, 6'b001000);
@@ -946,7 +950,7 @@ class fst_bench;
 
     // Registers back at their reset values
     reg_read(A_ACTION);
-    reg_read(a_rstval(3, 0));
+    for (int t = 0; t < TABLES; t++) for (int w = 0; w < 4; w++) reg_read(a_rstval(t, w));
     reg_read(a_profile(1, 3, 0));
     reg_read(a_profile(1, 3, 2));
     reg_read(A_ERST_CTRL);
@@ -1133,47 +1137,67 @@ class fst_bench;
   // --------------------------------------------------------------------------
   // poison: the poison word under every single flip, counter words near it, cleared words
   // --------------------------------------------------------------------------
+  // Bits a and b of the pair whose lowest common node in a binary tree over the 128 bits is node n
+  function automatic void tree_pair(int n, output int a, output int b);
+    int size = 128;
+    int first = n;
+    while (first >= 128 / size) begin
+      first -= 128 / size;
+      size /= 2;
+    end
+    a = first * size + (7 * first + size) % (size / 2);
+    b = first * size + size / 2 + (3 * first + 1) % (size / 2);
+  endfunction
+
+  task automatic poison_sweep(int t, int index);
+    int a, b;
+    distance_case(t, index, 5, bit_mask(10) | bit_mask(11));
+
+    // One flip: still a poison hit
+    align();
+    for (int n = 0; n < 128; n++) begin
+      push_injected(add_request(t, index, 64'(n)), t, bit_mask(n));
+      push_nop(7);
+    end
+    push(add_request(t, index, 64'h1));
+    settle(20);
+
+    // Two flips: no longer a poison hit
+    align();
+    for (int n = 0; n < 127; n++) begin
+      tree_pair(n, a, b);
+      push_injected(add_request(t, index, 64'(n)), t, bit_mask(a) | bit_mask(b));
+      push_nop(7);
+      // An update that decodes the word cleanly leaves it unpoisoned; poison it again
+      drain();
+      if (model.written[t][index] != POISON && model.stored[t][index] != POISON) begin
+        settle(8);
+        distance_case(t, index, 5, bit_mask(10) | bit_mask(11));
+        align();
+      end
+    end
+    push(add_request(t, index, 64'h1));
+    settle(20);
+    read_counters(t);
+  endtask
+
   task automatic test_poison();
     request_t r;
     int       index;
     power_up();
     clear_errors();
 
-    // Poison SU 2 entry 480, then flip each of the 128 bits of the stored poison word in turn
-    index = 480;
-    distance_case(2, index, 5, bit_mask(10) | bit_mask(11));
-    align();
-    for (int b = 0; b < 128; b++) begin
-      push_injected(add_request(2, index, 64'(b)), 2, bit_mask(b));
-      push_nop(7);
-    end
-    push(add_request(2, index, 64'h1));
-    settle(20);
-    read_counters(2);
-
-    // Two flips put the word two bits from the poison word, which is no longer a poison hit
-    align();
-    for (int b = 0; b < 128; b++) begin
-      int other = b % 2 == 0 ? b + 1 : 127 - b;
-      if (other == b) other = (b + 64) % 128;
-      push_injected(add_request(2, index, 64'(b)), 2, bit_mask(b) | bit_mask(other));
-      push_nop(7);
-      // An update that decodes the word cleanly leaves it unpoisoned; poison it again
-      drain();
-      if (model.written[2][index] != POISON && model.stored[2][index] != POISON) begin
-        settle(8);
-        distance_case(2, index, 5, bit_mask(10) | bit_mask(11));
-        align();
-      end
-    end
-    push(add_request(2, index, 64'h1));
-    settle(20);
-    read_counters(2);
+    // The stored poison word of SU 2 and of each lane under every single flip and under double flips
+    // that split every node of a binary tree over the 128 bits
+    poison_sweep(2, 480);
+    poison_sweep(SUS, 481);
+    poison_sweep(SUS + 1, 482);
 
     // Counter words, random and swept near the poison pattern, with one flip each: always corrected
     write_rstval(3, {3'b0, 53'(random64()), random64()});
     write_rstval(SUS, {56'(random64()), random64()});
-    reset_entry(490, 6'b010000 | 6'b001000);
+    write_rstval(SUS + 1, {56'(random64()), random64()});
+    reset_entry(490, 6'b110000 | 6'b001000);
     align();
     for (int n = 0; n < 160; n++) begin
       data_t       now_data = model.written[3][490][119:0];
@@ -1197,15 +1221,19 @@ class fst_bench;
     end
     push(add_request(3, 490, 64'h1));
     settle(20);
-    for (int n = 0; n < 60; n++) begin
-      r = lane_op(nop_request(), 0, 490, 16'(random64()) | 16'h1);
-      push_injected(r, SUS, bit_mask(random_below(128)));
-      push_nop(4);
-      drain();
-    end
+    for (int l = 0; l < LANES; l++)
+      for (int n = 0; n < 128; n++) begin
+        r = lane_op(nop_request(), l, 490, 16'(random64()) | 16'h1);
+        push_injected(r, SUS + l, bit_mask(n));
+        push_nop(4);
+        drain();
+      end
     settle(20);
     read_counters(3);
-    read_counters(SUS);
+    for (int l = 0; l < LANES; l++) begin
+      read_counters(SUS + l);
+      entry_read(SUS + l, 490);
+    end
 
     // A cleared word with check bit 0 flipped is corrected, not poisoned
     write_rstval(0, '0);
@@ -1462,6 +1490,44 @@ class fst_bench;
     entry_read(1, 160);
     entry_read(1, 161);
 
+    // A zero rate gives no credit from any source: the reset value at k = 1, the words of k = 2, 3
+    // and 4, the read, and the word before an update at k = 1
+    now = 61'(model.now_of(cycle));
+    for (int u = 0; u < SUS; u++) write_rstval(u, meter_word(2, 0, 500, now - 61'd10));
+    erst_start(170, 170, 6'h0F);
+    push_idle(1);
+    r = nop_request();
+    for (int u = 0; u < SUS; u++) r = su_op(r, u, OP_METER, 170, 64'd4);
+    push(r);
+    push_nop(1);
+    push(r);
+    push_nop(2);
+    push(r);
+    push_nop(3);
+    push(r);
+    push_nop(5);
+    push(r);
+    push(r);
+    settle(12);
+    erst_wait();
+
+    // Rate 48447 over 135 cycles from a stamp whose low bits are 16: the product's two carry-save
+    // parts and the phase carry twice into the bucket
+    write_profile(1, 5, 17'd48447, 17'd48447, 26'h3FF_FFFF, 26'h3FF_FFFF);
+    now = 61'(model.now_of(cycle)) + 61'd3000;
+    now = now + ((61'd16 - now) & 61'h3FF);
+    write_rstval(1, meter_word(5, 0, 0, now));
+    reset_entry(171, 6'b000010);
+    align();
+    target = model.time_origin + longint'(now + 61'd135);
+    if (target <= cycle + 1) mismatch("testbench: the carry case was scheduled too late");
+    else begin
+      push_nop(int'(target - cycle - 1));
+      push(su_op(nop_request(), 1, OP_METER, 171, 64'hFFFF));
+    end
+    settle(12);
+    entry_read(1, 171);
+
     // Fractions of a byte a cycle, metered every cycle and at k = 2, 3 and 5
     now = 61'(model.now_of(cycle));
     write_rstval(0, meter_word(4, 0, 0, now - 61'd3000));
@@ -1527,7 +1593,7 @@ class fst_bench;
     reg_read(A_LOG_DATA);
     reg_read(A_TIME_HI);
     for (int t = 0; t < TABLES; t++) read_counters(t);
-    for (int t = 0; t < TABLES; t++) reg_read(a_rstval(t, random_below(4)));
+    for (int t = 0; t < TABLES; t++) for (int w = 0; w < 4; w++) reg_read(a_rstval(t, w));
     for (int n = 0; n < 6; n++) reg_read(a_profile(random_below(4), random_below(16), random_below(4)));
     check_time_read();
 
@@ -1542,9 +1608,10 @@ class fst_bench;
     reg_read(A_ERST_CTRL);
     for (int t = 0; t < TABLES; t++)
       for (int w = 0; w < 4; w++) begin
-        reg_write(a_rstval(t, w), w == 3 ? 32'h00FF_FFFF : random32());
+        reg_write(a_rstval(t, w), w == 3 ? 32'h00FF_FFFF ^ 32'(t << 4) : random32());
         reg_read(a_rstval(t, w));
       end
+    for (int t = 0; t < TABLES; t++) for (int w = 0; w < 4; w++) reg_read(a_rstval(t, w));
     for (int n = 0; n < 16; n++) begin
       address = a_profile(random_below(4), random_below(16), random_below(4));
       reg_write(address, random32() & (address[3] ? 32'h03FF_FFFF : 32'h0001_FFFF));
@@ -1587,6 +1654,8 @@ class fst_bench;
       bit          error;
       longint      first, last;
       reg_read_value(A_TIME_LO, low, error, first, last);
+      if (longint'(low) - 'h100 < first - time_load_last - 2 || longint'(low) - 'h100 > last - time_load_first + 2)
+        mismatch($sformatf("TIME_LO read %h after a load of 100 (interface 4.3)", low));
       model.time_kept = 29'h7;
     end
     reg_write(A_TIME_HI, 32'h12);
@@ -1628,6 +1697,14 @@ class fst_bench;
     entry_read(SUS + 1, 290);
     entry_read(0, 33);
     entry_read(3, 290);
+
+    // Lane words of alternating bits, and their complements, in both lanes
+    for (int n = 0; n < 2; n++) begin
+      write_rstval(SUS + n, {60{2'b10}});
+      write_rstval(SUS + 1 - n, {60{2'b01}});
+      reset_entry(34 + n, 6'b110000);
+      for (int l = 0; l < LANES; l++) entry_read(SUS + l, 34 + n);
+    end
 
     // A table that does not exist
     reg_write(A_ERD_CTRL, {1'b1, 12'b0, 3'd7, 7'b0, 9'd12});
