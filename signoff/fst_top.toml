@@ -6,8 +6,8 @@ design = "design.json"
 
 [files]
 synth = "build/fst_top/synth/netlist.v"
-def = "build/fst_top/final.def"
-gds = "build/fst_top/final.gds"
+def = "build/fst_top/layout/final.def"
+gds = "build/fst_top/layout/final.gds"
 
 [[mode]]
 name = "func"

@@ -39,8 +39,13 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
-# Partitions bring their own grid up to M6 pins, which the M7 straps join
-define_pdn_grid -macro -cells {fst_su fst_stu} -name partitions -voltage_domains CORE
+# Partitions bring their own grid up to M6 pins, which the M7 straps join.
+# The top's straps stop 0.5 um short of their south, east and north edges:
+# carried up to an M7 pair over the partition, they got via arrays beside
+# those on the partition's pins, 40 nm apart. On the west edges an M7 pair
+# stands across the edge, and a strap cut short there meets it the same way.
+define_pdn_grid -macro -cells {fst_su fst_stu} -name partitions -voltage_domains CORE \
+    -halo $partition_grid_halo
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
 pdngen

@@ -33,6 +33,9 @@ set tap_cell            TAPCELL_ASAP7_75t_L
 set tap_distance        25
 set port_buffer         BUFx4_ASAP7_75t_L
 
+# Partition abstracts: their own shapes are kept this far in from each edge (um)
+set abstract_edge_detail 1.0
+
 # Routing
 set min_routing_layer   M2
 set max_routing_layer   M7
@@ -51,6 +54,7 @@ set m9_width            1.6
 set m9_pitch            10.8
 set m6_m7_cut_pitch     0.078
 set m8_m9_cut_pitch     0.114
+set partition_grid_halo {0.0 0.5 0.5 0.5}
 set feed_pitch          45.44
 set feed_size           16.0
 

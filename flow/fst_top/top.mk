@@ -60,15 +60,20 @@ endef
 ifeq ($(ABSTRACT_STAGE),views)
 # The partitions' views are copied, so that the top keeps one consistent set
 # while the partitions are rebuilt
-abstract_inputs = $(foreach file,$(1).lef $(1)_SS.lib $(1)_TT.lib $(1)_FF.lib $(1).gds,$(BUILD)/$(1)/views/$(file))
+# The abstract is written again from the routed database, with the
+# partition's own shapes along its edges, so that the router reaches its pins.
+abstract_inputs = $(foreach file,$(1)_SS.lib $(1)_TT.lib $(1)_FF.lib $(1).gds,$(BUILD)/$(1)/views/$(file))
 
 $(TOP_STAMPS)/abstract_%.md5: FORCE | top-partitions
-	$(call stamp,$(call abstract_inputs,$*),views)
+	$(call stamp,$(call abstract_inputs,$*) $(BUILD)/$*/final.odb $(TOP_SCRIPTS)/abstract_lef.tcl $(TOP_SCRIPTS)/settings.tcl,views)
 
 $(TOP_ABSTRACT)/%.lef $(TOP_ABSTRACT)/%_SS.lib $(TOP_ABSTRACT)/%_TT.lib $(TOP_ABSTRACT)/%_FF.lib &: \
         $(TOP_STAMPS)/abstract_%.md5
 	@mkdir -p $(TOP_ABSTRACT)
 	cp $(call abstract_inputs,$*) $(TOP_ABSTRACT)/
+	ABSTRACT_DB=$(BUILD)/$*/final.odb ABSTRACT_LEF_FILE=$(TOP_ABSTRACT)/$*.lef \
+	    $(call pnr_command,$(TOP_SCRIPTS)/abstract_lef.tcl,$(TOP_ABSTRACT)/$*_lef.log) || \
+	    { tail -20 $(TOP_ABSTRACT)/$*_lef.log; exit 1; }
 else
 $(TOP_STAMPS)/abstract_%.md5: FORCE | top-partitions $(MACRO_LIB)
 	$(call stamp,$(BUILD)/$*/$(ABSTRACT_STAGE).odb constraints/$*.sdc $(TOP_SCRIPTS)/abstract.tcl $(MACRO_LIB),$(ABSTRACT_STAGE))
