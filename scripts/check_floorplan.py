@@ -13,6 +13,8 @@ import os
 import re
 import sys
 
+import pending
+
 # Floorplan targets
 UTILIZATION_TARGET = {"fst_su": 56.0, "fst_stu": 52.0}
 UTILIZATION_TOLERANCE = 3.0
@@ -304,7 +306,16 @@ class Report:
     def __init__(self):
         self.failures = 0
 
+    # A miss listed in signoff/pending is printed as open and not counted, and
+    # a listed row under which nothing fails any more is a failure
     def result(self, name, passed, detail):
+        reason = pending.listed("floorplan." + name.replace(":", "."))
+        if reason is not None and not passed:
+            print(f"OPEN {name}: {detail} (pending: {reason})")
+            return
+        if reason is not None:
+            passed = False
+            detail += "; its row in signoff/pending must be removed"
         print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
         if not passed:
             self.failures += 1

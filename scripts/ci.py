@@ -29,7 +29,7 @@ def steps(threads):
     result += [
         ("flow-fst_su", make + ["ci-flow"]),
         ("equiv-fst_su", make + ["equiv", "LEVEL=fst_su"]),
-        ("floorplan-fst_su", make + ["check-floorplan", "CHECK_TOP=", "CHECK_PARTITIONS=fst_su"]),
+        ("floorplan-fst_su", make + ["check-floorplan", "CHECK_TOP=", "CHECK_PARTITIONS=fst_su=build/fst_su/global.def"]),
         ("floorplan-selftest", make + ["check-floorplan-selftest"]),
     ]
 
