@@ -2014,6 +2014,20 @@ class fst_bench;
       handshake_read(A_ID, 0, "second read after a presetn pulse");
     end
 
+    // A presetn pulse sampled one edge before a transfer starts: the bridge drops req while the core
+    // performs the access, and serves the transfer again once it leaves reset
+    for (int n = 0; n < 2; n++) begin
+      @(vif.pclk_drive);
+      vif.presetn = 1'b0;
+      @(vif.pclk_drive);
+      vif.presetn = 1'b1;
+      apb_access(n, n == 0 ? A_ID : a_rstval(SUS, 1), 32'h2468_ACE0, data, error, aborted, first, last, 1);
+      if (aborted || error !== 1'b0 || (n == 0 && data !== ID_VALUE))
+        mismatch($sformatf("transfer across a presetn pulse before its start gave %h pslverr %b (interface 9.3)", data, error));
+      if (n == 1) model.register_write(a_rstval(SUS, 1), 32'h2468_ACE0, first);
+    end
+    reg_read(a_rstval(SUS, 1));
+
     // T11, T12: a core reset during the setup or the wait of a read, then reads right after
     for (int delay = 0; delay < 4; delay++) begin
       fork
