@@ -42,3 +42,13 @@ reason = "the chains are stitched by location after the first global placement"
 what = "unread_input"
 names = ["test_mode"]
 reason = "the stateful unit holds no test-only logic; the port keeps the partitions' scan interface alike"
+
+[[coverage.exclude]]
+module = "fst_su"
+text = ["in_op_q == OP_NOP) ? SLOT_IDLE"]
+reason = "the top sends a stateful unit an update slot only with an op other than NOP, and an idle slot otherwise"
+
+[[coverage.exclude]]
+module = "fst_su_cfg"
+text = ["default: cfg_rdata = '0;"]
+reason = "the top reads a stateful unit only at its reset values, entry-read holding registers, TIME_LO, TIME_HI and profiles, so no read reaches another window address"
