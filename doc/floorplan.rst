@@ -41,20 +41,22 @@ The regions from south to north are given below, in um.
 ==================  ==========  ==========  =======  ================================
 Region              y from      y to        Height   Contents
 ==================  ==========  ==========  =======  ================================
-South strip         0.000       8.000       8.000    APB, clock, reset and scan ports
-SU south row        8.000       144.080     136.080  ``u_su2``, ``u_su3``
-Horizontal channel  144.080     154.920     10.840   request buses to all partitions
-SU north row        154.920     291.000     136.080  ``u_su0``, ``u_su1``
-North strip         291.000     299.000     8.000    result output registers
+South strip         0.000       7.430       7.430    APB, clock, reset and scan ports
+SU south row        7.430       143.510     136.080  ``u_su2``, ``u_su3``
+Horizontal channel  143.510     155.490     11.980   request buses to all partitions
+SU north row        155.490     291.570     136.080  ``u_su0``, ``u_su1``
+North strip         291.570     299.000     7.430    result output registers
 ==================  ==========  ==========  =======  ================================
 
 The horizontal channel is what the strips and the two SU rows leave:
-299.0 - 2 x 8.0 - 2 x 136.08 = 10.84 um. The west column starts at the west
-strip's 10 um and the east column 10 um further east. Both are moved onto
-the M5 track grid, because the SU pins are M5 stubs on its south edge, which
-takes 32 nm off the vertical channel and 18 nm off the SU to STU gap. Every
-channel and strip is at most 12 um wide, the widest being the horizontal
-channel.
+299.0 - 2 x 7.43 - 2 x 136.08 = 11.98 um. The strips give up 0.57 um each
+to the channel, because at 10.84 um the channel could not carry the
+request, register and result buses that meet there (section 7.1). The west
+column starts at the west strip's 10 um and the east column 10 um further
+east. Both are moved onto the M5 track grid, because the SU pins are M5
+stubs on its south edge, which takes 32 nm off the vertical channel and
+18 nm off the SU to STU gap. Every channel and strip is at most 12 um wide,
+the widest being the horizontal channel.
 
 2. Partitions
 =============
@@ -68,10 +70,10 @@ The STU spans the die's height on the east. The placements are given below.
 ==========  =========  ===========  ======  ===========================
 Instance    Master     Quadrant     Orient  Lower left (um)
 ==========  =========  ===========  ======  ===========================
-``u_su0``   fst_su     north-west   R0      (10.032, 154.920)
-``u_su1``   fst_su     north-east   MY      (97.020, 154.920)
-``u_su2``   fst_su     south-west   MX      (10.032, 8.000)
-``u_su3``   fst_su     south-east   R180    (97.020, 8.000)
+``u_su0``   fst_su     north-west   R0      (10.032, 155.490)
+``u_su1``   fst_su     north-east   MY      (97.020, 155.490)
+``u_su2``   fst_su     south-west   MX      (10.032, 7.430)
+``u_su3``   fst_su     south-east   R180    (97.020, 7.430)
 ``u_stu``   fst_stu    east         R0      (176.006, 0.048)
 ==========  =========  ===========  ======  ===========================
 
@@ -79,14 +81,17 @@ The STU is 298.89 um high and stands 0.048 um above the die's south edge,
 one M4 pitch, so that its M4 pins lie on the top's M4 tracks. The SU is an
 even number of rows high, so its mirrored copies keep their rail order.
 
-Each partition is represented by an abstract written from its placed
-database, which blocks M1 to M6 over the whole block and has its signal pins
-where the partition's floorplan put them and its supply pins on M6. Its
-timing views are written one corner a session, SS and FF, from the
-partition's constraints without their ``set_driving_cell`` lines, since a
-driving cell on the clock port would be counted into every arc of the view.
-``make top-abstract`` writes them, from the partitions' placed databases by
-default or from an earlier stage with ``ABSTRACT_STAGE=pins``.
+Each partition is represented by its routed hand-off views: a timing view
+for each corner, written one corner a session from the partition's
+constraints without their ``set_driving_cell`` lines, and its GDS. The
+abstract is written again from the routed database. It keeps the
+partition's own shapes within 1 um of each edge and blocks M1 to M6 inside
+that margin, because the hand-off abstract blocks every layer over the
+whole block, pins included, and no wire could then reach a pin without
+touching the obstruction. ``make top-abstract`` copies the views and writes
+the abstracts, so that the top keeps one consistent set while the
+partitions are rebuilt. ``ABSTRACT_STAGE=placed`` or ``pins`` writes both
+from an earlier database instead.
 
 3. Rows, taps and keep-outs
 ===========================
@@ -241,73 +246,73 @@ Port bit     Clock      Flops       Contents
 Placement runs at 1.0 GHz at the SS corner with the top's constraints, which
 hold 5% derates on cells and nets and 30 ps of setup uncertainty, with ideal
 clocks and scan stitched. The partitions are fixed blocks and are timed by
-their SS views. Global placement is timing-driven, the chains are stitched,
-and repair of slew, capacitance and setup precedes detailed placement.
+their SS views. Global placement is timing-driven at a density of 0.25, so
+that the top's cells spread over the strips instead of filling the vertical
+channel, the chains are stitched, and repair of slew, capacitance and setup
+precedes detailed placement. Setup is repaired with no margin here, since
+the buffers that a margin asks for crowd the channels, and the repair on
+global routes meets the real detours. The east column is a region of its
+own that holds the 16 ``qm_report`` buffers alone.
 
-The figures below come from ``make top-place`` on the synthesized top and on
-abstracts written from the partitions' placed databases, before their clock
-trees. They are estimates: the partitions' views have no clock insertion yet,
-and the SRAM inside them has a typical view only.
-
-=====================================  ===================================
-Figure                                 Placed top
-=====================================  ===================================
-Cells of the top (no taps, no blocks)  12,791
-Cell area                              1,863 um2
-Tap cells                              6,795
-Row area of the top                    9,667 um2
-Utilization of the top's rows          21.3% (cells and taps)
-Worst setup slack, SS                  +44.2 ps
-WNS / TNS, SS                          0 / 0 ps
-SU utilization (placed partition)      50.5%
-STU utilization (placed partition)     41.6%
-=====================================  ===================================
-
-Setup is repaired to a margin of 60 ps, because the detours of the crowded
-channels take about that much on global routes (section 7.1). The worst
-paths run from ``scan_en`` into the partitions' ``scan_en`` pins and from the
-SUs' ``scan_out`` pins to their ports, against the 450 ps and 500 ps budgets
-that the constraints give the scan ports. The top's own worst register path,
-into a result output register, has 107 ps to spare, the report ports 203 ps,
-the result ports 206 ps and the request ports 246 ps.
-
-7.1 Routing estimate
+7.1 Routing capacity
 --------------------
 
-A global route of the placed top on M2 to M7 (``make top-route-estimate``,
-with the platform's 25% adjustment) finds 4% of the die over capacity, up to
-1.9 times it. The table below gives where the overflow lies.
+The horizontal channel is the only horizontal passage between the west
+strip, the SUs' pin edges and the STU, so it carries the request buses, the
+register buses to and from every partition and the STU's requests. Over the
+partitions only M7 is free, which runs north to south. At 10.84 um the
+channel held about 600 nets on M2, M4 and M6 just east of the crossing, and
+the global route overflowed there whatever the placement. The table below
+gives the global route after the clock tree for the steps that were kept.
 
-=====================  ==================
-Region                 Share of overflow
-=====================  ==================
-Horizontal channel     68%
-Vertical channel       23%
-Over the partitions    7%
-Strips and gap         1%
-=====================  ==================
+=====================================================  ==========  ==============
+Step                                                   Overflow    Setup WNS, SS
+=====================================================  ==========  ==============
+Channel 10.84 um, 25% of the tracks held back          30,228      -32.0 ps
+All tracks counted, top's cells at density 0.25        1,005       -9.7 ps
+Channel 11.98 um                                       58          +16.0 ps
+Abstracts with the partitions' edge shapes             0           +19.2 ps
+=====================================================  ==========  ==============
 
-On the global routes the worst slack is -45.4 ps and the TNS -71.9 ps. The
-worst path runs from an SU's alignment register through the error report's
-arbiter to ``report_q``, about 15 cells deep, which meets timing on placement
-estimates and loses its margin on the detours of the crowded channels.
-With no repair margin, the estimate on the previous partition views read
--128 ps and -777 ps.
+Moving the bus registers into the north and south strips did not help: a net
+that crosses a partition gets repeaters, which can only stand in a channel,
+and its route then goes round the partition through the vertical channel.
 
-The horizontal channel is 10.84 um high and the only horizontal passage
-between the west strip, the SUs' pin edges and the STU, so it carries the
-request buses, the register bus and, where the placer puts the result
-registers near the channel's crossing, the results as well. Over the
-partitions only M7 is free, so any horizontal demand there is overflow.
-On the same inputs, halving the top's M6 straps (pitch 8.64 um) took the
-overflow from 5% to 3% of the die and its peak from 3.3 to 1.8 times the
-capacity, and spreading the result pins over the SU columns raised the routed
-worst slack by about 40 ps. The channel still stays full. Routing further
-needs the result registers kept on paths that rise on M7 over the
-SUs, and the STU's west pins, which now span 30 um against the channel's
-10.84 um, gathered into the channel's height on M4 and M6.
+8. Clock tree and routing
+=========================
 
-8. Floorplan check
+The clock tree is built with ``BUFx12f`` cells, the wires estimated on M5.
+The tree builder reads each partition's insertion delay from its timing view
+(216 ps at SS, 127 ps at FF) and gives the top's registers that much more
+than the partitions' clock pins, so that registers on both sides of a
+boundary see the same edge. Setup and hold are repaired at SS and FF after
+the tree and on the global routes, setup paths from ``scan_en`` and
+``test_mode`` being left to sign-off, which holds both at 0 in ``func`` and
+times ``shift`` at 10 ns. ``make top-route`` routes M1 to M7, repairs on
+extracted parasitics, adds fill and writes the final netlist and SPEF.
+``make top-gds`` merges the layout with the partitions' GDS.
+
+The partitions' abstracts keep their own shapes within 1 um of each edge.
+The hand-off abstract blocks every layer over the whole block, pins
+included, and the router then left 4,687 markers at the SUs' pin edges. The
+top's M6 straps stop 0.5 um short of the partitions' south, east and north
+edges, so that their via arrays keep clear of those that join the M7
+straps to the partitions' M6 pins.
+
+The routed figures are given below, at SS for setup and at each corner for
+hold, on extracted parasitics.
+
+=====================================  ===================================
+Figure                                 Routed top
+=====================================  ===================================
+Setup WNS / TNS, SS                    +8.1 / 0 ps
+Hold WNS, SS / FF                      +17.5 / +10.1 ps
+Top registers' mean clock arrival      356.4 ps at SS, 212.8 ps at FF
+Partition clock pins                   160.5 to 167.9 ps at SS
+Router markers                         12, at six pins of the mirrored SUs
+=====================================  ===================================
+
+9. Floorplan check
 ==================
 
 ``make check-floorplan`` holds the placed top and partitions and the flow's
@@ -343,8 +348,8 @@ layers         partition signals on M1 to M6 and supply pins on M6, top
                signals on M1 to M7
 =============  ===============================================================
 
-9. Sign-off configuration
-=========================
+10. Sign-off configuration
+==========================
 
 ``signoff/fst_top.toml`` names the top's netlist, layout and modes, and
 includes the locked limits and the feed points. Each partition enters as a

@@ -107,7 +107,7 @@ export TOP_LIBS_FAST := $(call top_libs,FF) \
 
 TOP_SETTINGS := $(TOP_SCRIPTS)/settings.tcl $(TOP_SCRIPTS)/load.tcl
 
-$(TOP_STAMPS)/floorplan.md5: FORCE | top-synth
+$(TOP_STAMPS)/floorplan.md5: FORCE | top-synth $(TOP_VIEWS)
 	$(call stamp,$(TOP_SETTINGS) $(addprefix $(TOP_SCRIPTS)/,floorplan.tcl pdn.tcl scan_swap.tcl) \
 	    $(TOP_NETLIST) $(TOP_SDC) $(TOP_VIEWS),floorplan)
 
@@ -224,11 +224,12 @@ check-floorplan-selftest:
 	done
 
 top-image: $(TOP_LAYOUT)/placed.odb $(TOP_SCRIPTS)/image.tcl
-	IMAGE_DEF=$(TOP_LAYOUT)/placed.def IMAGE_FILE=$(abspath $(TOP_LAYOUT))/fst_top.png IMAGE_RESOLUTION=0.27 \
+	IMAGE_DEF=$(TOP_LAYOUT)/placed.def IMAGE_FILE=$(abspath $(TOP_LAYOUT))/fst_top.png IMAGE_RESOLUTION=0.25 \
 	    $(call image_command,$(TOP_SCRIPTS)/image.tcl,$(TOP_LAYOUT)/image.log)
 	@mkdir -p doc/images
-	@test $$(stat -c %s $(TOP_LAYOUT)/fst_top.png) -lt 204800 || { echo "fst_top.png is over 200 KB"; exit 1; }
-	cp $(TOP_LAYOUT)/fst_top.png doc/images/fst_top.png
+	convert $(TOP_LAYOUT)/fst_top.png -colors 8 $(TOP_LAYOUT)/fst_top.small.png
+	@test $$(stat -c %s $(TOP_LAYOUT)/fst_top.small.png) -lt 204800 || { echo "fst_top.png is over 200 KB"; exit 1; }
+	cp $(TOP_LAYOUT)/fst_top.small.png doc/images/fst_top.png
 
 top-validate:
 	$(SIGNOFF_TOOL) validate signoff/fst_top.toml
