@@ -371,6 +371,7 @@ class fst_bench;
     vif.req_lane_length = s.req.lane_length;
     vif.rst_n           = s.rst_n;
     rst_ring[cycle % 16] = s.rst_n;
+    if (!s.rst_n) last_reset_cycle = cycle;
 
     // Reset edges
     if (cycle > 0 && !s.rst_n && rst_ring[(cycle - 1) % 16]) begin
@@ -462,6 +463,7 @@ class fst_bench;
   // APB master
   // ==========================================================================
   logic [3:0] presetn_seen = '1;
+  longint     last_reset_cycle = 0;
   bit         bridge_cleared = 0;
 
   // Called at every rising edge of pclk, where pready and prdata still hold the values of the
@@ -469,6 +471,7 @@ class fst_bench;
   // and its outputs are defined only from the first such clear.
   function automatic void on_pclk_rise();
     presetn_seen = {presetn_seen[2:0], vif.presetn};
+    if (!vif.presetn) last_reset_cycle = cycle;
     if (cycle >= trace_from && cycle <= trace_to)
       $display("TRACE %0d pclk: presetn %b psel %b penable %b pready %b pslverr %b", cycle, vif.presetn, vif.apb_psel,
                vif.apb_penable, vif.apb_pready, vif.apb_pslverr);
@@ -516,6 +519,8 @@ class fst_bench;
       end
     end
     last = cycle;
+    if (!aborted && waited > 6 && real'(first - last_reset_cycle) * clk_period > 300.0)
+      mismatch($sformatf("access to %h took %0d pclk cycles from its setup phase (interface 8.1)", address, waited + 2));
     @(vif.pclk_drive);
     vif.apb_psel    = 1'b0;
     vif.apb_penable = 1'b0;
