@@ -20,12 +20,15 @@ set macro_columns {
     {lane.1.*u_sram_high  east  R0    0.000}
 }
 
-# Pins: in the 30 um gap at mid-height, qm_out on the east edge, the rest west
+# Pins: in the 30 um gap at mid-height, qm_out on the east edge in bit order
+# from the south, facing the top's qm_report pins, and the rest west
 set pin_layer_horizontal M4
 set pin_layer_vertical   M5
 set pin_regions {
-    {right 137.0 162.0 qm_out*}
     {left  137.0 162.0 *}
+}
+set pin_order {
+    {qm_out  right  137.0 162.0}
 }
 set clock_pin {clk left 149.4}
 
@@ -58,7 +61,7 @@ set cts_buffers         {BUFx12f_ASAP7_75t_L}
 set cts_sink_buffer     BUFx12f_ASAP7_75t_L
 set cts_max_skew        20
 set cts_max_slew        60
-set register_tree_delay 4
+set register_tree_delay 3
 
 # Macro clock branch: trunk, branch and one buffer for each macro's 50 fF of
 # clock pins, leading the registers by about 40 ps

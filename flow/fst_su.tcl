@@ -59,7 +59,7 @@ set cts_buffers         {BUFx12f_ASAP7_75t_L}
 set cts_sink_buffer     BUFx12f_ASAP7_75t_L
 set cts_max_skew        20
 set cts_max_slew        60
-set register_tree_delay 2
+set register_tree_delay 1
 
 # Macro clock branch: trunk, branch and one buffer for each macro's 50 fF of
 # clock pins, leading the registers by about 40 ps

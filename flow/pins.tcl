@@ -21,8 +21,34 @@ switch $clock_edge {
 }
 place_pin -pin_name $clock_name -layer $layer -location $location -pin_size $size -force_to_die_boundary
 
-# Signal pins by query, each group on its stretch of edge
 set assigned [list $clock_name]
+
+# Buses whose bits keep their order along an edge, bit 0 first, spread
+# evenly over their stretch (only where a level lists them)
+if {![info exists pin_order]} { set pin_order {} }
+foreach bus $pin_order {
+    lassign $bus base edge from to
+    set bits [lsort -dictionary [lmap bterm [$block getBTerms] {
+        expr {[string match "$base\\\[*" [$bterm getName]] ? [$bterm getName] : [continue]}
+    }]]
+    if {[llength $bits] < 2} { error "ordered bus $base has fewer than two bits" }
+    set step [expr {($to - $from) / ([llength $bits] - 1)}]
+    foreach name $bits {
+        regexp {\[(\d+)\]} $name -> bit
+        set offset [expr {$from + $bit * $step}]
+        switch $edge {
+            left   { set location [list 0 $offset]; set layer $pin_layer_horizontal; set size {0.240 0.024} }
+            right  { set location [list $die_width $offset]; set layer $pin_layer_horizontal; set size {0.240 0.024} }
+            bottom { set location [list $offset 0]; set layer $pin_layer_vertical; set size {0.024 0.240} }
+            top    { set location [list $offset $die_height]; set layer $pin_layer_vertical; set size {0.024 0.240} }
+        }
+        place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+        lappend assigned $name
+    }
+    puts "pins [llength $bits] of $base in order on $edge $from-$to um"
+}
+
+# Signal pins by query, each group on its stretch of edge
 foreach region $pin_regions {
     lassign $region edge from to patterns
     set names {}

@@ -28,4 +28,30 @@ add_pdn_connect -grid macro -layers {M5 M6}
 
 pdngen
 
+# Supply pins on M6 alone
+# Straps and rails that reach the die edge on other layers (the macro grid's
+# M5 at a macro row that ends there, rails of rows that span the die) come
+# out as pins too. The top joins the partition from M7 to M6 only.
+set block [ord::get_db_block]
+set pin_layer [[[ord::get_db] getTech] findLayer M6]
+foreach net {VDD VSS} {
+    set bterm [$block findBTerm $net]
+    set kept {}
+    set removed 0
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[$box getTechLayer] eq $pin_layer} {
+                lappend kept [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            } else {
+                incr removed
+            }
+        }
+        odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    foreach box $kept { odb::dbBox_create $bpin $pin_layer {*}$box }
+    $bpin setPlacementStatus FIRM
+    puts "supply $net: [llength $kept] pin shapes on M6, $removed on other layers removed"
+}
+
 save_stage power
