@@ -52,17 +52,18 @@ output_ns = [0.0, 0.50]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3.0
 
-# Partitions, each by its abstract and one timing view per corner
+# Partitions, each by the abstract, timing views and GDS that the top's
+# layout was made with (make top-abstract copies them from the partitions)
 [[macro]]
 name = "fst_su"
 lef = "build/fst_top/abstract/fst_su.lef"
-gds = "build/fst_su/final.gds"
+gds = "build/fst_top/abstract/fst_su.gds"
 lib = { slow = "build/fst_top/abstract/fst_su_SS.lib", typical = "build/fst_top/abstract/fst_su_TT.lib", fast = "build/fst_top/abstract/fst_su_FF.lib" }
 
 [[macro]]
 name = "fst_stu"
 lef = "build/fst_top/abstract/fst_stu.lef"
-gds = "build/fst_stu/final.gds"
+gds = "build/fst_top/abstract/fst_stu.gds"
 lib = { slow = "build/fst_top/abstract/fst_stu_SS.lib", typical = "build/fst_top/abstract/fst_stu_TT.lib", fast = "build/fst_top/abstract/fst_stu_FF.lib" }
 
 # The SRAM inside both partitions, by the run-time copy of its view
@@ -87,3 +88,36 @@ reason = "the top sends a stateful unit an update slot only with an op other tha
 module = "fst_su_cfg"
 text = ["default: cfg_rdata = '0;"]
 reason = "the top reads a stateful unit only at its reset values, entry-read holding registers, TIME_LO, TIME_HI and profiles, so no read reaches another window address"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable", "apb_paddr[0]", "apb_paddr[1]"]
+reason = "the bridge takes a transfer on psel without its setup phase, and the registers are words, decoded from paddr[11:2]"
+
+# Crossings between the APB clock and the core clock, and the two resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.req_q", "u_reg_port.ack_q", "u_reg_port.ready_q"]
+reason = "the bridge's request, and the port's acknowledge and ready state, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.hold_write_q", "u_apb_bridge.hold_addr_q", "u_apb_bridge.hold_wdata_q"]
+reason = "held by the bridge while its request is high; the port copies them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.rdata_q", "u_reg_port.err_q"]
+reason = "held by the port while its acknowledge is high; the bridge takes them on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage1_q"]
+reason = "the core reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_bridge.u_reset_sync.stage1_q"]
+reason = "the APB reset, asserted asynchronously and released through its synchronizer"

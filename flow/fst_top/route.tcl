@@ -56,6 +56,55 @@ if {$step eq "detail"} {
 # Fill, the final database and netlist, extracted timing
 # ----------------------------------------------------------------------------
 if {$step eq "fill"} {
+    # The tie cells and buffers that held the top's scan outputs low before
+    # the chains were stitched drive nets without loads that keep the ports'
+    # names, which the final netlist would join to the ports. They go, with
+    # any other gate that drives nothing.
+    set block [ord::get_db_block]
+    set removed 0
+    set names {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} { lappend names [$net getName] }
+    }
+    foreach name $names {
+        set net [$block findNet $name]
+        while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+            set driver NULL
+            set loads 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+            }
+            if {$loads > 0 || $driver eq "NULL" || [$driver isDoNotTouch]} break
+            if {[[$driver getMaster] isBlock] || [[$driver getMaster] isSequential]} break
+            set input NULL
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input [$iterm getNet] }
+            }
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+            incr removed
+            set net $input
+        }
+    }
+    puts "cells driving nothing removed: $removed"
+
+    # The port buffers that the chains added, and their nets, are named after
+    # their port with plain brackets, which the parasitics escape and the
+    # netlist does not. A port's own net keeps the port's name.
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[regexp {(^|[^\\])\[} $name]} {
+            $inst rename [string map {[ _ ] _} $name]
+        }
+    }
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {![regexp {(^|[^\\])\[} $name]} continue
+        set port [$block findBTerm $name]
+        if {$port ne "NULL" && [$port getNet] eq $net} continue
+        $net rename [string map {[ _ ] _} $name]
+    }
+
     filler_placement $fill_cells
     global_connect
     check_placement -verbose
