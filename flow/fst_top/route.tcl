@@ -61,7 +61,9 @@ if {$step eq "fill"} {
     # names, which the final netlist would join to the ports. They go, with
     # any other gate that drives nothing.
     set block [ord::get_db_block]
+    global_route -start_incremental
     set removed 0
+    set trimmed {}
     set names {}
     foreach net [$block getNets] {
         if {[$net getSigType] ni {POWER GROUND}} { lappend names [$net getName] }
@@ -74,6 +76,7 @@ if {$step eq "fill"} {
             foreach iterm [$net getITerms] {
                 if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
             }
+            if {$loads > 0 && [$net getName] ne $name} { lappend trimmed [$net getName] }
             if {$loads > 0 || $driver eq "NULL" || [$driver isDoNotTouch]} break
             if {[[$driver getMaster] isBlock] || [[$driver getMaster] isSequential]} break
             set input NULL
@@ -87,6 +90,14 @@ if {$step eq "fill"} {
         }
     }
     puts "cells driving nothing removed: $removed"
+
+    # Nets that lost a load to them are routed again, without the stub
+    foreach name [lsort -unique $trimmed] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer M1 -top_routing_layer $max_routing_layer -verbose 0
 
     # The port buffers that the chains added, and their nets, are named after
     # their port with plain brackets, which the parasitics escape and the
