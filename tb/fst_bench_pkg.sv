@@ -1181,9 +1181,22 @@ class fst_bench;
         align();
       end
     end
+    // Two flips whose common node is the root, one at each bit
+    align();
+    for (int n = 0; n < 64; n++) begin
+      push_injected(add_request(t, index, 64'(n)), t, bit_mask(n) | bit_mask(n + 64));
+      push_nop(7);
+      drain();
+      if (model.written[t][index] != POISON && model.stored[t][index] != POISON) begin
+        settle(8);
+        distance_case(t, index, 5, bit_mask(10) | bit_mask(11));
+        align();
+      end
+    end
     push(add_request(t, index, 64'h1));
     settle(20);
     read_counters(t);
+    entry_read(t, index);
   endtask
 
   task automatic test_poison();
@@ -1599,7 +1612,8 @@ class fst_bench;
     reg_read(A_TIME_HI);
     for (int t = 0; t < TABLES; t++) read_counters(t);
     for (int t = 0; t < TABLES; t++) for (int w = 0; w < 4; w++) reg_read(a_rstval(t, w));
-    for (int n = 0; n < 6; n++) reg_read(a_profile(random_below(4), random_below(16), random_below(4)));
+    for (int p = 0; p < 16; p++) for (int f = 0; f < 4; f++) reg_read(a_profile(0, p, f));
+    for (int n = 0; n < 6; n++) reg_read(a_profile(1 + random_below(3), random_below(16), random_below(4)));
     check_time_read();
 
     // Read as written; SU reserved bits stay clear
