@@ -100,7 +100,9 @@ fst_stu    all other signal ports        west    y 137.0 to 162.0   M4
 
 Pins are placed after the power grid so that they avoid the M5 straps. The
 clock pin's shape (0.024 x 0.240 um) runs along its layer's direction, into
-the die.
+the die. ``qm_out`` is placed bit by bit, bit 0 at y = 137.0 um and each next
+bit 1.67 um further north, so that the top's ``qm_report`` pins can face it
+in order.
 
 4. Power grid
 =============
@@ -117,6 +119,10 @@ M5      0.120        5.4          vertical    0.300        straps over logic
 M5      0.120        2.7          vertical    1.000        straps over macros
 M6      0.288        5.4          horizontal  0.513        straps, supply pins
 ======  ===========  ===========  ==========  ===========  ====================
+
+Straps and rails that reach the die edge on other layers (the macro grid's
+M5 at a macro row that ends there, the rails of rows that span the die) are
+not kept as pins, so the supply pins lie on M6 alone.
 
 The macros' supply pins are M4 stripes across their width. The M5 straps of
 the macro grid cross them and are joined to them by V4 and to the M6 straps by
@@ -186,25 +192,25 @@ them against the registers, and are joined to a branch of their own
 afterwards.
 
 Buffers between the clock pin and the tree's root delay every register by
-the same amount, so that both partitions reach about the same insertion
-delay and the top can give its own boundary registers one latency. The SU's
-gated branches set its natural latency, about 210 ps at SS. The STU's tree
-is shallower, about 185 ps, and takes two more buffers. The figures are
-given below.
+the same amount, which gives the macro branch time to lead the registers and
+brings both partitions near the same insertion delay, so that the top can
+give its own boundary registers one latency. The SU takes one buffer. The
+STU's tree is shallower and takes three. The figures are given below.
 
 ======================================  =========  =========
 Figure (SS, 5% OCV)                     fst_su     fst_stu
 ======================================  =========  =========
 Clock buffers of the tree               223        109
-Buffers ahead of the root               2          4
+Buffers ahead of the root               1          3
 Tree as built (ps)                      204-219    180-191
-Mean register arrival after CTS (ps)    224        234
-Mean register arrival, routed (ps)      214        222
-Macro lead on the registers, routed     46-58 ps   46-61 ps
+Mean register arrival after CTS (ps)    208        229
+Mean register arrival, routed (ps)      198        214
+Macro lead on the registers, routed     26-41 ps   33-49 ps
 ======================================  =========  =========
 
-The insertion delay therefore lies near 220 ps rather than the plan's
-200 ps, because every gated register waits behind its ICG.
+The routed insertion delay is thus 198 ps in the SU and 214 ps in the STU,
+against the plan's 200 ps. The SU's own tree leaves no room for a shorter
+one, because every gated register waits behind its ICG.
 
 7.1 Macro clock branch
 ----------------------
@@ -233,7 +239,7 @@ margin covers the 4 to 6 ps by which hold inside a block reads worse when
 the top is timed flat, and the difference between the flow's estimate and
 sign-off's extraction, which came out under 1 ps at FF in both partitions.
 Setup needs little margin because it improves from the global routes to the
-extracted layout (by 19 ps in the SU and 22 ps in the STU, with sign-off's
+extracted layout (by 20 ps in the SU and 22 ps in the STU, with sign-off's
 extraction).
 
 7.3 Scan shift hold
@@ -249,8 +255,8 @@ every scan flop in shift mode. The results are given below.
 =======================  ================  ================
 Worst hold at FF (ps)    fst_su            fst_stu
 =======================  ================  ================
-After the tree           +8.2              +10.0
-Routed, extracted        +8.8              +10.2
+After the tree           +8.4              +8.6
+Routed, extracted        +9.0              +10.0
 =======================  ================  ================
 
 8. Routing
@@ -315,20 +321,21 @@ Cells after synthesis          17,576       8,688
 Registers                      3,343        1,986
 Cells after placement          19,420       10,406
 WNS placed (ps)                +42.1        +49.6
-Cells routed, without fill     21,374       11,591
-SLVT share routed              15.5%        0.9%
-Utilization routed             53%          42%
-Setup WNS routed, SS (ps)      +37.1        +41.1
-Hold WNS routed, FF (ps)       +8.3         +9.4
+Cells routed, without fill     21,414       11,873
+SLVT share routed              24.1%        2.0%
+Utilization routed             53%          43%
+Setup WNS routed, SS (ps)      +43.4        +42.2
+Hold WNS routed, FF (ps)       +8.6         +9.9
 Global route overflow          0            0
 Router DRC markers             0            0
 Scan chains (flops)            835 to 836   496 to 497
 =============================  ===========  ===========
 
-Sign-off passes every check of layout, timing and logic on both partitions.
-The gate-level runs of the top-level testbench still fail on the APB bridge
-in the top, and the STU's mutant score is 77% against 85%, so neither
-partition is signed off yet (runs 008 and 009). The run records under
+Sign-off passed every check on both partitions once the testbench passed
+its gate-level runs (runs 008 to 010). The last whole runs were made before
+the supply pins were cut to M6 and, in the STU, before ``qm_out`` was put in
+order, so a whole run of the final layouts is still to be made. The run
+records under
 ``runs/`` give the paths of each stage and the history of the figures.
 Utilization lies below the plan's 56% and 52% because the partitions came out
 smaller than their estimates of 24,000 and 21,000 cells.
