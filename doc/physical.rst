@@ -332,7 +332,7 @@ Scan chains (flops)            835 to 836   496 to 497
 =============================  ===========  ===========
 
 Sign-off passed every check on both partitions once the testbench passed
-its gate-level runs (runs 008 to 010). The last whole runs were made before
+its gate-level runs (runs 008 to 011). The last whole runs were made before
 the supply pins were cut to M6 and, in the STU, before ``qm_out`` was put in
 order, so a whole run of the final layouts is still to be made. The run
 records under

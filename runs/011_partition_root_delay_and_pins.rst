@@ -1,10 +1,10 @@
 .. ----------------------------------------------------------------------------
-.. 010_partition_root_delay_and_pins.rst : shorter root delay, supply and report pins
+.. 011_partition_root_delay_and_pins.rst : shorter root delay, supply and report pins
 .. ----------------------------------------------------------------------------
 
-=======================================================================
-Run 010: shorter root delay, supply pins on M6 and ordered report pins
-=======================================================================
+======================================================================
+Run 011: shorter root delay, supply pins on M6 and ordered report pins
+======================================================================
 
 Runs 008 and 009 left three things to mend in the partitions themselves:
 the insertion delay stood 14 to 22 ps over the plan's 200 ps, supply pins
