@@ -79,10 +79,15 @@ if {$step eq "fill"} {
             if {$loads > 0 && [$net getName] ne $name} { lappend trimmed [$net getName] }
             if {$loads > 0 || $driver eq "NULL" || [$driver isDoNotTouch]} break
             if {[[$driver getMaster] isBlock] || [[$driver getMaster] isSequential]} break
+
+            # A gate with a second output, such as a full adder, stays
             set input NULL
+            set outputs 0
             foreach iterm [$driver getITerms] {
+                if {[$iterm isOutputSignal]} { incr outputs }
                 if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input [$iterm getNet] }
             }
+            if {$outputs > 1} break
             odb::dbInst_destroy $driver
             odb::dbNet_destroy $net
             incr removed
