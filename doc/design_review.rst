@@ -40,7 +40,7 @@ the testbench's README, and runs as in the run table.
      - The poison word is one fixed 128-bit pattern with an even syndrome that
        matches no column, matched at distance at most 1 ahead of correction.
        Interface section 5.
-     - bench run errors; model tests of the decode
+     - bench run poison; model tests of the decode
    * - R3
      - A hot word reads a stale copy for k = 1 to 3 and read-during-write data
        for k = 4, so one stored error is counted four times and unknown data
@@ -56,35 +56,39 @@ the testbench's README, and runs as in the run table.
      - serious
      - Decode and correction move into cycle 3 with the macro read, and cycle 4
        keeps forward select and refill. Specification section 3.
-     - SU placement run, worst paths of cycles 3, 4 and 5
+     - run 004, worst placed paths of cycles 3, 4 and 5 (+78.6, +43.2 and
+       +49.5 ps)
    * - R5
      - The macro's typical view gives 1.345 pJ per edge on two clocks, about
        5.4 mW, which sign-off adds to the assumed 1.5 mW.
      - serious
      - The flow and sign-off read a copy of the view made at build time
        without power groups.
-     - sign-off power at each partition (not run yet)
+     - runs 008 and 009: sign-off power counts 12.0 mW for the SU's eight
+       macros and 24.0 mW for the STU's sixteen
    * - R6
      - The STU fills the east side, so each qm_report port meets a partition
        pin with no top buffer.
      - serious
      - A 2 um top column east of the STU holds 16 output buffers and their
        taps.
-     - top sign-off electrical (not run yet); floorplan check
+     - floorplan check; top sign-off electrical (open)
    * - R7
      - A 1.5% / 1.5% IR split fails at the top, where 48 macros give about
        1.1 W/mm2.
      - serious
      - Partitions 1.0%, top 2.0%, the top fed over pad-sized areas on its M9
        straps, and a project script adds the levels' drops.
-     - sign-off ir at every level (not run yet)
+     - runs 008 and 009: 0.29% and 0.32% in the partitions; the top and the
+       sum are open
    * - R8
      - With scan_en held at 1 the timer passes no edge through the ICG, so the
        flow leaves shift-mode hold into gated flops unrepaired.
      - moderate
      - The flow's SDC leaves scan_en and test_mode free. Only the sign-off
        modes set them.
-     - shift-mode hold at FF after the clock tree (not run yet)
+     - runs 006 and 011: shift-mode hold at FF +8.4 ps (SU) and +8.6 ps (STU)
+       after the tree
    * - R9
      - A poisoned hot word raises an event every cycle and floods the log and
        a fixed-priority report.
@@ -92,20 +96,20 @@ the testbench's README, and runs as in the run table.
      - Bounded log with first-error capture, overflow flag and lost count.
        Poison hits are counted but not logged. The report takes kinds in order
        and tables in turn within a kind. Interface section 10.
-     - bench run errors; model test of R9
+     - bench run report; model test of R9
    * - R10
      - The locked cell ceilings are twice the estimates.
      - note
      - No change. The ceiling guards against a runaway netlist. The size target
        is met by setting LANES after the first synthesis.
-     - run table, cell counts per level
+     - run 000, cell counts per level
    * - R11
      - The regions summed to 223.2 um against 225 um, and the strip width gave
        56.2%.
      - moderate
      - One width, 227.2 um, and the strip derived from the measured base
        utilization as W x (1 - U/56%), rounded to sites.
-     - floorplan check in both revisions (base only so far)
+     - floorplan check, base revision only so far
 
 2. Second review
 ================
@@ -156,4 +160,4 @@ form.
        bits, whose widths the requirements fix, so a legal lane word can lie at
        distance 2 only with bytes of at least 2^61 and packets of at least
        2^53 at once. That residual case stays open.
-     - bench run errors; model tests of the decode
+     - bench run poison; model tests of the decode
