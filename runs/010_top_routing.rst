@@ -15,14 +15,13 @@ the LEF, which is written again from each routed database (section 3).
 =============================
 
 On the routed views the top, placed as its flow then stood, gave the
-figures below on a global route with the platform's 25% adjustment. The router's
-own forecast agreed that the layout would not close.
+figures below on a global route with the platform's 25% adjustment. The
+router's own forecast agreed that the layout would not close: 4% of the die
+asked for more than detailed routing could fill, up to 2.03 times the
+capacity near (96.9, 182.4) um, with 13,194 tracks over 115%.
 
 ::
 
-    [WARNING GRT-9012] 4% of the die asks for more than detailed routing can
-    fill, up to 203% near (96.9, 182.4) um. With 13194 tracks over 115% and
-    1571 gcell edges short of free tracks
     worst slack max -31.97
     tns max -57.82
 

@@ -7,4 +7,5 @@
 # and closes the rest.
 source [file join [file dirname [info script]] settings.tcl]
 read_db $::env(ABSTRACT_DB)
-write_abstract_lef -edge_detail $abstract_edge_detail $::env(ABSTRACT_LEF_FILE)
+source $::env(TOP_HOOKS)
+write_edge_abstract $::env(ABSTRACT_LEF_FILE) $abstract_edge_detail

@@ -42,11 +42,10 @@ if {$step eq "global"} {
 if {$step eq "detail"} {
     detailed_route -bottom_routing_layer M1 -top_routing_layer $max_routing_layer \
         -output_drc $reports/route_drc.rpt -verbose 1
-    finish_route
 
     # A few nets come out of the router much longer than their global routes
-    repair_routed_timing -setup_margin $route_setup_margin -hold_margin $route_hold_margin \
-        -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+    source $::env(TOP_HOOKS)
+    finish_routed_timing $route_setup_margin $route_hold_margin $platform_dir/rcx_patterns.rules
     check_antennas
     report_top_timing route_detail
     write_db $build_dir/route_detail.odb

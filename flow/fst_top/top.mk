@@ -7,6 +7,7 @@ TOP_ABSTRACT   := $(TOP_DIR)/abstract
 TOP_STAMPS     := $(TOP_DIR)/stamps
 TOP_SCRIPTS    := flow/fst_top
 TOP_PARTITIONS := fst_su fst_stu
+export TOP_HOOKS := $(abspath tools/top_hooks.tcl)
 
 # Partition stage that the abstracts are written from: views takes the
 # partitions' routed hand-off views as they stand, placed or pins write them
@@ -65,7 +66,7 @@ ifeq ($(ABSTRACT_STAGE),views)
 abstract_inputs = $(foreach file,$(1)_SS.lib $(1)_TT.lib $(1)_FF.lib $(1).gds,$(BUILD)/$(1)/views/$(file))
 
 $(TOP_STAMPS)/abstract_%.md5: FORCE | top-partitions
-	$(call stamp,$(call abstract_inputs,$*) $(BUILD)/$*/final.odb $(TOP_SCRIPTS)/abstract_lef.tcl $(TOP_SCRIPTS)/settings.tcl,views)
+	$(call stamp,$(call abstract_inputs,$*) $(BUILD)/$*/final.odb $(TOP_SCRIPTS)/abstract_lef.tcl $(TOP_HOOKS) $(TOP_SCRIPTS)/settings.tcl,views)
 
 $(TOP_ABSTRACT)/%.lef $(TOP_ABSTRACT)/%_SS.lib $(TOP_ABSTRACT)/%_TT.lib $(TOP_ABSTRACT)/%_FF.lib &: \
         $(TOP_STAMPS)/abstract_%.md5
@@ -144,7 +145,7 @@ $(TOP_LAYOUT)/cts.odb: $(TOP_LAYOUT)/placed.odb $(TOP_STAMPS)/cts.md5
 # $(1) step, $(2) database before, $(3) database written
 define top_route_step
 $(TOP_STAMPS)/route_$(1).md5: FORCE
-	$$(call stamp,$(TOP_CORNERS) $(TOP_SCRIPTS)/route.tcl $(TOP_LAYOUT)/$(2).odb $(TOP_SDC),$(1))
+	$$(call stamp,$(TOP_CORNERS) $(TOP_HOOKS) $(TOP_SCRIPTS)/route.tcl $(TOP_LAYOUT)/$(2).odb $(TOP_SDC),$(1))
 
 $(TOP_LAYOUT)/$(3).odb: $(TOP_LAYOUT)/$(2).odb $(TOP_STAMPS)/route_$(1).md5
 	ROUTE_STEP=$(1) $$(call pnr_command,$(TOP_SCRIPTS)/route.tcl,$(TOP_LAYOUT)/$(3).log) || \
@@ -179,7 +180,7 @@ top-gds: $(TOP_LAYOUT)/final.gds
 top-route-estimate: $(TOP_LAYOUT)/placed.odb
 	$(call pnr_command,$(TOP_SCRIPTS)/route_estimate.tcl,$(TOP_LAYOUT)/route_estimate.log) || \
 	    { tail -20 $(TOP_LAYOUT)/route_estimate.log; exit 1; }
-	@grep -h "GRT-9012\|worst slack\|^tns" $(TOP_LAYOUT)/route_estimate.log
+	@grep -h "worst slack\|^tns" $(TOP_LAYOUT)/route_estimate.log
 
 # ----------------------------------------------------------------------------
 # Supply feed points and the drop estimate
