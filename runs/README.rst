@@ -29,9 +29,11 @@ Run    Level    Stage reached       WNS ps    TNS ps     Hold   Overflow    DRC 
 011    fst_su   sign-off, 26 pass   +43.4     0.0        +8.6   0 (gr)      0      5,506 (53%)
 011    fst_stu  routed, timed       +42.2     0.0        +9.9   0 (gr)      0      6,258 (43%)
 010    fst_top  routed, filled      +8.1      0.0        +10.1  0 (gr)      12     59,516 (88%)
+012    fst_su   sign-off, PASS      +43.4     0.0        +8.6   0 (gr)      0      5,506 (53%)
+012    fst_stu  sign-off, PASS      +42.2     0.0        +9.9   0 (gr)      0      6,258 (43%)
 =====  =======  ==================  ========  =========  =====  ==========  =====  ================
 
 From run 006 on, clocks are propagated and hold is the worst at FF, and runs
-008 to 011 give sign-off's own figures on its extraction. Overflow
+008 to 012 give sign-off's own figures on its extraction. Overflow
 is the global placer's final density overflow (gp, its target is 0.1) or the
 global router's overflow after repair (gr). DRC counts the router's markers.
