@@ -324,13 +324,13 @@ every distance. The outcome seen by a slot is given below by distance.
 
 .. table:: Outcome by distance to the last older slot on the same word
 
-   ========  ==============================================  =====================
-   k         Word used                                       Kind reported
-   ========  ==============================================  =====================
-   1 to 4    the word that the older slot wrote              3 if that word is
-                                                             poisoned, else 0
-   5 or more the stored word, decoded (section 5.2)          from the decode
-   ========  ==============================================  =====================
+   ==========  ==============================================  =====================
+   k           Word used                                       Kind reported
+   ==========  ==============================================  =====================
+   1 to 4      the word that the older slot wrote              3 if that word is
+                                                               poisoned, else 0
+   5 or more   the stored word, decoded (section 5.2)          from the decode
+   ==========  ==============================================  =====================
 
 So a stored error is decoded, counted and reported only by a slot with no
 older slot on its word within the last four slots, and the next slots on the

@@ -219,7 +219,7 @@ update's input word, which is the k = 2 candidate when this slot matches k = 2,
 and otherwise the update's own choice of the previous cycle.
 
 4. Clocks and resets
-===================
+====================
 
 The clocks and modes are those of the interface (section 9.1). ``rst_n`` passes
 a two-stage synchronizer (``fst_reset_sync``) clocked by ``clk``, which asserts

@@ -2,9 +2,9 @@
 .. 000_first_synthesis.rst : first synthesis and the lane count
 .. ----------------------------------------------------------------------------
 
-==========================================
+===========================================
 Run 000: first synthesis and the lane count
-==========================================
+===========================================
 
 Each level was synthesized at 1.0 GHz at the SS corner from the first full
 RTL (commit eac81cf), with LVT first, registers kept and the partitions as
