@@ -72,7 +72,8 @@ the testbench's README, and runs as in the run table.
      - serious
      - A 2 um top column east of the STU holds 16 output buffers and their
        taps.
-     - floorplan check; top sign-off electrical (open)
+     - floorplan check; run 010, top sign-off electrical passes with no
+       port buffer item
    * - R7
      - A 1.5% / 1.5% IR split fails at the top, where 48 macros give about
        1.1 W/mm2.
