@@ -31,6 +31,7 @@ Run    Level    Stage reached       WNS ps    TNS ps     Hold   Overflow    DRC 
 010    fst_top  routed, filled      +8.1      0.0        +10.1  0 (gr)      12     59,516 (88%)
 012    fst_su   sign-off, PASS      +43.4     0.0        +8.6   0 (gr)      0      5,506 (53%)
 012    fst_stu  sign-off, PASS      +42.2     0.0        +9.9   0 (gr)      0      6,258 (43%)
+013    fst_top  routed, fill failed -111.4    -159.4     +5.9   0 (gr)      2      n/a
 =====  =======  ==================  ========  =========  =====  ==========  =====  ================
 
 From run 006 on, clocks are propagated and hold is the worst at FF, and runs
