@@ -23,13 +23,16 @@ heights whole rows, as the table below gives.
 =========  ======  ======  =================  ===========
 Level      Sites   Rows    Die (um)           Core (um2)
 =========  ======  ======  =================  ===========
-fst_su     1,426   504     77.004 x 136.080   10,478.7
-fst_stu    911     1,107   49.194 x 298.890   14,703.6
+fst_su     1,346   504     72.684 x 136.080   9,890.8
+fst_stu    751     1,107   40.554 x 298.890   12,121.2
 =========  ======  ======  =================  ===========
 
 The SU is 504 rows high, an even number, so the copies that the top mirrors
 about the x axis keep VDD and VSS rails in the same order at their edges. The
-STU is the tallest whole number of rows within the top's 299 um.
+STU is the tallest whole number of rows within the top's 299 um. The widths
+follow from each unit's routed area and its utilization target, as the
+specification derives in its floorplan section, and a width step of 16 sites
+(0.864 um, also 18 M4 and M5 tracks) keeps every track alignment below.
 
 2. Macros
 =========
@@ -85,20 +88,31 @@ short enough to lose its taps.
 
 Signal pins are placed by query on the edges below, within the stretch given,
 on M5 for horizontal edges and M4 for vertical ones, at least two tracks
-apart. The clock pin is placed first at a fixed point, at the end nearest the
+apart in the STU and three in the SU. The clock pin is placed first at a fixed point, at the end nearest the
 die centre once the top has placed the block.
 
 =========  ============================  ======  =================  ======
 Level      Ports                         Edge    Stretch (um)       Layer
 =========  ============================  ======  =================  ======
-fst_su     ``clk``                       south   x = 63.0           M5
-fst_su     all other signal ports        south   x 12.0 to 64.0     M5
+fst_su     ``clk``                       south   x = 58.68          M5
+fst_su     all other signal ports        south   x 12.0 to 59.68    M5
 fst_stu    ``clk``                       west    y = 149.4          M4
 fst_stu    ``qm_out``                    east    y 137.0 to 162.0   M4
 fst_stu    all other signal ports        west    y 137.0 to 162.0   M4
 =========  ============================  ======  =================  ======
 
-Pins are placed after the power grid so that they avoid the M5 straps. The
+Pins are placed after the power grid so that they avoid the M5 straps. At
+two tracks apart the SU's pins gathered within 20 um of its west end, beside
+the logic that they feed, and at the top that end of both west SUs faces the
+mouth of the horizontal channel, where every request bus enters. Detailed
+routing of the top then failed there (run 014). Three tracks spread them
+over about 45 um of the edge.
+
+Every pin reaches 0.24 um into the die. At the placer's default of 0.084 um,
+the top's router reached some pins of the copies that the top mirrors about
+the x axis (and of the STU's west edge) only by a via whose enclosure
+overhung the pin's inner end into the block's own metal beside it, which
+left shorts and spacing markers at the top (runs 010 and 014). The
 clock pin's shape (0.024 x 0.240 um) runs along its layer's direction, into
 the die. ``qm_out`` is placed bit by bit, bit 0 at y = 137.0 um and each next
 bit 1.67 um further north, so that the top's ``qm_report`` pins can face it

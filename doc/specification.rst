@@ -305,7 +305,7 @@ that is written at the same edge. The design uses 4 x 8 + 2 x 8 = 48 macros.
 6. Floorplan
 ============
 
-The die is a rectangle of 227.2 x 299 um. The SUs form a 2 x 2 array on the
+The die is a rectangle of 209.92 x 299 um. The SUs form a 2 x 2 array on the
 west and the STU spans the full height of the east side. The widths across the
 die are given below, west to east.
 
@@ -315,29 +315,37 @@ die are given below, west to east.
    Region              Width um   Contents
    ==================  =========  ==========================================
    West strip          10         request input registers
-   SU column           77         two SUs
+   SU column           72.684     two SUs
    Vertical channel    10         clock trunk, resets, register bus
-   SU column           77         two SUs
+   SU column           72.684     two SUs
    Gap                 2          power and keep-out
-   STU                 49.2       lane 0 north, lane 1 south
+   STU                 40.554     lane 0 north, lane 1 south
    East column         2          qm_report output buffers and their taps
    ==================  =========  ==========================================
 
-Vertically, 8 um south strip, 136.1 um of SU, a 10.8 um horizontal channel,
-136.1 um of SU and an 8 um north strip add up to 299 um. An SU is 504 rows of
-0.27 um, an even number, so mirrored copies keep the rail order. Its eight
-macros stand in two columns of four, 4 x 33.6 = 134.4 um high, with their pins
-facing the logic between them. Every SU signal pin lies on the edge that faces
-the horizontal channel, and the SUs are placed R0 (north-west), MY (north-east),
-MX (south-west) and R180 (south-east), so every clock pin sits at the corner
-nearest the die centre. The STU's pins lie in a 30 um gap at mid-height,
-requests and status on its west edge and ``qm_out`` on its east edge.
+Vertically, a 7.43 um south strip, 136.08 um of SU, a 11.98 um horizontal
+channel, 136.08 um of SU and a 7.43 um north strip add up to 299 um. An SU is
+504 rows of 0.27 um, an even number, so mirrored copies keep the rail order.
+Its eight macros stand in two columns of four, 4 x 33.6 = 134.4 um high, with
+their pins facing the logic between them. Every SU signal pin lies on the edge
+that faces the horizontal channel, and the SUs are placed R0 (north-west), MY
+(north-east), MX (south-west) and R180 (south-east), so every clock pin sits at
+the corner nearest the die centre. The STU's pins lie in a 30 um gap at
+mid-height, requests and status on its west edge and ``qm_out`` on its east
+edge.
 
-The cell area is estimated at 0.15 um2 a cell and 280.9 um2 a macro. An SU
-then holds 24,000 x 0.15 + 8 x 280.9 = 5,847 um2 in 10,480 um2, or 56%, and
-the STU 21,000 x 0.15 + 16 x 280.9 = 7,644 um2 in 14,711 um2, or 52%. The
-placed figures, the pin order and the power grid are given in the floorplan
-document and the physical design document.
+The first outline was sized from the estimates of 0.15 um2 a cell and
+280.9 um2 a macro, at 77 um for the SU and 49.2 um for the STU. Both units
+came out smaller than their estimates, and their routed area (cells and
+macros) filled 53% and 43% of that outline. The widths were therefore derived
+again from the routed area A and the height H as A / (U x H) for the target
+utilization U, and rounded to a multiple of 16 sites (0.864 um). That step is
+also a whole number of M5 tracks (0.096 um), so the east macro column and the
+mirrored copies at the top keep their track alignment. The SU's 5,506 um2
+give 72.25 um, rounded up to 72.684 um, and the STU's 6,258 um2 give 40.26 um,
+rounded up to 40.554 um. The measured utilization on this outline is given in
+the floorplan document and the physical design document. The height is set by
+the macro columns and does not change.
 
 7. Timing budgets
 =================

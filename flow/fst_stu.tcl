@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 # Floorplan
-set die_sites      911
+set die_sites      751
 set die_rows       1107
 set macro_master   fakeregfile_128x64
 set macro_halo     2.0
@@ -31,6 +31,10 @@ set pin_order {
     {qm_out  right  137.0 162.0}
 }
 set clock_pin {clk left 149.4}
+
+# Pins reach 0.24 um into the die, as the clock pin and qm_out do; at the
+# default 0.084 um the top's router met the STU's own metal beside them
+set pin_length 0.240
 
 # Power
 set rail_width     0.018

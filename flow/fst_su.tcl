@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 # Floorplan
-set die_sites      1426
+set die_sites      1346
 set die_rows       504
 set macro_master   fakeregfile_128x64
 set macro_halo     2.0
@@ -25,9 +25,22 @@ set macro_columns {
 set pin_layer_horizontal M4
 set pin_layer_vertical   M5
 set pin_regions {
-    {bottom 12.0 64.0 *}
+    {bottom 12.0 59.68 *}
 }
-set clock_pin {clk bottom 63.0}
+set clock_pin {clk bottom 58.68}
+
+# Pins at least three M5 tracks apart, which spreads the 241 pins over most
+# of the stretch (four leave too few slots beside the straps). At two tracks
+# they gathered in the west 20 um, next to the logic, where the top's request
+# buses enter the channel and the pins of the SU across the channel sit
+# mirrored, and the top's detailed routing failed there with 3,112 markers.
+set pin_min_tracks 3
+
+# Pins reach 0.24 um into the die, as the clock pin does. At the default
+# 0.084 um the top's router could reach a pin of a copy mirrored about the x
+# axis only by a via whose M5 enclosure overhangs the pin's inner end, into
+# the SU's own metal beside it.
+set pin_length 0.240
 
 # Power
 set rail_width     0.018

@@ -70,6 +70,9 @@ foreach bterm [$block getBTerms] {
     if {[$bterm getName] ni $assigned} { error "port [$bterm getName] is in no pin region" }
 }
 
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+if {![info exists pin_min_tracks]} { set pin_min_tracks 2 }
+if {[info exists pin_length]} { set_pin_length -hor_length $pin_length -ver_length $pin_length }
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+    -min_distance $pin_min_tracks -min_distance_in_tracks
 
 save_stage pins
