@@ -247,9 +247,11 @@ $(LEVEL_DIR)/checks_%.ok: $(LEVEL_DIR)/%.odb flow/checks.tcl $(SDC_FILE)
 
 checks: $(LEVEL_DIR)/checks_$(CHECK_STAGE).ok
 
-# The main partition through global placement, then its checks
+# The main partition through global placement and legal placement, then its
+# checks. Utilization is judged on the legal placement, after the repair
+# buffers that global placement leaves out.
 ci-flow:
-	$(MAKE) LEVEL=fst_su CHECK_STAGE=global checks
+	$(MAKE) LEVEL=fst_su CHECK_STAGE=placed checks
 
 # ----------------------------------------------------------------------------
 # Early sign-off of constraints and taps
@@ -268,7 +270,7 @@ early: $(EARLY_INPUT)
 # ----------------------------------------------------------------------------
 # Equivalence of the last netlist of the flow with the RTL
 # ----------------------------------------------------------------------------
-EQUIV_STAGE ?= global
+EQUIV_STAGE ?= placed
 EQUIV_DIR   := $(LEVEL_DIR)/equiv
 
 equiv: $(LEVEL_DIR)/$(EQUIV_STAGE).odb $(NETLIST)
@@ -313,3 +315,24 @@ include checks.mk
 .PHONY: ci
 ci:
 	python3 scripts/ci.py --threads $(NUM_THREADS)
+
+# ----------------------------------------------------------------------------
+# Sign-off: every level rebuilt to its GDS and views, one whole sign-off run
+# at a time, then the project's own checks on the routed netlists
+# ----------------------------------------------------------------------------
+SIGNOFF_LEVELS ?= fst_su fst_stu fst_top
+SIGNOFF_ARGS   ?=
+
+.PHONY: signoff signoff-build
+signoff-build:
+	$(MAKE) top-views top-gds
+
+signoff: signoff-build
+	@mkdir -p $(SIGNOFF_DIR)
+	@failed=0; for level in $(SIGNOFF_LEVELS); do \
+	    $(SIGNOFF_TOOL) run signoff/$$level.toml --out $(SIGNOFF_DIR)/$$level $(SIGNOFF_ARGS) \
+	        > $(SIGNOFF_DIR)/$$level.log 2>&1 || failed=1; \
+	    tail -1 $(SIGNOFF_DIR)/$$level.log; \
+	done; \
+	$(MAKE) --no-print-directory checks-all CHECK_STAGE_FILE=final || failed=1; \
+	test $$failed = 0

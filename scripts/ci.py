@@ -25,16 +25,16 @@ def steps(threads):
     for level in LEVELS:
         result.append((f"signoff-{level}", signoff_only(level, "lock,design,bench,mutants")))
 
-    # Flow of the stateful unit through global placement, then equivalence
+    # Flow of the stateful unit through legal placement, then equivalence
     result += [
         ("flow-fst_su", make + ["ci-flow"]),
         ("equiv-fst_su", make + ["equiv", "LEVEL=fst_su"]),
-        ("floorplan-fst_su", make + ["check-floorplan", "CHECK_TOP=", "CHECK_PARTITIONS=fst_su=build/fst_su/global.def"]),
+        ("floorplan-fst_su", make + ["check-floorplan", "CHECK_TOP=", "CHECK_PARTITIONS=fst_su=build/fst_su/placed.def"]),
         ("floorplan-selftest", make + ["check-floorplan-selftest"]),
     ]
 
     # Early sign-off: the placed unit, the synthesized netlists of the others
-    result.append(("early-fst_su", make + ["early", "LEVEL=fst_su", "EARLY_INPUT=build/fst_su/global.def"]))
+    result.append(("early-fst_su", make + ["early", "LEVEL=fst_su", "EARLY_INPUT=build/fst_su/placed.def"]))
     for level in ["fst_stu", "fst_top"]:
         result.append((f"early-{level}", make + ["early", f"LEVEL={level}", f"EARLY_INPUT=build/{level}/synth/netlist.v"]))
     return result

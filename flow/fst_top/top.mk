@@ -18,7 +18,7 @@ ABSTRACT_CTS     ?= 0
 PARTITIONS_BUILT ?= 0
 
 .PHONY: top-synth top-partitions top-abstract top-floorplan top-place top-cts top-route top-gds top-route-estimate top-feeds top-ir \
-        top-image top-validate check-floorplan check-floorplan-selftest
+        top-views top-image top-validate check-floorplan check-floorplan-selftest
 
 # ----------------------------------------------------------------------------
 # Libraries by corner
@@ -175,6 +175,43 @@ $(TOP_LAYOUT)/final.gds: $(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/klayout.lyt flow/
 top-cts: $(TOP_LAYOUT)/cts.odb
 top-route: $(TOP_LAYOUT)/final.odb
 top-gds: $(TOP_LAYOUT)/final.gds
+
+# ----------------------------------------------------------------------------
+# Hand-off views of the top: abstract, one timing view a corner and session,
+# netlist, parasitics, constraints and GDS
+# ----------------------------------------------------------------------------
+TOP_VIEW_DIR   := $(TOP_DIR)/views
+TOP_VIEW_SDC   := $(TOP_VIEW_DIR)/fst_top.views.sdc
+TOP_VIEW_FILES := $(TOP_VIEW_DIR)/fst_top.lef $(TOP_VIEW_DIR)/fst_top.sdc \
+                  $(foreach corner,SS FF TT,$(TOP_VIEW_DIR)/fst_top_$(corner).lib) \
+                  $(TOP_VIEW_DIR)/fst_top.v $(TOP_VIEW_DIR)/fst_top.spef $(TOP_VIEW_DIR)/fst_top.gds
+
+$(TOP_VIEW_SDC): $(TOP_SDC)
+	@mkdir -p $(@D)
+	grep -v '^\s*set_driving_cell' $< > $@
+
+# $(1) corner
+define top_view_run
+	VIEW_CORNER=$(1) VIEW_DIR=$(TOP_VIEW_DIR) VIEW_SDC=$(TOP_VIEW_SDC) \
+	VIEW_LIBS="$(call top_libs,$(1)) $(foreach part,$(TOP_PARTITIONS),$(TOP_ABSTRACT)/$(part)_$(1).lib)" \
+	    $(call pnr_command,$(TOP_SCRIPTS)/views.tcl,$(TOP_VIEW_DIR)/views_$(1).log) || \
+	    { tail -20 $(TOP_VIEW_DIR)/views_$(1).log; exit 1; }
+endef
+
+$(TOP_VIEW_DIR)/fst_top.lef $(TOP_VIEW_DIR)/fst_top.sdc $(foreach corner,SS FF TT,$(TOP_VIEW_DIR)/fst_top_$(corner).lib) &: \
+        $(TOP_LAYOUT)/final.odb $(TOP_VIEW_SDC) $(TOP_SCRIPTS)/views.tcl
+	$(call top_view_run,SS)
+	$(call top_view_run,FF)
+	$(call top_view_run,TT)
+
+$(TOP_VIEW_DIR)/fst_top.v: $(TOP_LAYOUT)/final.odb
+	cp $(TOP_LAYOUT)/final.v $@
+$(TOP_VIEW_DIR)/fst_top.spef: $(TOP_LAYOUT)/final.odb
+	cp $(TOP_LAYOUT)/final.spef $@
+$(TOP_VIEW_DIR)/fst_top.gds: $(TOP_LAYOUT)/final.gds
+	cp $< $@
+
+top-views: $(TOP_VIEW_FILES)
 
 # Global route of the placed top, for its congestion and timing
 top-route-estimate: $(TOP_LAYOUT)/placed.odb
