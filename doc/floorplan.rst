@@ -20,7 +20,7 @@ the STU. The layout scripts are under ``flow/fst_top/``, with their values in
 1. Die and regions
 ==================
 
-The die is 227.2 x 299.0 um. The partitions are placed by query on their
+The die is 209.92 x 299.0 um. The partitions are placed by query on their
 master names, and the strips and channels take the space that is left. The
 regions from west to east are given below, in um.
 
@@ -28,12 +28,12 @@ regions from west to east are given below, in um.
 Region              x from      x to        Width   Contents
 ==================  ==========  ==========  ======  ===============================
 West strip          0.000       10.032      10.032  request input registers
-SU west column      10.032      87.036      77.004  ``u_su0`` (north), ``u_su2``
-Vertical channel    87.036      97.020      9.984   clock and reset trunk, APB side
-SU east column      97.020      174.024     77.004  ``u_su1`` (north), ``u_su3``
-SU to STU gap       174.024     176.006     1.982   supply only, no rows
-STU                 176.006     225.200     49.194  ``u_stu``
-East column         225.200     227.200     2.000   ``qm_report`` buffers and taps
+SU west column      10.032      82.716      72.684  ``u_su0`` (north), ``u_su2``
+Vertical channel    82.716      92.700      9.984   clock and reset trunk, APB side
+SU east column      92.700      165.384     72.684  ``u_su1`` (north), ``u_su3``
+SU to STU gap       165.384     167.366     1.982   supply only, no rows
+STU                 167.366     207.920     40.554  ``u_stu``
+East column         207.920     209.920     2.000   ``qm_report`` buffers and taps
 ==================  ==========  ==========  ======  ===============================
 
 The regions from south to north are given below, in um.
@@ -71,10 +71,10 @@ The STU spans the die's height on the east. The placements are given below.
 Instance    Master     Quadrant     Orient  Lower left (um)
 ==========  =========  ===========  ======  ===========================
 ``u_su0``   fst_su     north-west   R0      (10.032, 155.490)
-``u_su1``   fst_su     north-east   MY      (97.020, 155.490)
+``u_su1``   fst_su     north-east   MY      (92.700, 155.490)
 ``u_su2``   fst_su     south-west   MX      (10.032, 7.430)
-``u_su3``   fst_su     south-east   R180    (97.020, 7.430)
-``u_stu``   fst_stu    east         R0      (176.006, 0.048)
+``u_su3``   fst_su     south-east   R180    (92.700, 7.430)
+``u_stu``   fst_stu    east         R0      (167.366, 0.048)
 ==========  =========  ===========  ======  ===========================
 
 The STU is 298.89 um high and stands 0.048 um above the die's south edge,
@@ -254,6 +254,15 @@ the buffers that a margin asks for crowd the channels, and the repair on
 global routes meets the real detours. The east column is a region of its
 own that holds the 16 ``qm_report`` buffers alone.
 
+During global placement the horizontal channel is held to a cell density of
+20% by a placement blockage, which is removed before legal placement because
+the channel's taps lie under it. Without it the top's cells filled 35 to 45%
+of the channel's rows (the register bank and the result alignment partly
+stood there), and detailed routing ran out of low-layer tracks where the
+request buses pass them (run 014). Every cell also keeps one empty site on
+each side (placement padding), which eased the router's access to the pins
+of the top's own cells in the strips.
+
 7.1 Routing capacity
 --------------------
 
@@ -318,7 +327,7 @@ Router markers                         12, at six pins of the mirrored SUs
 ``make check-floorplan`` holds the placed top and partitions and the flow's
 settings to the floorplan and scan targets, and prints one line for each
 check. ``CHECK_TOP`` and ``CHECK_PARTITIONS`` name other layouts, such as a
-partition's global placement in CI. It fails on any miss and on any input that it cannot read. Partition
+partition's legal placement in CI. It fails on any miss and on any input that it cannot read. Partition
 utilization (cells, taps and macros over the die) must lie within 3 points
 of its target (SU 56%, STU 52%), a figure that grows by a few points through
 clock tree and repair. ``make check-floorplan-selftest`` runs it on a top

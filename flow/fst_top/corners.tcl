@@ -4,6 +4,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 set platform_dir $::env(PLATFORM_DIR)
 set build_dir    $::env(TOP_BUILD_DIR)
+set_placement_padding -global -left $cell_padding -right $cell_padding
 
 define_corners slow fast
 foreach {corner libs} [list slow $::env(TOP_LIBS) fast $::env(TOP_LIBS_FAST)] {

@@ -32,9 +32,25 @@ foreach bterm [$block getBTerms] {
 }
 puts "region east_column      [llength [$group getInsts]] cells"
 
+# The horizontal channel carries the request buses to every partition, and
+# its rows are held to a low density so that the top's other logic (register
+# bank, result alignment) is placed in the strips and the vertical channel.
+set channel_low  [[[$block findInst u_su2] getBBox] yMax]
+set channel_high [[[$block findInst u_su0] getBBox] yMin]
+set channel_west [[[$block findInst u_su0] getBBox] xMin]
+set channel_east [[[$block findInst u_stu] getBBox] xMin]
+set channel_blockage [create_blockage -region [list [expr {$channel_west / double($dbu)}] \
+    [expr {$channel_low / double($dbu)}] [expr {$channel_east / double($dbu)}] \
+    [expr {$channel_high / double($dbu)}]] -max_density $channel_density]
+
 # Global placement, then the chains by location
+set_placement_padding -global -left $cell_padding -right $cell_padding
 global_placement -timing_driven -density $place_density
 source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# The blockage guides global placement only: the channel's taps lie under it,
+# which legal placement would refuse
+odb::dbBlockage_destroy $channel_blockage
 
 # Buffering and legal placement
 estimate_parasitics -placement

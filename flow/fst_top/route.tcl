@@ -13,6 +13,23 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route
 set reports $build_dir/reports
 file mkdir $reports
 
+# Signal nets of the router's markers that join two nets of the top
+proc marked_nets {report} {
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set names {}
+    foreach {match sources} [regexp -all -inline {srcs:([^\n]*)} $text] {
+        set nets [regexp -all -inline {net:(\S+)} $sources]
+        set signal {}
+        foreach {token name} $nets {
+            if {$name ni {VDD VSS}} { lappend signal $name }
+        }
+        if {[llength $nets] / 2 >= 2} { lappend names {*}$signal }
+    }
+    return [lsort -unique $names]
+}
+
 # ----------------------------------------------------------------------------
 # Global route, then repair on its parasitics
 # ----------------------------------------------------------------------------
@@ -101,7 +118,25 @@ if {$step eq "fill"} {
         if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     global_route -end_incremental
-    detailed_route -bottom_routing_layer M1 -top_routing_layer $max_routing_layer -verbose 0
+    detailed_route -bottom_routing_layer M1 -top_routing_layer $max_routing_layer -verbose 0 \
+        -output_drc $reports/route_fill_drc.rpt
+
+    # Nets that the router left touching another net are routed again from
+    # scratch, a few rounds at most, since extraction refuses a layout with
+    # shorts. Markers against a partition's own metal name no second net.
+    for {set round 1} {$round <= $reroute_rounds} {incr round} {
+        set marked [marked_nets $reports/route_fill_drc.rpt]
+        puts "reroute round $round: [llength $marked] nets in markers between nets"
+        if {![llength $marked]} break
+        global_route -start_incremental
+        foreach name $marked {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        global_route -end_incremental
+        detailed_route -bottom_routing_layer M1 -top_routing_layer $max_routing_layer -verbose 0 \
+            -output_drc $reports/route_fill_drc.rpt
+    }
 
     # The port buffers that the chains added, and their nets, are named after
     # their port with plain brackets, which the parasitics escape and the

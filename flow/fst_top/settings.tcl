@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 # Die and regions, in um
-set die_width           227.2
+set die_width           209.92
 set die_height          299.0
 set west_strip          10.0
 set vertical_channel    10.0
@@ -67,6 +67,11 @@ set sync_first_stage    {*sync.stage1_q*}
 
 # Placement
 set place_density       0.25
+# One empty site each side of every cell. Without it the top's cells in the
+# horizontal channel stood at 35 to 45% of its rows, beside the SU pins, and
+# detailed routing ran out of low-layer tracks there.
+set cell_padding        1
+set channel_density     20
 set place_setup_margin  0
 
 # Clock tree: BUFx12f throughout, trunks estimated on M5. The tree builder
@@ -87,6 +92,7 @@ set route_hold_margin   10
 # quarter of them held back it reports overflow where the detailed router
 # still finds room, and leads nets over the partitions, which it cannot route.
 set route_adjustment    0.0
+set reroute_rounds      4
 set fill_cells          {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R
                          FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
