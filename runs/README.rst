@@ -32,6 +32,12 @@ Run    Level    Stage reached       WNS ps    TNS ps     Hold   Overflow    DRC 
 012    fst_su   sign-off, PASS      +43.4     0.0        +8.6   0 (gr)      0      5,506 (53%)
 012    fst_stu  sign-off, PASS      +42.2     0.0        +9.9   0 (gr)      0      6,258 (43%)
 013    fst_top  routed, fill failed -111.4    -159.4     +5.9   0 (gr)      2      n/a
+014    fst_su   sign-off, PASS      +35.5     0.0        +8.4   0 (gr)      0      5,551 (56%)
+014    fst_stu  sign-off, PASS      +102.8    0.0        +9.9   0 (gr)      0      6,243 (52%)
+014    fst_top  routed, fill failed +58.6     0.0        -13.8  56 (gr)     3,112  n/a
+014    fst_top  routed, fill failed +13.9     0.0        +10.1  11 (gr)     62     n/a
+014    fst_top  routed, filled      -63.1     -63.1      +4.5   7 (gr)      22     n/a
+015    fst_top  sign-off, FAIL      -181.1    -181.1     +8.9   1 (gr)      3      54,608 (87%)
 =====  =======  ==================  ========  =========  =====  ==========  =====  ================
 
 From run 006 on, clocks are propagated and hold is the worst at FF, and runs

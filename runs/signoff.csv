@@ -4,32 +4,50 @@ fst_stu,bench_latency_cycles,10
 fst_stu,bench_packets_per_cycle,1
 fst_stu,bench_window_from_ns,4749
 fst_stu,bench_window_to_ns,8758
-fst_stu,cell_area_um2,1682.97
-fst_stu,core_area_um2,14703.6
-fst_stu,die_area_um2,14703.6
+fst_stu,cell_area_um2,1682.66
+fst_stu,core_area_um2,12121.2
+fst_stu,die_area_um2,12121.2
 fst_stu,excepted_endpoints,0
 fst_stu,exceptions,4
-fst_stu,hold_slack_ns,0.009929
+fst_stu,hold_slack_ns,0.009891
 fst_stu,period_ns,1
-fst_stu,power_mw,27.0475
-fst_stu,setup_slack_ns,0.042198
+fst_stu,power_mw,27.044
+fst_stu,setup_slack_ns,0.102828
 fst_stu,synth_cells,8672
 fst_stu,timed_endpoints,10694
-fst_stu,wire_length_um,144674
+fst_stu,wire_length_um,144445
 fst_su,bench_cycles,13047
 fst_su,bench_latency_cycles,10
 fst_su,bench_packets_per_cycle,1
 fst_su,bench_window_from_ns,4749
 fst_su,bench_window_to_ns,8758
-fst_su,cell_area_um2,3214.67
-fst_su,core_area_um2,7649.6
-fst_su,die_area_um2,10478.7
+fst_su,cell_area_um2,3259.18
+fst_su,core_area_um2,7061.74
+fst_su,die_area_um2,9890.84
 fst_su,excepted_endpoints,0
 fst_su,exceptions,4
-fst_su,hold_slack_ns,0.008643
+fst_su,hold_slack_ns,0.00842
 fst_su,period_ns,1
-fst_su,power_mw,15.6825
-fst_su,setup_slack_ns,0.043424
+fst_su,power_mw,15.7859
+fst_su,setup_slack_ns,0.035485
 fst_su,synth_cells,17568
 fst_su,timed_endpoints,15014
-fst_su,wire_length_um,188073
+fst_su,wire_length_um,191403
+fst_top,bench_cycles,13047
+fst_top,bench_latency_cycles,10
+fst_top,bench_packets_per_cycle,1
+fst_top,bench_window_from_ns,4749
+fst_top,bench_window_to_ns,8758
+fst_top,cell_area_um2,2726.45
+fst_top,core_area_um2,62736.4
+fst_top,die_area_um2,62766.1
+fst_top,excepted_endpoints,324
+fst_top,exceptions,12
+fst_top,hold_slack_ns,0.008878
+fst_top,max_delays_ns,11
+fst_top,period_ns,1
+fst_top,power_mw,94.1935
+fst_top,setup_slack_ns,-0.181124
+fst_top,synth_cells,7602
+fst_top,timed_endpoints,12202
+fst_top,wire_length_um,312076
