@@ -67,19 +67,19 @@ in the simulator as it stands. Taps and other cells without a model or a
 connection become empty modules, and the macro is simulated by the
 testbench's model.
 
-The placed layouts gave the chains below.
+The routed netlists of runs 014 and 015 gave the chains below.
 
 =========  ======  ======  ===========  =====  ======
 Level      Chains  Clock   Flops each   Flops  Result
 =========  ======  ======  ===========  =====  ======
-fst_su     4       clk     840 to 841   3,363  PASS
+fst_su     4       clk     835 to 836   3,343  PASS
 fst_stu    4       clk     496 to 497   1,986  PASS
-fst_top    4       clk     608 to 611   2,441  PASS
+fst_top    4       clk     613 to 615   2,458  PASS
 fst_top    1       pclk    84           84     PASS
 =========  ======  ======  ===========  =====  ======
 
 At the top the 25 chains were shifted together, the partitions' through the
-top's port buffers, 17,963 flops in all.
+top's port buffers, 17,900 flops in all.
 
 Not checked: capture with ``scan_en`` low, shift timing and hold (left to
 sign-off's ``shift`` mode), and the delay of the ``scan_en`` tree.
@@ -143,14 +143,14 @@ the standard cells. A standard cell is a master of the kit's cell LEFs with
 class ``CORE``. Taps, fillers and decaps (``WELLTAP`` and ``SPACER``) are left
 out, and macros and partition blocks are no standard cells. The share must
 not exceed 32% at any level, and a share above the repair target of 25% is
-noted. The placed layouts gave the shares below.
+noted. The routed layouts of runs 014 and 015 gave the shares below.
 
 =========  =======  =======  =======  =======  ======  ======
 Level      LVT      RVT      SLVT     Cells    SLVT    Result
 =========  =======  =======  =======  =======  ======  ======
-fst_su     9,268    6,595    2,884    18,747   15.4%   PASS
-fst_stu    4,343    5,670    481      10,494   4.6%    PASS
-fst_top    3,780    8,245    795      12,820   6.2%    PASS
+fst_su     9,038    8,631    4,017    21,686   18.5%   PASS
+fst_stu    4,399    6,665    859      11,923   7.2%    PASS
+fst_top    5,286    15,764   2,096    23,146   9.1%    PASS
 =========  =======  =======  =======  =======  ======  ======
 
 4. IR drop per rail
@@ -168,8 +168,14 @@ named but not judged here.
 A report fails when it is missing, comes from an early run, has no ``ir``
 check or no drop for a rail that another level has, or when a layout or
 netlist that its run read has changed since (by the SHA-256 that the report
-records). No full sign-off run has an IR analysis yet, so the check fails
-today.
+records). The sign-off runs 014 and 015 gave the sums below.
+
+====  ========  ========  ========  ======  ======
+Rail  fst_top   fst_su    fst_stu   Sum     Result
+====  ========  ========  ========  ======  ======
+VDD   0.383%    0.488%    0.517%    0.900%  PASS
+VSS   0.399%    0.531%    0.489%    0.930%  PASS
+====  ========  ========  ========  ======  ======
 
 Not checked: the drop at the particular place where a partition sits in the
 top (the sum takes the top's worst point and the partition's worst point
@@ -190,8 +196,20 @@ as built and every clock propagated.
 Setup must have no negative slack at SS and hold none at SS or FF, in ``func``
 and in ``shift``. Setup at FF is reported. The worst paths and the parasitic
 annotation go to ``build/checks/flat``. Every input is checked before any is
-read, and a missing one fails the mode and corner at once, as all four do
-today, before routing.
+read, and a missing one fails the mode and corner at once. On the layouts of
+runs 014 and 015 it gave the results below.
+
+=====  ======  ============  ===========  ======
+Mode   Corner  Setup WNS ps  Hold WNS ps  Result
+=====  ======  ============  ===========  ======
+func   SS      -174.0        +11.6        FAIL
+func   FF      +92.0         +8.9         PASS
+shift  SS      +657.9        +11.6        PASS
+shift  FF      +833.6        +8.9         PASS
+=====  ======  ============  ===========  ======
+
+The failing path is the top's own request input ``req_su_operand[59]``,
+which sign-off also fails (run 015). Setup at FF is not judged.
 
 The partitions' own SDCs are not read: their port budgets describe the
 boundary that flat timing replaces with real paths. Crosstalk and the

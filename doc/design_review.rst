@@ -109,7 +109,9 @@ the testbench's README, and runs as in the run table.
        56.2%.
      - moderate
      - One width, 227.2 um, and the strip derived from the measured base
-       utilization as W x (1 - U/56%), rounded to sites.
+       utilization as W x (1 - U/56%), rounded to sites. The partition widths
+       were later derived from their routed areas (run 014), which gives a
+       die of 209.92 um.
      - floorplan check, base revision only so far
 
 2. Second review

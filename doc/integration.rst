@@ -9,7 +9,7 @@ Aitne-FST flow-state engine: integration notes
 1. Block
 ========
 
-``fst_top`` is a hard block of 227.2 x 299 um with 48 SRAM macros inside two
+``fst_top`` is a hard block of 209.92 x 299 um with 48 SRAM macros inside two
 kinds of hardened partition. The chip places 80 copies, one per match-action
 stage. Its ports, registers and behaviour are given in the interface
 document. This note covers what the chip needs around it.
@@ -25,6 +25,9 @@ committed.
    ==================================  =============================================
    Target                              Views
    ==================================  =============================================
+   ``make top-views``                  the top's LEF abstract, Liberty at SS, TT and
+                                       FF (one corner a session), netlist, SPEF,
+                                       SDC and GDS merged with the partitions'
    ``make top-gds``                    GDS of the top merged with the partitions'
    ``make top-route``                  final netlist and routed database of the top
    ``make views LEVEL=fst_su``         the SU's LEF, Liberty at SS, TT and FF (one
@@ -32,8 +35,11 @@ committed.
    ``make views LEVEL=fst_stu``        the same for the STU
    ==================================  =============================================
 
-The top's own LEF abstract and Liberty views, which the chip needs, are not
-built yet. The constraints of each mode are in ``constraints/``.
+The top's timing views are written from its constraints without
+``set_driving_cell`` and take the partitions' views of the same corner. They
+come from a layout that does not yet sign off (runs 014 and 015), so they are
+for floorplanning and early timing only. The constraints of each mode are in
+``constraints/``.
 
 3. Pins
 =======

@@ -212,19 +212,18 @@ give its own boundary registers one latency. The SU takes one buffer. The
 STU's tree is shallower and takes three. The figures are given below.
 
 ======================================  =========  =========
-Figure (SS, 5% OCV)                     fst_su     fst_stu
+Figure (SS, 5% OCV), run 014            fst_su     fst_stu
 ======================================  =========  =========
-Clock buffers of the tree               223        109
+Clock buffers made by the tree builder  375        109
 Buffers ahead of the root               1          3
-Tree as built (ps)                      204-219    180-191
-Mean register arrival after CTS (ps)    208        229
-Mean register arrival, routed (ps)      198        214
-Macro lead on the registers, routed     26-41 ps   33-49 ps
+Mean register arrival after CTS (ps)    223        225
+Mean register arrival, routed (ps)      214        214
+Macro lead on the registers, routed     29-42 ps   31-59 ps
 ======================================  =========  =========
 
-The routed insertion delay is thus 198 ps in the SU and 214 ps in the STU,
-against the plan's 200 ps. The SU's own tree leaves no room for a shorter
-one, because every gated register waits behind its ICG.
+The routed insertion delay is thus 214 ps in both partitions, against the
+plan's 200 ps. The SU's own tree leaves no room for a shorter one, because
+every gated register waits behind its ICG.
 
 7.1 Macro clock branch
 ----------------------
@@ -264,13 +263,13 @@ repair above also pads every chain hop, gated flops included. The shift
 mode's own constraints (``scan_en`` and ``test_mode`` at 1, 10 ns clocks) are
 then timed at FF on the tree and on the routed layout (``make shift-hold``),
 together with the chain hops under the flow's constraints. The clock reaches
-every scan flop in shift mode. The results are given below.
+every scan flop in shift mode. The results of run 014 are given below.
 
 =======================  ================  ================
 Worst hold at FF (ps)    fst_su            fst_stu
 =======================  ================  ================
-After the tree           +8.4              +8.6
-Routed, extracted        +9.0              +10.0
+After the tree           +9.9              +9.5
+Routed, extracted        +8.9              +10.1
 =======================  ================  ================
 
 8. Routing
@@ -326,30 +325,27 @@ above. Placed figures are at SS with ideal clocks. Routed figures are from
 sign-off's own extraction, at SS for setup and FF for hold, with 5% OCV and
 30 ps of setup and 8 ps of hold uncertainty. The macro's timing is
 typical-only and derated by 10%, so the slacks of paths through the macros
-are estimates.
+are estimates. The figures of run 014 are given below.
 
 =============================  ===========  ===========
 Figure                         fst_su       fst_stu
 =============================  ===========  ===========
-Cells after synthesis          17,576       8,688
+Cells after synthesis          17,568       8,672
 Registers                      3,343        1,986
-Cells after placement          19,420       10,406
-WNS placed (ps)                +42.1        +49.6
-Cells routed, without fill     21,414       11,873
-SLVT share routed              24.1%        2.0%
-Utilization routed             53%          43%
-Setup WNS routed, SS (ps)      +43.4        +42.2
-Hold WNS routed, FF (ps)       +8.6         +9.9
+Cells routed, without fill     21,686       11,923
+SLVT share routed              18.5%        7.2%
+Utilization placed             53.7%        50.3%
+Utilization routed             56.1%        51.5%
+Setup WNS routed, SS (ps)      +35.5        +102.8
+Hold WNS routed, FF (ps)       +8.4         +9.9
+Clock latency (ps)             213          213
+IR drop                        0.53%        0.52%
 Global route overflow          0            0
 Router DRC markers             0            0
 Scan chains (flops)            835 to 836   496 to 497
 =============================  ===========  ===========
 
-Sign-off passed every check on both partitions once the testbench passed
-its gate-level runs (runs 008 to 011). The last whole runs were made before
-the supply pins were cut to M6 and, in the STU, before ``qm_out`` was put in
-order, so a whole run of the final layouts is still to be made. The run
-records under
-``runs/`` give the paths of each stage and the history of the figures.
-Utilization lies below the plan's 56% and 52% because the partitions came out
-smaller than their estimates of 24,000 and 21,000 cells.
+Both partitions pass every check of a whole sign-off run on these layouts
+(run 014), on the outlines that were derived from their routed areas. The
+run records under ``runs/`` give the paths of each stage and the history of
+the figures.
