@@ -174,10 +174,18 @@ found those paths failing again on its own estimate (hold -51.3 ps and TNS
 -8,271 ps after the tree, -37.8 ps and -6,468 ps on the global routes before
 repair) and padded them again, so that an input bit carries five to nine
 hold buffers and meets hold by 107 to 247 ps at FF on the final layout (for
-example ``req_su_index[3]`` and ``req_su_operand[59]``). The next steps are:
+example ``req_su_index[3]`` and ``req_su_operand[59]``). A run without the hold repair after the tree was tried on the same
+placement: on the global routes the inputs' hold then read -112.0 ps at SS
+and -101.9 ps at FF (TNS -23,810 ps), and the repair there inserted 4,402
+hold buffers, against 4,931 in both stages of the committed flow. The
+padding therefore follows the global routes' estimate of the clock skew
+between the reference register and the gated request registers, which the
+routed and extracted tree does not bear out, and not only the number of
+stages. It was stopped there and not adopted. The next steps are:
 
-- repair the inputs' hold once, on the routed layout, or bound the padding
-  of each stage, and judge the west strip's load at global route,
+- find where the estimate and the extracted tree part (the gated branches of
+  the request registers), repair the inputs' hold on the routed layout, and
+  judge the west strip's load at global route,
 - then move the register bank and the result alignment out of the west
   strip with regions sized to their cells,
 - and clear the STU's last short on M5 at the top (y 150.43 um), where the
