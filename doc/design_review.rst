@@ -72,24 +72,24 @@ the testbench's README, and runs as in the run table.
      - serious
      - A 2 um top column east of the STU holds 16 output buffers and their
        taps.
-     - floorplan check; run 010, top sign-off electrical passes with no
-       port buffer item
+     - floorplan check; runs 010 and 015, top sign-off electrical has no
+       port buffer item (run 015 fails it on slew alone)
    * - R7
      - A 1.5% / 1.5% IR split fails at the top, where 48 macros give about
        1.1 W/mm2.
      - serious
      - Partitions 1.0%, top 2.0%, the top fed over pad-sized areas on its M9
        straps, and a project script adds the levels' drops.
-     - runs 008 and 009: 0.29% and 0.32% in the partitions; the top and the
-       sum are open
+     - runs 014 and 015: 0.53% (SU), 0.52% (STU) and 0.40% (top), and the
+       project's sum per rail 0.93% at most
    * - R8
      - With scan_en held at 1 the timer passes no edge through the ICG, so the
        flow leaves shift-mode hold into gated flops unrepaired.
      - moderate
      - The flow's SDC leaves scan_en and test_mode free. Only the sign-off
        modes set them.
-     - runs 006 and 011: shift-mode hold at FF +8.4 ps (SU) and +8.6 ps (STU)
-       after the tree
+     - runs 006, 011 and 014: shift-mode hold at FF after the tree, +9.9 ps
+       (SU) and +9.5 ps (STU) in run 014
    * - R9
      - A poisoned hot word raises an event every cycle and floods the log and
        a fixed-priority report.
