@@ -183,9 +183,12 @@ between the reference register and the gated request registers, which the
 routed and extracted tree does not bear out, and not only the number of
 stages. It was stopped there and not adopted. The next steps are:
 
-- find where the estimate and the extracted tree part (the gated branches of
-  the request registers), repair the inputs' hold on the routed layout, and
-  judge the west strip's load at global route,
+- find why the global routes' estimate slows the gated branches: on the
+  committed layout at FF, the clock of ``g_request[0].index_q[3]`` arrives
+  83 ps after the port reference on global routes (its ICG alone 66 ps) and
+  34 ps after it once extracted (the ICG 35 ps). Then repair the inputs'
+  hold on the routed layout, and judge the west strip's load at global
+  route,
 - then move the register bank and the result alignment out of the west
   strip with regions sized to their cells,
 - and clear the STU's last short on M5 at the top (y 150.43 um), where the
