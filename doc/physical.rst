@@ -129,10 +129,15 @@ Layer   Width (um)   Pitch (um)   Direction   Offset (um)  Use
 ======  ===========  ===========  ==========  ===========  ====================
 M1      0.018        0.54         horizontal  0            rails
 M2      0.018        0.54         horizontal  0            rails, on M1
-M5      0.120        5.4          vertical    0.300        straps over logic
+M5      0.120        5.4          vertical    0.300        straps over logic, SU
+M5      0.120        5.4          vertical    1.350        straps over logic, STU
 M5      0.120        2.7          vertical    1.000        straps over macros
 M6      0.288        5.4          horizontal  0.513        straps, supply pins
 ======  ===========  ===========  ==========  ===========  ====================
+
+In the STU the logic straps start 1.35 um in from the west edge. At 0.3 um a
+strap stood 0.06 um beyond the inner end of the west pins, and the top's
+router reached one pin only by a via that touched it (run 015).
 
 Straps and rails that reach the die edge on other layers (the macro grid's
 M5 at a macro row that ends there, the rails of rows that span the die) are

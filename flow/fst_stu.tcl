@@ -38,7 +38,10 @@ set pin_length 0.240
 
 # Power
 set rail_width     0.018
-set strap_m5       {-width 0.120 -spacing 0.072 -pitch 5.400 -offset 0.300}
+# The M5 straps start 1.35 um in from the west edge. At 0.3 um the strap
+# stood 0.06 um beyond the inner end of the west pins, and the top's router
+# could reach one of them only by a via that touched it (run 015).
+set strap_m5       {-width 0.120 -spacing 0.072 -pitch 5.400 -offset 1.350}
 set strap_m6       {-width 0.288 -spacing 0.096 -pitch 5.400 -offset 0.513}
 set macro_strap_m5 {-width 0.120 -spacing 0.072 -pitch 2.700 -offset 1.000}
 
