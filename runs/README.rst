@@ -38,6 +38,8 @@ Run    Level    Stage reached       WNS ps    TNS ps     Hold   Overflow    DRC 
 014    fst_top  routed, fill failed +13.9     0.0        +10.1  11 (gr)     62     n/a
 014    fst_top  routed, filled      -63.1     -63.1      +4.5   7 (gr)      22     n/a
 015    fst_top  sign-off, FAIL      -181.1    -181.1     +8.9   1 (gr)      3      54,608 (87%)
+016    fst_stu  sign-off, PASS      +62.4     0.0        +8.8   0 (gr)      0      6,235 (51%)
+016    fst_top  sign-off, stopped   -9.7      -9.7       n/a    6 (gr)      0      n/a
 =====  =======  ==================  ========  =========  =====  ==========  =====  ================
 
 From run 006 on, clocks are propagated and hold is the worst at FF, and runs

@@ -4,18 +4,18 @@ fst_stu,bench_latency_cycles,10
 fst_stu,bench_packets_per_cycle,1
 fst_stu,bench_window_from_ns,4749
 fst_stu,bench_window_to_ns,8758
-fst_stu,cell_area_um2,1682.66
+fst_stu,cell_area_um2,1675.1
 fst_stu,core_area_um2,12121.2
 fst_stu,die_area_um2,12121.2
 fst_stu,excepted_endpoints,0
 fst_stu,exceptions,4
-fst_stu,hold_slack_ns,0.009891
+fst_stu,hold_slack_ns,0.008813
 fst_stu,period_ns,1
-fst_stu,power_mw,27.044
-fst_stu,setup_slack_ns,0.102828
+fst_stu,power_mw,27.0348
+fst_stu,setup_slack_ns,0.062434
 fst_stu,synth_cells,8672
 fst_stu,timed_endpoints,10694
-fst_stu,wire_length_um,144445
+fst_stu,wire_length_um,144553
 fst_su,bench_cycles,13047
 fst_su,bench_latency_cycles,10
 fst_su,bench_packets_per_cycle,1

@@ -85,7 +85,10 @@ set cts_max_slew        60
 # Repair margins after the tree and on global routes (ps)
 set cts_setup_margin    10
 set cts_hold_margin     10
-set route_setup_margin  5
+# Setup repair on global routes and on the routed layout aims at 25 ps,
+# which covers the 17 ps by which sign-off's extraction read the worst path
+# slower than the flow's (run 016)
+set route_setup_margin  25
 set route_hold_margin   10
 
 # Routing: the global router counts every track of the channels. With a
