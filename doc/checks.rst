@@ -67,7 +67,7 @@ in the simulator as it stands. Taps and other cells without a model or a
 connection become empty modules, and the macro is simulated by the
 testbench's model.
 
-The routed netlists of runs 014 and 015 gave the chains below.
+The routed netlists of runs 014, 016 and 017 gave the chains below.
 
 =========  ======  ======  ===========  =====  ======
 Level      Chains  Clock   Flops each   Flops  Result
@@ -143,14 +143,14 @@ the standard cells. A standard cell is a master of the kit's cell LEFs with
 class ``CORE``. Taps, fillers and decaps (``WELLTAP`` and ``SPACER``) are left
 out, and macros and partition blocks are no standard cells. The share must
 not exceed 32% at any level, and a share above the repair target of 25% is
-noted. The routed layouts of runs 014 and 015 gave the shares below.
+noted. The routed layouts of runs 014, 016 and 017 gave the shares below.
 
 =========  =======  =======  =======  =======  ======  ======
 Level      LVT      RVT      SLVT     Cells    SLVT    Result
 =========  =======  =======  =======  =======  ======  ======
 fst_su     9,038    8,631    4,017    21,686   18.5%   PASS
-fst_stu    4,399    6,665    859      11,923   7.2%    PASS
-fst_top    5,286    15,764   2,096    23,146   9.1%    PASS
+fst_stu    4,210    7,079    566      11,855   4.8%    PASS
+fst_top    5,528    16,646   2,531    24,705   10.2%   PASS
 =========  =======  =======  =======  =======  ======  ======
 
 4. IR drop per rail
@@ -168,13 +168,13 @@ named but not judged here.
 A report fails when it is missing, comes from an early run, has no ``ir``
 check or no drop for a rail that another level has, or when a layout or
 netlist that its run read has changed since (by the SHA-256 that the report
-records). The sign-off runs 014 and 015 gave the sums below.
+records). The sign-off runs 014, 016 and 017 gave the sums below.
 
 ====  ========  ========  ========  ======  ======
 Rail  fst_top   fst_su    fst_stu   Sum     Result
 ====  ========  ========  ========  ======  ======
-VDD   0.383%    0.488%    0.517%    0.900%  PASS
-VSS   0.399%    0.531%    0.489%    0.930%  PASS
+VDD   0.372%    0.488%    0.313%    0.860%  PASS
+VSS   0.376%    0.531%    0.317%    0.908%  PASS
 ====  ========  ========  ========  ======  ======
 
 Not checked: the drop at the particular place where a partition sits in the
@@ -197,19 +197,19 @@ Setup must have no negative slack at SS and hold none at SS or FF, in ``func``
 and in ``shift``. Setup at FF is reported. The worst paths and the parasitic
 annotation go to ``build/checks/flat``. Every input is checked before any is
 read, and a missing one fails the mode and corner at once. On the layouts of
-runs 014 and 015 it gave the results below.
+runs 014, 016 and 017 it gave the results below.
 
 =====  ======  ============  ===========  ======
 Mode   Corner  Setup WNS ps  Hold WNS ps  Result
 =====  ======  ============  ===========  ======
-func   SS      -174.0        +11.6        FAIL
-func   FF      +92.0         +8.9         PASS
-shift  SS      +657.9        +11.6        PASS
-shift  FF      +833.6        +8.9         PASS
+func   SS      +28.2         +18.4        PASS
+func   FF      +245.6        +8.8         PASS
+shift  SS      +669.0        +18.4        PASS
+shift  FF      +836.4        +8.8         PASS
 =====  ======  ============  ===========  ======
 
-The failing path is the top's own request input ``req_su_operand[59]``,
-which sign-off also fails (run 015). Setup at FF is not judged.
+Setup at FF is not judged. On the layout of run 015 the same script failed
+on a request input (-174.0 ps at SS in ``func``), which sign-off failed too.
 
 The partitions' own SDCs are not read: their port budgets describe the
 boundary that flat timing replaces with real paths. Crosstalk and the

@@ -72,16 +72,16 @@ the testbench's README, and runs as in the run table.
      - serious
      - A 2 um top column east of the STU holds 16 output buffers and their
        taps.
-     - floorplan check; runs 010 and 015, top sign-off electrical has no
-       port buffer item (run 015 fails it on slew alone)
+     - floorplan check; runs 010, 015 and 017, top sign-off electrical has
+       no port buffer item, and passes whole in run 017
    * - R7
      - A 1.5% / 1.5% IR split fails at the top, where 48 macros give about
        1.1 W/mm2.
      - serious
      - Partitions 1.0%, top 2.0%, the top fed over pad-sized areas on its M9
        straps, and a project script adds the levels' drops.
-     - runs 014 and 015: 0.53% (SU), 0.52% (STU) and 0.40% (top), and the
-       project's sum per rail 0.93% at most
+     - runs 014, 016 and 017: 0.53% (SU), 0.32% (STU) and 0.38% (top), and
+       the project's sum per rail 0.91% at most
    * - R8
      - With scan_en held at 1 the timer passes no edge through the ICG, so the
        flow leaves shift-mode hold into gated flops unrepaired.

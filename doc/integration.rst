@@ -37,8 +37,8 @@ committed.
 
 The top's timing views are written from its constraints without
 ``set_driving_cell`` and take the partitions' views of the same corner. They
-come from a layout that does not yet sign off (runs 014 and 015), so they are
-for floorplanning and early timing only. The constraints of each mode are in
+come from the layout that passes its whole sign-off run (run 017); the
+design's single ``make signoff`` run is still to be made. The constraints of each mode are in
 ``constraints/``.
 
 3. Pins

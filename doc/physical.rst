@@ -268,13 +268,14 @@ repair above also pads every chain hop, gated flops included. The shift
 mode's own constraints (``scan_en`` and ``test_mode`` at 1, 10 ns clocks) are
 then timed at FF on the tree and on the routed layout (``make shift-hold``),
 together with the chain hops under the flow's constraints. The clock reaches
-every scan flop in shift mode. The results of run 014 are given below.
+every scan flop in shift mode. The results of runs 014 (SU) and 016 (STU)
+are given below.
 
 =======================  ================  ================
 Worst hold at FF (ps)    fst_su            fst_stu
 =======================  ================  ================
-After the tree           +9.9              +9.5
-Routed, extracted        +8.9              +10.1
+After the tree           +9.9              +9.4
+Routed, extracted        +8.9              +9.1
 =======================  ================  ================
 
 8. Routing
@@ -330,27 +331,27 @@ above. Placed figures are at SS with ideal clocks. Routed figures are from
 sign-off's own extraction, at SS for setup and FF for hold, with 5% OCV and
 30 ps of setup and 8 ps of hold uncertainty. The macro's timing is
 typical-only and derated by 10%, so the slacks of paths through the macros
-are estimates. The figures of run 014 are given below.
+are estimates. The figures of runs 014 (SU) and 016 (STU) are given below.
 
 =============================  ===========  ===========
 Figure                         fst_su       fst_stu
 =============================  ===========  ===========
 Cells after synthesis          17,568       8,672
 Registers                      3,343        1,986
-Cells routed, without fill     21,686       11,923
-SLVT share routed              18.5%        7.2%
+Cells routed, without fill     21,686       11,855
+SLVT share routed              18.5%        4.8%
 Utilization placed             53.7%        50.3%
-Utilization routed             56.1%        51.5%
-Setup WNS routed, SS (ps)      +35.5        +102.8
-Hold WNS routed, FF (ps)       +8.4         +9.9
-Clock latency (ps)             213          213
-IR drop                        0.53%        0.52%
+Utilization routed             56.1%        51.4%
+Setup WNS routed, SS (ps)      +35.5        +62.4
+Hold WNS routed, FF (ps)       +8.4         +8.8
+Clock latency (ps)             213          209
+IR drop                        0.53%        0.32%
 Global route overflow          0            0
 Router DRC markers             0            0
 Scan chains (flops)            835 to 836   496 to 497
 =============================  ===========  ===========
 
 Both partitions pass every check of a whole sign-off run on these layouts
-(run 014), on the outlines that were derived from their routed areas. The
+(runs 014 and 016), on the outlines that were derived from their routed areas. The
 run records under ``runs/`` give the paths of each stage and the history of
 the figures.

@@ -51,7 +51,7 @@ Setup slack, func, TT (ps)      n/a           -15.3         0
 Hold slack, FF (ps)             +9.7          +8.9          0
 Pins over the slew limit        0             9             0
 Clock latency, top (ps)         n/a           374
-Port register skew (ps)         n/a           18.4          30
+Port register skew (ps)         n/a           18.4
 IR drop                         0.32%         0.40%         2.0%
 Placed cells, top               21,998        23,146        18,000 a level
 Shorts, router                  6             1             0

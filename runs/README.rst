@@ -40,9 +40,10 @@ Run    Level    Stage reached       WNS ps    TNS ps     Hold   Overflow    DRC 
 015    fst_top  sign-off, FAIL      -181.1    -181.1     +8.9   1 (gr)      3      54,608 (87%)
 016    fst_stu  sign-off, PASS      +62.4     0.0        +8.8   0 (gr)      0      6,235 (51%)
 016    fst_top  sign-off, stopped   -9.7      -9.7       n/a    6 (gr)      0      n/a
+017    fst_top  sign-off, PASS      +21.2     0.0        +9.6   6 (gr)      0      54,709 (87%)
 =====  =======  ==================  ========  =========  =====  ==========  =====  ================
 
 From run 006 on, clocks are propagated and hold is the worst at FF, and runs
-008 to 012 give sign-off's own figures on its extraction. Overflow
+008 to 012 and 014 to 017 give sign-off's own figures on its extraction. Overflow
 is the global placer's final density overflow (gp, its target is 0.1) or the
 global router's overflow after repair (gr). DRC counts the router's markers.
