@@ -2,9 +2,9 @@
 .. 016_stu_straps.rst : STU straps moved off its west pins
 .. ----------------------------------------------------------------------------
 
-==========================================
+============================================
 Run 016: STU straps moved off its west pins
-==========================================
+============================================
 
 Run 015 left one short at a west pin of ``u_stu`` (167.48, 150.43 um). The
 STU's logic straps on M5 started 0.3 um in from its west edge, 0.06 um beyond

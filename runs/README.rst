@@ -12,36 +12,36 @@ below are at the SS corner with ideal clocks, scan flops in place, 5% OCV and
 clock tree and routing stages, so they are not given for placed runs. Area is
 the placer's design area (cells and macros), with its share of the core.
 
-=====  =======  ==================  ========  =========  =====  ==========  =====  ================
-Run    Level    Stage reached       WNS ps    TNS ps     Hold   Overflow    DRC    Area um2
-=====  =======  ==================  ========  =========  =====  ==========  =====  ================
-001    fst_su   global placement    n/a       n/a        n/a    0.099 (gp)  n/a    stage checks only
-002    fst_su   detailed placement  -6.6      -12.1      n/a    0.099 (gp)  n/a    4,798 (46%)
-003    fst_su   detailed placement  -43.1     -83.9      n/a    0.099 (gp)  n/a    4,820 (46%)
-004    fst_su   detailed placement  +43.2     0.0        n/a    0.099 (gp)  n/a    5,259 (50%)
-005    fst_stu  detailed placement  +55.5     0.0        n/a    0.099 (gp)  n/a    6,108 (42%)
-006    fst_su   clock tree          +22.1     0.0        +8.2   n/a         n/a    5,443 (52%)
-006    fst_stu  clock tree          +30.7     0.0        +10.0  n/a         n/a    6,220 (42%)
-007    fst_su   routed, filled      +25.7     0.0        +8.8   0 (gr)      0      5,502 (53%)
-007    fst_stu  routed, filled      +34.9     0.0        +9.1   0 (gr)      0      6,237 (42%)
-008    fst_su   sign-off, 26 pass   +37.1     0.0        +8.3   0 (gr)      0      5,502 (53%)
-009    fst_stu  sign-off, 25 pass   +41.1     0.0        +9.4   0 (gr)      0      6,237 (42%)
-011    fst_su   sign-off, 26 pass   +43.4     0.0        +8.6   0 (gr)      0      5,506 (53%)
-011    fst_stu  routed, timed       +42.2     0.0        +9.9   0 (gr)      0      6,258 (43%)
-010    fst_top  routed, filled      +8.1      0.0        +10.1  0 (gr)      12     59,516 (88%)
-012    fst_su   sign-off, PASS      +43.4     0.0        +8.6   0 (gr)      0      5,506 (53%)
-012    fst_stu  sign-off, PASS      +42.2     0.0        +9.9   0 (gr)      0      6,258 (43%)
-013    fst_top  routed, fill failed -111.4    -159.4     +5.9   0 (gr)      2      n/a
-014    fst_su   sign-off, PASS      +35.5     0.0        +8.4   0 (gr)      0      5,551 (56%)
-014    fst_stu  sign-off, PASS      +102.8    0.0        +9.9   0 (gr)      0      6,243 (52%)
-014    fst_top  routed, fill failed +58.6     0.0        -13.8  56 (gr)     3,112  n/a
-014    fst_top  routed, fill failed +13.9     0.0        +10.1  11 (gr)     62     n/a
-014    fst_top  routed, filled      -63.1     -63.1      +4.5   7 (gr)      22     n/a
-015    fst_top  sign-off, FAIL      -181.1    -181.1     +8.9   1 (gr)      3      54,608 (87%)
-016    fst_stu  sign-off, PASS      +62.4     0.0        +8.8   0 (gr)      0      6,235 (51%)
-016    fst_top  sign-off, stopped   -9.7      -9.7       n/a    6 (gr)      0      n/a
-017    fst_top  sign-off, PASS      +21.2     0.0        +9.6   6 (gr)      0      54,709 (87%)
-=====  =======  ==================  ========  =========  =====  ==========  =====  ================
+=====  =======  ====================  ========  =========  =====  ==========  =====  ================
+Run    Level    Stage reached         WNS ps    TNS ps     Hold   Overflow    DRC    Area um2
+=====  =======  ====================  ========  =========  =====  ==========  =====  ================
+001    fst_su   global placement      n/a       n/a        n/a    0.099 (gp)  n/a    stage checks only
+002    fst_su   detailed placement    -6.6      -12.1      n/a    0.099 (gp)  n/a    4,798 (46%)
+003    fst_su   detailed placement    -43.1     -83.9      n/a    0.099 (gp)  n/a    4,820 (46%)
+004    fst_su   detailed placement    +43.2     0.0        n/a    0.099 (gp)  n/a    5,259 (50%)
+005    fst_stu  detailed placement    +55.5     0.0        n/a    0.099 (gp)  n/a    6,108 (42%)
+006    fst_su   clock tree            +22.1     0.0        +8.2   n/a         n/a    5,443 (52%)
+006    fst_stu  clock tree            +30.7     0.0        +10.0  n/a         n/a    6,220 (42%)
+007    fst_su   routed, filled        +25.7     0.0        +8.8   0 (gr)      0      5,502 (53%)
+007    fst_stu  routed, filled        +34.9     0.0        +9.1   0 (gr)      0      6,237 (42%)
+008    fst_su   sign-off, 26 pass     +37.1     0.0        +8.3   0 (gr)      0      5,502 (53%)
+009    fst_stu  sign-off, 25 pass     +41.1     0.0        +9.4   0 (gr)      0      6,237 (42%)
+011    fst_su   sign-off, 26 pass     +43.4     0.0        +8.6   0 (gr)      0      5,506 (53%)
+011    fst_stu  routed, timed         +42.2     0.0        +9.9   0 (gr)      0      6,258 (43%)
+010    fst_top  routed, filled        +8.1      0.0        +10.1  0 (gr)      12     59,516 (88%)
+012    fst_su   sign-off, PASS        +43.4     0.0        +8.6   0 (gr)      0      5,506 (53%)
+012    fst_stu  sign-off, PASS        +42.2     0.0        +9.9   0 (gr)      0      6,258 (43%)
+013    fst_top  routed, fill failed   -111.4    -159.4     +5.9   0 (gr)      2      n/a
+014    fst_su   sign-off, PASS        +35.5     0.0        +8.4   0 (gr)      0      5,551 (56%)
+014    fst_stu  sign-off, PASS        +102.8    0.0        +9.9   0 (gr)      0      6,243 (52%)
+014    fst_top  routed, fill failed   +58.6     0.0        -13.8  56 (gr)     3,112  n/a
+014    fst_top  routed, fill failed   +13.9     0.0        +10.1  11 (gr)     62     n/a
+014    fst_top  routed, filled        -63.1     -63.1      +4.5   7 (gr)      22     n/a
+015    fst_top  sign-off, FAIL        -181.1    -181.1     +8.9   1 (gr)      3      54,608 (87%)
+016    fst_stu  sign-off, PASS        +62.4     0.0        +8.8   0 (gr)      0      6,235 (51%)
+016    fst_top  sign-off, stopped     -9.7      -9.7       n/a    6 (gr)      0      n/a
+017    fst_top  sign-off, PASS        +21.2     0.0        +9.6   6 (gr)      0      54,709 (87%)
+=====  =======  ====================  ========  =========  =====  ==========  =====  ================
 
 From run 006 on, clocks are propagated and hold is the worst at FF, and runs
 008 to 012 and 014 to 017 give sign-off's own figures on its extraction. Overflow
