@@ -23,3 +23,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+[[goal]]
+figure = "die_area_um2"               # frozen outline, 40.554 x 298.89 um, STU at 52% utilization
+max = 12122

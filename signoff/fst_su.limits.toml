@@ -23,3 +23,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+[[goal]]
+figure = "die_area_um2"               # frozen outline, 72.684 x 136.08 um, SU at 56% utilization
+max = 9891

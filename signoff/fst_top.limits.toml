@@ -63,3 +63,7 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"      # longest request to result latency in the workload
 max = 12
+
+[[goal]]
+figure = "die_area_um2"               # frozen outline, 209.92 x 299.0 um, channels of 12 um at most
+max = 62767
