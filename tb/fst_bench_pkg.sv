@@ -569,6 +569,131 @@ class fst_bench;
     model.register_read_done(address, data);
   endtask
 
+  // --------------------------------------------------------------------------
+  // Back-to-back transfers
+  // --------------------------------------------------------------------------
+  typedef struct packed {
+    logic        write;
+    logic [11:0] address;
+    logic [31:0] wdata;
+    logic [31:0] rdata;
+    logic        error;
+    longint      first;
+    longint      last;
+  } transfer_t;
+
+  transfer_t   burst[$];
+
+  // Set while the core is in reset, when every transfer must end with apb_pslverr
+  bit          refusing = 0;
+
+  // A write cut by presetn leaves its register holding either value
+  bit          uncertain = 0;
+  logic [11:0] uncertain_address;
+  logic [31:0] uncertain_value;
+
+  function automatic void burst_write(logic [11:0] address, logic [31:0] data);
+    transfer_t t = '0;
+    t.write = 1'b1;
+    t.address = address;
+    t.wdata = data;
+    burst.push_back(t);
+  endfunction
+
+  function automatic void burst_read(logic [11:0] address);
+    transfer_t t = '0;
+    t.address = address;
+    burst.push_back(t);
+  endfunction
+
+  // Checked as each transfer ends, so that later reads see the model after earlier writes
+  function automatic void check_transfer(int n);
+    logic [11:0] address = burst[n].address;
+    logic [31:0] expected, care;
+    if (refusing) begin
+      if (burst[n].error !== 1'b1)
+        mismatch($sformatf("back-to-back %s %0d of %h during core reset: pslverr %b (interface 9.3)",
+                           burst[n].write ? "write" : "read", n, address, burst[n].error));
+      return;
+    end
+    if (!fst_ref::mapped(address)) begin
+      if (burst[n].error !== 1'b1 || burst[n].rdata !== '0)
+        mismatch($sformatf("back-to-back %s %0d of unmapped %h: data %h pslverr %b, expected 0 and 1 (interface 8.1)",
+                           burst[n].write ? "write" : "read", n, address, burst[n].rdata, burst[n].error));
+      return;
+    end
+    if (burst[n].error !== 1'b0)
+      mismatch($sformatf("back-to-back %s %0d of %h: pslverr %b (interface 8.1)", burst[n].write ? "write" : "read", n,
+                         address, burst[n].error));
+    if (burst[n].write) begin
+      if (address == uncertain_address) uncertain = 0;
+      model.register_write(address, burst[n].wdata, burst[n].first);
+      return;
+    end
+    if (uncertain && address == uncertain_address) begin
+      uncertain = 0;
+      if (burst[n].rdata === (uncertain_value & fst_ref::field_mask(address)))
+        model.register_write(address, uncertain_value, burst[n].first);
+    end
+    expected = model.register_read(address, burst[n].first, burst[n].last, care);
+    if ((burst[n].rdata & care) !== (expected & care))
+      mismatch($sformatf("back-to-back read %0d of %h: %h, expected %h under mask %h (interface 8.2)", n, address,
+                         burst[n].rdata & care, expected & care, care));
+    model.register_read_done(address, burst[n].rdata);
+  endfunction
+
+  // Runs the transfers of burst with apb_psel held high throughout, each setup phase in the cycle
+  // after the previous apb_pready; served is the count that ended before a presetn cut the burst
+  task automatic apb_burst(output int served, input bit at_edge = 0);
+    served = 0;
+    if (!at_edge) @(vif.pclk_drive);
+    foreach (burst[n]) begin
+      int waited = 0;
+      bit aborted = 0;
+      vif.apb_psel    = 1'b1;
+      vif.apb_penable = 1'b0;
+      vif.apb_pwrite  = burst[n].write;
+      vif.apb_paddr   = burst[n].address;
+      vif.apb_pwdata  = burst[n].write ? burst[n].wdata : random32();
+      burst[n].first  = cycle;
+      @(vif.pclk_drive);
+      vif.apb_penable = 1'b1;
+      forever begin
+        @(posedge vif.pclk);
+        if (!vif.presetn) begin
+          aborted = 1;
+          break;
+        end
+        if (vif.apb_pready === 1'b1) begin
+          burst[n].rdata = vif.apb_prdata;
+          burst[n].error = vif.apb_pslverr;
+          break;
+        end
+        waited++;
+        if (waited > 3000) begin
+          mismatch($sformatf("apb_pready never rose for back-to-back transfer %0d to %h (interface 8.1)", n,
+                             burst[n].address));
+          aborted = 1;
+          break;
+        end
+      end
+      burst[n].last = cycle;
+      if (aborted) break;
+      if (waited > 6 && real'(burst[n].first - last_reset_cycle) * clk_period > 300.0)
+        mismatch($sformatf("back-to-back transfer %0d to %h took %0d pclk cycles from its setup phase (interface 8.1)",
+                           n, burst[n].address, waited + 2));
+      check_transfer(n);
+      served++;
+      @(vif.pclk_drive);
+    end
+    if (served < burst.size()) @(vif.pclk_drive);
+    vif.apb_psel    = 1'b0;
+    vif.apb_penable = 1'b0;
+    vif.apb_pwrite  = 1'b0;
+    vif.apb_pwdata  = random32();
+    vif.apb_paddr   = 12'(random32());
+  endtask
+
   // ==========================================================================
   // Register-level procedures
   // ==========================================================================
@@ -1038,6 +1163,218 @@ class fst_bench;
     traffic_on = 0;
     settle(20);
     for (int u = 0; u < SUS; u++) entry_read(u, int'(su_recent[u][0]));
+
+    // Back-to-back transfers
+    back_to_back_cases();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // apb_back_to_back: transfers with apb_psel held high from one into the next
+  // --------------------------------------------------------------------------
+  logic [11:0] unmapped_near[8] = '{12'h008, 12'h01C, 12'h068, 12'h10C, 12'h1C0, 12'h260, 12'h804, 12'hFFC};
+
+  // Registers of every kind for the mixed bursts, most of them read as written
+  function automatic logic [11:0] burst_address();
+    case (random_below(14))
+      0:       return A_ACTION;
+      1:       return A_ERST_RANGE;
+      2:       return random_below(2) == 0 ? A_ERST_CTRL : A_ERD_CTRL;
+      3:       return A_TIME_HI;
+      4, 5:    return a_rstval(random_below(TABLES), random_below(4));
+      6, 7:    return a_profile(random_below(SUS), random_below(16), random_below(4));
+      8:       return a_counter(random_below(TABLES), 1 + random_below(3));
+      9:       return random_below(2) == 0 ? A_LOG_FIRST : A_REPORT_DROPPED;
+      10:      return random_below(2) == 0 ? A_ID : A_PARAMS;
+      11:      return random_below(2) == 0 ? A_ERD_STATUS : A_LOG_STATUS;
+      12:      return A_ERD_DATA + 12'(4 * random_below(4));
+      default: return unmapped_near[random_below(8)];
+    endcase
+  endfunction
+
+  // Starts stay clear, so that no entry reset or entry read runs
+  function automatic logic [31:0] burst_data(logic [11:0] address);
+    logic [31:0] data = random32();
+    if (address == A_ERST_CTRL || address == A_ERD_CTRL) data[31] = 1'b0;
+    return data;
+  endfunction
+
+  task automatic run_burst(string what);
+    int served;
+    apb_burst(served);
+    if (served != burst.size()) mismatch($sformatf("%s: %0d of %0d transfers served", what, served, burst.size()));
+  endtask
+
+  task automatic back_to_back_cases();
+    logic [11:0] address;
+    logic [11:0] pool[5];
+    int          served;
+
+    // Write, then read of the same register
+    for (int n = 0; n < 8; n++) begin
+      case (n)
+        0:       address = A_ACTION;
+        1:       address = A_ERST_RANGE;
+        2:       address = a_rstval(1, 3);
+        3:       address = a_rstval(SUS + 1, 3);
+        4:       address = a_profile(2, 7, 2);
+        5:       address = A_ID;
+        6:       address = A_TIME_HI;
+        default: address = a_counter(SUS, 2);
+      endcase
+      burst.delete();
+      burst_write(address, 32'hFFFF_FFFF ^ 32'(n << 4));
+      burst_read(address);
+      run_burst("write then read");
+    end
+    burst.delete();
+    for (int n = 0; n < 4; n++) begin
+      address = a_rstval(n, n % 3);
+      burst_read(address);
+      burst_write(address, random32());
+      burst_write(address, random32());
+      burst_read(address);
+    end
+    burst_write(a_profile(3, 9, 0), random32());
+    burst_read(a_profile(3, 9, 0));
+    burst_write(a_profile(3, 9, 1), random32());
+    burst_read(a_profile(3, 9, 1));
+    run_burst("write then read chain");
+
+    // An unmapped address between two mapped ones
+    foreach (unmapped_near[n]) begin
+      burst.delete();
+      case (n % 4)
+        0: begin
+          burst_write(A_ACTION, random32());
+          burst_write(unmapped_near[n], 32'hFFFF_FFFF);
+          burst_read(A_ACTION);
+        end
+        1: begin
+          burst_read(A_ID);
+          burst_read(unmapped_near[n]);
+          burst_read(A_PARAMS);
+        end
+        2: begin
+          burst_write(a_rstval(SUS, 1), random32());
+          burst_read(unmapped_near[n]);
+          burst_write(unmapped_near[(n + 1) % 8], 32'h0);
+          burst_read(a_rstval(SUS, 1));
+        end
+        default: begin
+          burst_read(a_profile(1, 2, 3));
+          burst_write(unmapped_near[n], 32'h5A5A_5A5A);
+          burst_write(a_profile(1, 2, 3), random32());
+          burst_read(a_profile(1, 2, 3));
+        end
+      endcase
+      run_burst("unmapped between mapped");
+    end
+    reg_read(A_ACTION);
+    reg_read(A_ERST_RANGE);
+
+    // Setup phase in the first pclk cycle after presetn rises, the bus idle during the reset
+    for (int length = 2; length <= 4; length++) begin
+      @(vif.pclk_drive);
+      vif.presetn = 1'b0;
+      repeat (length) @(vif.pclk_drive);
+      vif.presetn = 1'b1;
+      burst.delete();
+      burst_write(a_rstval(SUS, 2), random32());
+      burst_read(a_rstval(SUS, 2));
+      burst_read(A_ID);
+      burst_write(A_ACTION, random32());
+      burst_read(A_ACTION);
+      apb_burst(served, 1);
+      if (served != burst.size())
+        mismatch($sformatf("burst after presetn: %0d of %0d transfers served (interface 9.3)", served, burst.size()));
+      else if (real'(burst[0].last - burst[0].first) * clk_period > 150.0)
+        mismatch($sformatf("burst after presetn: first transfer served after %0.1f ns (interface 9.3)",
+                           real'(burst[0].last - burst[0].first) * clk_period));
+    end
+
+    // The same after a burst cut by presetn
+    for (int cut = 0; cut < 4; cut++) begin
+      burst.delete();
+      for (int w = 0; w < 3; w++) begin
+        burst_write(a_rstval(SUS + 1, w), random32());
+        burst_read(a_rstval(SUS + 1, w));
+      end
+      fork
+        apb_burst(served);
+        begin
+          repeat (6 + 7 * cut) @(vif.pclk_drive);
+          vif.presetn = 1'b0;
+        end
+      join
+      if (served < burst.size() && burst[served].write) begin
+        uncertain = 1;
+        uncertain_address = burst[served].address;
+        uncertain_value = burst[served].wdata;
+      end
+      repeat (2) @(vif.pclk_drive);
+      vif.presetn = 1'b1;
+      burst.delete();
+      for (int w = 0; w < 3; w++) burst_read(a_rstval(SUS + 1, w));
+      burst_write(a_rstval(SUS + 1, 0), random32());
+      burst_read(a_rstval(SUS + 1, 0));
+      apb_burst(served, 1);
+      if (served != burst.size())
+        mismatch($sformatf("burst after a cut burst: %0d of %0d transfers served (interface 9.3)", served, burst.size()));
+      else if (real'(burst[0].last - burst[0].first) * clk_period > 150.0)
+        mismatch($sformatf("burst after a cut burst: first transfer served after %0.1f ns (interface 9.3)",
+                           real'(burst[0].last - burst[0].first) * clk_period));
+      uncertain = 0;
+    end
+
+    // A burst while the core is in reset, then one after it
+    align();
+    begin
+      longint reset_start = cycle;
+      push_reset_level(1'b0, 400);
+      rst_level = 1'b1;
+      while (cycle < reset_start + 60) @(posedge vif.clk);
+      burst.delete();
+      burst_read(A_ID);
+      burst_write(A_ACTION, 32'h0000_0AAA);
+      burst_read(A_ACTION);
+      burst_write(a_rstval(2, 0), 32'h1234_5678);
+      burst_read(unmapped_near[0]);
+      burst_read(a_rstval(2, 0));
+      refusing = 1;
+      run_burst("during core reset");
+      refusing = 0;
+      if (burst[burst.size() - 1].last > reset_start + 380)
+        mismatch("testbench: the burst outlasted the core reset");
+    end
+    drain();
+    settle(20);
+    repeat (5) @(vif.pclk_drive);
+    burst.delete();
+    burst_read(A_ACTION);
+    burst_read(a_rstval(2, 0));
+    burst_write(A_ACTION, 32'h0000_0555);
+    burst_read(A_ACTION);
+    burst_read(unmapped_near[1]);
+    burst_read(A_ID);
+    run_burst("after core reset");
+
+    // Long bursts of reads and writes over a few registers at a time
+    for (int round = 0; round < 4; round++) begin
+      foreach (pool[n]) pool[n] = burst_address();
+      burst.delete();
+      for (int n = 0; n < 32; n++) begin
+        address = random_below(6) == 0 ? burst_address() : pool[random_below(5)];
+        if (random_below(2) == 0) burst_write(address, burst_data(address));
+        else burst_read(address);
+      end
+      run_burst("mixed burst");
+    end
+    foreach (pool[n]) reg_read(pool[n]);
+  endtask
+
+  task automatic test_apb_back_to_back();
+    release_resets();
+    back_to_back_cases();
   endtask
 
   // --------------------------------------------------------------------------
@@ -2095,17 +2432,18 @@ class fst_bench;
     end
 
     case (test_name)
-      "workload":   test_workload();
-      "reset_core": test_reset_core();
-      "reset_apb":  test_reset_apb();
-      "errors":     test_errors();
-      "poison":     test_poison();
-      "report":     test_report();
-      "meter":      test_meter();
-      "registers":  test_registers();
-      "sequencer":  test_sequencer();
-      "random":     test_random();
-      "models":     test_models();
+      "workload":         test_workload();
+      "reset_core":       test_reset_core();
+      "reset_apb":        test_reset_apb();
+      "apb_back_to_back": test_apb_back_to_back();
+      "errors":           test_errors();
+      "poison":           test_poison();
+      "report":           test_report();
+      "meter":            test_meter();
+      "registers":        test_registers();
+      "sequencer":        test_sequencer();
+      "random":           test_random();
+      "models":           test_models();
       default: mismatch({"unknown test ", test_name});
     endcase
 
