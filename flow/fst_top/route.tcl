@@ -39,10 +39,15 @@ if {$step eq "global"} {
     estimate_parasitics -global_routing
     report_top_timing route_global_before
 
+    # Hold is not repaired on the global routes. Their estimate puts the
+    # clock of the gated request registers 86 ps after the port reference at
+    # FF, where the tree after placement gives 42 ps and extraction 36 ps, so
+    # a repair here pads every request input with hold buffers that the
+    # routed tree does not need. Hold is repaired after the tree and again on
+    # the extracted routed layout.
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin $route_setup_margin
-    repair_timing -hold -hold_margin $route_hold_margin
     detailed_placement
     global_connect
     global_route -end_incremental -congestion_report_file $reports/route_global_repair_congestion.rpt
