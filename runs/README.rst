@@ -41,9 +41,12 @@ Run    Level    Stage reached         WNS ps    TNS ps     Hold   Overflow    DR
 016    fst_stu  sign-off, PASS        +62.4     0.0        +8.8   0 (gr)      0      6,235 (51%)
 016    fst_top  sign-off, stopped     -9.7      -9.7       n/a    6 (gr)      0      n/a
 017    fst_top  sign-off, PASS        +21.2     0.0        +9.6   6 (gr)      0      54,709 (87%)
+018    fst_top  timing sign-off       +108.6    0.0        +7.8   6 (gr)      0      54,496 (87%)
+018    fst_top  global route          -253.0    -39,264    n/a    n/a         n/a    n/a
+018    fst_top  routed, not closed    +126.5    0.0        -8.3   n/a         3,852  54,256 (86%)
 =====  =======  ====================  ========  =========  =====  ==========  =====  ================
 
 From run 006 on, clocks are propagated and hold is the worst at FF, and runs
-008 to 012 and 014 to 017 give sign-off's own figures on its extraction. Overflow
+008 to 012 and 014 to 018 give sign-off's own figures on its extraction. Overflow
 is the global placer's final density overflow (gp, its target is 0.1) or the
 global router's overflow after repair (gr). DRC counts the router's markers.

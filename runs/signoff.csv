@@ -38,16 +38,16 @@ fst_top,bench_latency_cycles,10
 fst_top,bench_packets_per_cycle,1
 fst_top,bench_window_from_ns,4749
 fst_top,bench_window_to_ns,8758
-fst_top,cell_area_um2,2827.51
+fst_top,cell_area_um2,2614.68
 fst_top,core_area_um2,62736.4
 fst_top,die_area_um2,62766.1
 fst_top,excepted_endpoints,324
 fst_top,exceptions,12
-fst_top,hold_slack_ns,0.009562
+fst_top,hold_slack_ns,0.007826
 fst_top,max_delays_ns,11
 fst_top,period_ns,1
 fst_top,power_mw,94.2746
-fst_top,setup_slack_ns,0.02119
+fst_top,setup_slack_ns,0.108578
 fst_top,synth_cells,7602
 fst_top,timed_endpoints,12202
-fst_top,wire_length_um,313630
+fst_top,wire_length_um,310830
