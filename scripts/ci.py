@@ -5,6 +5,7 @@ import argparse
 import os
 import subprocess
 import sys
+import threading
 import time
 
 LEVELS = ["fst_su", "fst_stu", "fst_top"]
@@ -15,29 +16,58 @@ def signoff_only(level, checks):
     return ["signoff", "run", f"signoff/{level}.toml", "--only", checks, "--out", out]
 
 
-def steps(threads):
+def lanes(threads):
+    """Steps in lanes: the lanes run side by side, the steps of one lane in
+    order."""
     make = ["make", f"NUM_THREADS={threads}"]
-    result = [
-        ("model", ["python3", "-m", "pytest", "model", "-q"]),
-    ]
+    result = [[("model", ["python3", "-m", "pytest", "model", "-q"])]]
 
-    # Function: lock, design, bench and mutants at every level
+    # Function: lock, design, bench, coverage and mutants, one lane a level
     for level in LEVELS:
-        result.append((f"signoff-{level}", signoff_only(level, "lock,design,bench,mutants")))
+        result.append([(f"signoff-{level}", signoff_only(level, "lock,design,bench,coverage,mutants"))])
 
-    # Flow of the stateful unit through legal placement, then equivalence
-    result += [
+    # Flow of the stateful unit through legal placement, then equivalence,
+    # the floorplan check and early sign-off on its placement
+    result.append([
         ("flow-fst_su", make + ["ci-flow"]),
         ("equiv-fst_su", make + ["equiv", "LEVEL=fst_su"]),
         ("floorplan-fst_su", make + ["check-floorplan", "CHECK_TOP=", "CHECK_PARTITIONS=fst_su=build/fst_su/placed.def"]),
         ("floorplan-selftest", make + ["check-floorplan-selftest"]),
-    ]
+        ("early-fst_su", make + ["early", "LEVEL=fst_su", "EARLY_INPUT=build/fst_su/placed.def"]),
+    ])
 
-    # Early sign-off: the placed unit, the synthesized netlists of the others
-    result.append(("early-fst_su", make + ["early", "LEVEL=fst_su", "EARLY_INPUT=build/fst_su/placed.def"]))
-    for level in ["fst_stu", "fst_top"]:
-        result.append((f"early-{level}", make + ["early", f"LEVEL={level}", f"EARLY_INPUT=build/{level}/synth/netlist.v"]))
+    # Early sign-off of the others on their synthesized netlists
+    result.append([(f"early-{level}", make + ["early", f"LEVEL={level}", f"EARLY_INPUT=build/{level}/synth/netlist.v"])
+                   for level in ["fst_stu", "fst_top"]])
     return result
+
+
+def run_step(name, command, tally, lock):
+    log = f"build/ci/{name}.log"
+    start = time.time()
+    with open(log, "w") as handle:
+        status = subprocess.call(command, stdout=handle, stderr=subprocess.STDOUT)
+    seconds = time.time() - start
+    verdict = "PASS" if status == 0 else "FAIL"
+    with lock:
+        print(f"{verdict} {name} ({seconds:.0f} s): {' '.join(command)}", flush=True)
+        if status != 0:
+            with open(log) as handle:
+                tail = handle.read().splitlines()[-25:]
+            for line in tail:
+                print(f"    {line}", flush=True)
+        tally.append((name, status == 0))
+    return status == 0
+
+
+def run_lane(steps, tally, lock):
+    for name, command in steps:
+        if not run_step(name, command, tally, lock):
+            with lock:
+                for later, _ in steps[[step[0] for step in steps].index(name) + 1:]:
+                    print(f"FAIL {later}: not run, an earlier step of its lane failed", flush=True)
+                    tally.append((later, False))
+            return
 
 
 def main():
@@ -47,28 +77,27 @@ def main():
     args = parser.parse_args()
 
     os.makedirs("build/ci", exist_ok=True)
-    passed = 0
-    failed = []
-    for name, command in steps(args.threads):
-        if args.only and name not in args.only:
-            continue
-        log = f"build/ci/{name}.log"
-        start = time.time()
-        with open(log, "w") as handle:
-            status = subprocess.call(command, stdout=handle, stderr=subprocess.STDOUT)
-        seconds = time.time() - start
-        verdict = "PASS" if status == 0 else "FAIL"
-        print(f"{verdict} {name} ({seconds:.0f} s): {' '.join(command)}", flush=True)
-        if status == 0:
-            passed += 1
-        else:
-            failed.append(name)
-            with open(log) as handle:
-                tail = handle.read().splitlines()[-25:]
-            for line in tail:
-                print(f"    {line}")
-    print(f"{passed} passed, {len(failed)} failed")
-    return 1 if failed else 0
+    tally = []
+    lock = threading.Lock()
+    workers = []
+    start = time.time()
+
+    # The macro's run-time view, which every level's flow reads, is made once
+    # ahead of the lanes
+    if not run_step("macro-view", ["make", "build/platform/fakeregfile_128x64.lib"], tally, lock):
+        print("1 failed")
+        return 1
+    for lane in lanes(args.threads):
+        steps = [step for step in lane if not args.only or step[0] in args.only]
+        if steps:
+            worker = threading.Thread(target=run_lane, args=(steps, tally, lock))
+            worker.start()
+            workers.append(worker)
+    for worker in workers:
+        worker.join()
+    failed = [name for name, passed in tally if not passed]
+    print(f"{len(tally) - len(failed)} passed, {len(failed)} failed, {time.time() - start:.0f} s")
+    return 1 if failed or not tally else 0
 
 
 if __name__ == "__main__":
