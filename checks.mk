@@ -101,10 +101,16 @@ flat-timing: $(MACRO_LIB)
 # ----------------------------------------------------------------------------
 # All checks
 # ----------------------------------------------------------------------------
+# The floorplan check reads the same stage as the scan and SLVT checks
+CHECK_FLOORPLAN_ARGS = CHECK_TOP=$(call check_netlist_fst_top,def) \
+    CHECK_PARTITIONS="fst_su=$(call check_netlist_fst_su,def) fst_stu=$(call check_netlist_fst_stu,def)"
+
 checks-all:
 	@failed=0; for target in check-scan check-reset check-reset-gates check-slvt check-ir flat-timing; do \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed=1; \
-	done; test $$failed = 0
+	done; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-floorplan $(CHECK_FLOORPLAN_ARGS) || failed=1; \
+	test $$failed = 0
 
 # ----------------------------------------------------------------------------
 # Self-tests: every case must fail, and on the item that it names

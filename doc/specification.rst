@@ -347,6 +347,36 @@ rounded up to 40.554 um. The measured utilization on this outline is given in
 the floorplan document and the physical design document. The height is set by
 the macro columns and does not change.
 
+6.1 East revision
+-----------------
+
+The ``east`` revision gives up a strip of the STU's east side to the block
+east of it. The strip is the width that takes the STU from its base
+utilization U to 56%, W x (1 - U / 56%), since the cell and macro area stays
+the same while the width shrinks. U is measured by the project's floorplan
+check on the base STU's routed layout, the same measure that judges the 56%:
+6,235 um2 of cells and macros on 40.554 x 298.89 um, or 51.44%. The strip is
+then 40.554 x (1 - 51.44 / 56) = 3.301 um, rounded to 61 sites of 0.054 um,
+3.294 um.
+
+.. table:: Outlines of both revisions
+
+   ==================  ===================  ===================
+   Outline             base (um)            east (um)
+   ==================  ===================  ===================
+   Die                 209.92 x 299.0       206.626 x 299.0
+   STU                 40.554 x 298.89      37.26 x 298.89
+   SU                  72.684 x 136.08      72.684 x 136.08
+   ==================  ===================  ===================
+
+The STU keeps its west edge and its west pins. Its east macro column and its
+``qm_out`` pins move west with its east edge, the pins in the same order and
+at the same heights. The die's east edge and the 2 um east column move in by
+the strip, and the ``qm_report`` pins keep their order and heights. The SUs,
+their places and orientations, and every north, south and west pin of the
+die are the same in both revisions. The RTL and the SU layouts are the
+base's, and the STU and the top are laid out again.
+
 7. Timing budgets
 =================
 
