@@ -354,7 +354,7 @@ def check_settings(report, top_settings, partition_settings):
                       f"{settings['scan_chains']} chains of at most {settings['scan_max_length']}")
 
 
-def check_utilization(report, name, layout, masters):
+def check_utilization(report, name, layout, masters, target):
     die = layout["die"]
     core = (die[2] - die[0]) * (die[3] - die[1])
     area = 0.0
@@ -366,7 +366,6 @@ def check_utilization(report, name, layout, masters):
             continue
         area += master["width"] * master["height"]
     percent = 100.0 * area / core
-    target = UTILIZATION_TARGET[name]
     report.result(f"utilization:{name}", abs(percent - target) <= UTILIZATION_TOLERANCE,
                   f"{percent:.1f}% of {core:.0f} um2 (target {target:.0f}% +/- {UTILIZATION_TOLERANCE:.0f})")
 
@@ -641,11 +640,22 @@ def main():
     parser.add_argument("--settings", default="flow/fst_top/settings.tcl", help="top-level settings")
     parser.add_argument("--partition-settings", default="flow", help="folder of the partition settings")
     parser.add_argument("--only", default=",".join(CHECKS), help="comma-separated checks: " + ", ".join(CHECKS))
+    parser.add_argument("--target", action="append", default=[], metavar="NAME=PERCENT",
+                        help="utilization target of a partition in place of its default")
     args = parser.parse_args()
     only = set(args.only.split(","))
     unknown = only - set(CHECKS)
     if unknown:
         parser.error(f"unknown checks {', '.join(sorted(unknown))}")
+    targets = dict(UTILIZATION_TARGET)
+    for item in args.target:
+        name, _, percent = item.partition("=")
+        if name not in UTILIZATION_TARGET:
+            parser.error(f"unknown partition {name} in --target")
+        try:
+            targets[name] = float(percent)
+        except ValueError:
+            parser.error(f"--target {item} is not NAME=PERCENT")
 
     report = Report()
     try:
@@ -672,7 +682,7 @@ def main():
 
         for name, layout in sorted(partitions.items()):
             if "utilization" in only:
-                check_utilization(report, name, layout, masters)
+                check_utilization(report, name, layout, masters, targets[name])
             if "keepouts" in only:
                 halo = float(read_settings(os.path.join(args.partition_settings, f"{name}.tcl"))["macro_halo"])
                 check_keepouts(report, name, layout, masters, halo)
