@@ -41,6 +41,74 @@ come from the layout that passes its whole sign-off run (run 017); the
 design's single ``make signoff`` run is still to be made. The constraints of each mode are in
 ``constraints/``.
 
+2.1 Hand-off folders
+--------------------
+
+The block is delivered in two revisions. ``base`` is the layout above, and
+``east`` has an STU 3.294 um narrower, with the die's east edge moved in by
+the same strip and the base's SU views unchanged. ``make handoff`` first runs
+the make targets that build each revision's views, so only what they find out
+of date is laid out again, and then copies the views into
+``build/handoff/REVISION/``, one folder for the top and one for each partition.
+``REVISIONS=base`` limits it to one revision, and ``HANDOFF_BUILD=0`` copies
+the views as they stand. Each folder holds the files below, named after its
+level (``fst_top``, ``fst_su`` or ``fst_stu``).
+
+.. table:: Files of a hand-off folder
+
+   =========================================  =============================================
+   File                                       Contents
+   =========================================  =============================================
+   ``LEVEL.gds``                              layout, the top's merged with its partitions'
+   ``LEVEL.lef``                              abstract
+   ``LEVEL_SS.lib``, ``_TT``, ``_FF``         timing views, one corner a session
+   ``LEVEL.v``                                routed netlist
+   ``LEVEL_SS.spef``, ``_TT``, ``_FF``        parasitics
+   ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``    constraints of each mode
+   ``LEVEL.pins.csv``                         die pins
+   =========================================  =============================================
+
+The revision folder also holds ``MD5SUMS`` over every file. The kit's
+extraction rules hold a single process corner, so the three SPEF files of a
+level are copies of one extraction. Each mode's constraints are the mode file
+of ``constraints/`` with the level's common constraints written in where the
+mode file sources them. They still take the clock arrival at the block's
+registers from the routed design, so they must be read with the netlist and
+parasitics of the same folder.
+
+The pin file lists every signal pin with its direction, edge, layer and the
+centre of its shape in um. The west and east edges run from south to north,
+the north and south edges from west to east, and the edges come in the order
+west, north, east, south. Supply pins are left out, because the abstract gives
+them as straps across the block. ``scripts/pin_file.py`` writes the file from
+the routed DEF and fails on a pin that is not placed or not on exactly one
+edge, and on a port of the netlist without a pin. The top's pin files of both
+revisions are committed as ``handoff/fst_top.base.pins.csv`` and
+``handoff/fst_top.east.pins.csv``, and ``make pin-files`` writes them again.
+
+``make revision-match`` holds the east revision's routed top to the base's,
+with the checks below. It exits 1 when a check fails and 2 when a layout or
+view cannot be read. ``make revision-match-selftest`` runs it on cut-down
+layouts in ``tests/cases``, each of which must fail on its own check.
+
+.. table:: Revision match
+
+   ================  ==============================================================
+   Check             Requirement
+   ================  ==============================================================
+   ``pins:edges``    every signal pin of both tops on exactly one edge
+   ``pins:west``     every west pin the same in name, direction, layer, location
+                     and shape
+   ``pins:north``    the same for the north pins
+   ``pins:south``    the same for the south pins
+   ``pins:east``     the same east pins in the same order from south to north,
+                     with the heights reported
+   ``su:placement``  ``u_su0`` to ``u_su3`` with the same master, location and
+                     orientation
+   ``su:views``      the SU abstract and GDS that each top was built with have
+                     the same checksum
+   ================  ==============================================================
+
 3. Pins
 =======
 

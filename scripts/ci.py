@@ -33,6 +33,7 @@ def lanes(threads):
         ("equiv-fst_su", make + ["equiv", "LEVEL=fst_su"]),
         ("floorplan-fst_su", make + ["check-floorplan", "CHECK_TOP=", "CHECK_PARTITIONS=fst_su=build/fst_su/placed.def"]),
         ("floorplan-selftest", make + ["check-floorplan-selftest"]),
+        ("revision-match-selftest", make + ["revision-match-selftest"]),
         ("early-fst_su", make + ["early", "LEVEL=fst_su", "EARLY_INPUT=build/fst_su/placed.def"]),
     ])
 

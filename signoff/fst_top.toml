@@ -121,3 +121,8 @@ scheme = "reset"
 from = ["presetn"]
 to = ["u_apb_bridge.u_reset_sync.stage1_q"]
 reason = "the APB reset, asserted asynchronously and released through its synchronizer"
+
+# Die pin file of the hand-off, committed for integration
+[[rebuilt]]
+committed = "handoff/fst_top.base.pins.csv"
+built = "build/handoff/base/fst_top/fst_top.pins.csv"
