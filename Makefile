@@ -317,22 +317,31 @@ ci:
 	python3 scripts/ci.py --threads $(NUM_THREADS)
 
 # ----------------------------------------------------------------------------
-# Sign-off: every level rebuilt to its GDS and views, one whole sign-off run
-# at a time, then the project's own checks on the routed netlists
+# Sign-off: both revisions rebuilt to their GDS and hand-off views, one whole
+# sign-off run at a time, then the project's own checks on the routed netlists
+# of each revision
 # ----------------------------------------------------------------------------
-SIGNOFF_LEVELS ?= fst_su fst_stu fst_top
+SIGNOFF_LEVELS ?= fst_su fst_stu fst_top fst_stu_east fst_top_east
 SIGNOFF_ARGS   ?=
+# Levels whose figures are written to runs/signoff.csv rather than compared
+SIGNOFF_RECORD ?=
 
 .PHONY: signoff signoff-build
 signoff-build:
-	$(MAKE) top-views top-gds
+	$(MAKE) handoff east-feeds
 
 signoff: signoff-build
 	@mkdir -p $(SIGNOFF_DIR)
 	@failed=0; for level in $(SIGNOFF_LEVELS); do \
-	    $(SIGNOFF_TOOL) run signoff/$$level.toml --out $(SIGNOFF_DIR)/$$level $(SIGNOFF_ARGS) \
+	    record=; case " $(SIGNOFF_RECORD) " in *" $$level "*) record=--record ;; esac; \
+	    $(SIGNOFF_TOOL) run signoff/$$level.toml --out $(SIGNOFF_DIR)/$$level $(SIGNOFF_ARGS) $$record \
 	        > $(SIGNOFF_DIR)/$$level.log 2>&1 || failed=1; \
 	    tail -1 $(SIGNOFF_DIR)/$$level.log; \
 	done; \
 	$(MAKE) --no-print-directory checks-all CHECK_STAGE_FILE=final || failed=1; \
+	$(MAKE) --no-print-directory checks-east CHECK_STAGE_FILE=final || failed=1; \
 	test $$failed = 0
+
+# The east revision and the hand-off views of both revisions
+include eco/east/east.mk
+include handoff.mk
