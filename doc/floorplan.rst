@@ -116,20 +116,21 @@ slice i of ``res_su_*`` belongs to the i-th SU by name, and slices 0 and 2
 (east column). The south pins are packed around ``clk``, except the STU's
 scan ports, which sit at the east end next to the STU because its scan pins
 lie at mid-height. The north and south pins all lie west of the STU, clear of
-the strip that the later revision removes.
+the strip that the later revision removes. The spans below are those of the
+routed top's pin file (``handoff/fst_top.base.pins.csv``).
 
 =======  ===================================  =====  ======  =======================
 Edge     Ports                                Count  Layer   Span (um)
 =======  ===================================  =====  ======  =======================
 West     ``req_*``, by name and bit           353    M4      y 132.6 to 166.4
-North    ``res_*``, by SU column              275    M5      x 13.1 to 170.9
+North    ``res_*``, by SU column              275    M5      x 8.8 to 166.6
 East     ``qm_report[15:0]``                  16     M4      each facing ``qm_out``
-South    ``clk``                              1      M5      x 92.0
-South    ``presetn``, ``pclk``, ``apb_*``     83     M5      x 84.1 to 91.9
-South    ``rst_n``, ``scan_en``,              45     M5      x 92.1 to 96.3
+South    ``clk``                              1      M5      x 87.7
+South    ``presetn``, ``pclk``, ``apb_*``     83     M5      x 79.7 to 87.6
+South    ``rst_n``, ``scan_en``,              45     M5      x 87.8 to 92.0
          ``test_mode``, ``scan_in``,
          ``scan_out`` of SUs and top
-South    ``scan_in``, ``scan_out`` [19:16]    8      M5      x 173.2 to 173.9
+South    ``scan_in``, ``scan_out`` [19:16]    8      M5      x 164.6 to 165.3
 =======  ===================================  =====  ======  =======================
 
 Each ``qm_report[i]`` is placed at the height of the STU pin ``qm_out[i]``
