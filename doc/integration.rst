@@ -9,37 +9,48 @@ Aitne-FST flow-state engine: integration notes
 1. Block
 ========
 
-``fst_top`` is a hard block of 209.92 x 299 um with 48 SRAM macros inside two
-kinds of hardened partition. The chip places 80 copies, one per match-action
-stage. Its ports, registers and behaviour are given in the interface
-document. This note covers what the chip needs around it.
+``fst_top`` is a hard block with 48 SRAM macros inside two kinds of hardened
+partition. The chip places 80 copies, one per match-action stage. Its ports,
+registers and behaviour are given in the interface document. This note
+covers what the chip needs around it.
+
+The block ships in two revisions until the floorplan of the queue manager
+east of it is approved. Both have the same RTL, the same SU layouts at the
+same places, and the same north, south and west pins. The ``east`` revision
+gives up a strip of 3.294 um on the east side (specification section 6.1).
+
+.. table:: Revisions
+
+   ==================  =====================  =====================
+   Item                ``base``               ``east``
+   ==================  =====================  =====================
+   Die (um)            209.92 x 299.0         206.626 x 299.0
+   STU (um)            40.554 x 298.89        37.26 x 298.89
+   East edge           x = 209.92             x = 206.626
+   ``qm_report`` pins  x = 209.878            x = 206.584
+   North, south and    the same in both       the same in both
+   west pins
+   SU layouts          the same in both       the same in both
+   Sign-off            ``signoff/fst_top``,   ``signoff/fst_top_east``,
+   configuration       ``fst_stu``            ``fst_stu_east``
+   ==================  =====================  =====================
+
+The ``qm_report`` pins keep their order and heights in both revisions, so the
+queue manager's wiring to them differs only by the strip.
 
 2. Views
 ========
 
-The views below are built by make from a clean checkout. None of them is
-committed.
+``make handoff`` builds the views of both revisions from a clean checkout,
+and the section below lists them. None of them is committed except the top's
+pin files. Take the views of one revision as a set: the top's abstract,
+timing views, netlist and parasitics, with the GDS merged with its
+partitions. The partitions' own views are for flat analysis only.
 
-.. table:: Hand-off views
-
-   ==================================  =============================================
-   Target                              Views
-   ==================================  =============================================
-   ``make top-views``                  the top's LEF abstract, Liberty at SS, TT and
-                                       FF (one corner a session), netlist, SPEF,
-                                       SDC and GDS merged with the partitions'
-   ``make top-gds``                    GDS of the top merged with the partitions'
-   ``make top-route``                  final netlist and routed database of the top
-   ``make views LEVEL=fst_su``         the SU's LEF, Liberty at SS, TT and FF (one
-                                       corner a session), netlist, SPEF and SDC
-   ``make views LEVEL=fst_stu``        the same for the STU
-   ==================================  =============================================
-
-The top's timing views are written from its constraints without
-``set_driving_cell`` and take the partitions' views of the same corner. They
-come from the layout that passes its whole sign-off run (run 017); the
-design's single ``make signoff`` run is still to be made. The constraints of each mode are in
-``constraints/``.
+The timing views are written from the constraints without
+``set_driving_cell``, one corner a session, and the top's take the
+partitions' views of the same corner. The constraints of each mode are in
+``constraints/`` and in each hand-off folder.
 
 2.1 Hand-off folders
 --------------------
@@ -115,9 +126,11 @@ layouts in ``tests/cases``, each of which must fail on its own check.
 Requests enter on the west edge, centred on the horizontal channel. Results
 leave on the north edge over the SU columns, and ``qm_report`` leaves on the
 east edge facing the queue manager. APB, clocks, resets and test pins are on
-the south edge. North and south pins stay west of the STU, so that they are
-clear of the east strip that the second revision removes. Pin shapes and order
-are given in the floorplan document, sections 4 and 8.
+the south edge. North and south pins stay west of the STU, clear of the
+strip that the ``east`` revision removes. The pin files of both revisions,
+``handoff/fst_top.base.pins.csv`` and ``handoff/fst_top.east.pins.csv``, give
+every pin's edge, layer and place, and the floorplan document, sections 4 and
+8, gives their order.
 
 4. Clocks and resets
 ====================
@@ -163,7 +176,8 @@ only an inverted output. The test program must hold ``test_mode`` and
 7. Power
 ========
 
-The block is fed over pad-sized areas on its M9 straps at the pitch given in
-the floorplan document, section 5.1. Its static drop is budgeted at 2.0% in
+Both revisions are fed over pad-sized areas on their M9 straps at the pitch
+given in the floorplan document, section 5.1, with the east revision's feed
+points generated on its own narrower grid. Its static drop is budgeted at 2.0% in
 the top and 1.0% in each partition, 3% in all, with every macro taken at
 1.5 mW.

@@ -16,6 +16,23 @@ fst_stu,setup_slack_ns,0.062434
 fst_stu,synth_cells,8672
 fst_stu,timed_endpoints,10694
 fst_stu,wire_length_um,144553
+fst_stu_east,bench_cycles,13047
+fst_stu_east,bench_latency_cycles,10
+fst_stu_east,bench_packets_per_cycle,1
+fst_stu_east,bench_window_from_ns,4749
+fst_stu_east,bench_window_to_ns,8758
+fst_stu_east,cell_area_um2,1668.08
+fst_stu_east,core_area_um2,11136.6
+fst_stu_east,die_area_um2,11136.6
+fst_stu_east,excepted_endpoints,0
+fst_stu_east,exceptions,4
+fst_stu_east,hold_slack_ns,0.010053
+fst_stu_east,period_ns,1
+fst_stu_east,power_mw,27.0723
+fst_stu_east,setup_slack_ns,0.062819
+fst_stu_east,synth_cells,8672
+fst_stu_east,timed_endpoints,10694
+fst_stu_east,wire_length_um,147547
 fst_su,bench_cycles,13047
 fst_su,bench_latency_cycles,10
 fst_su,bench_packets_per_cycle,1
