@@ -75,11 +75,14 @@ lib = "build/platform/fakeregfile_128x64.lib"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
 # The east revision is placed and routed again with the die 3.294 um
-# narrower, the partitions at their base places and the pins of the north,
-# south and west edges where the base has them
+# narrower, the partitions and the top's cells at their base places and the
+# pins of the north, south and west edges where the base has them. Its logic
+# is not held to the base's cell by cell: timing repair on each layout
+# rebuilds the logic in front of some 830 to 1,040 registers in its own way
+# (881 registers differ), so equiv and rtl prove it equal to the RTL instead.
 [frozen]
 start = "build/fst_top/layout/final.def"
-keep = ["logic", "pins", "pin_order"]
+keep = ["pins", "pin_order"]
 except = ["qm_report*"]
 reason = "the east edge, and the qm_report pins on it, moved in by the strip that the STU gave up"
 

@@ -192,7 +192,10 @@ EAST_TOP_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                      $(foreach part,$(TOP_PARTITIONS),$(abspath $(EAST_TOP_ABSTRACT))/$(part).lef)
 east_top_libs = $(call top_libs,$(1)) $(foreach part,$(TOP_PARTITIONS),$(abspath $(EAST_TOP_ABSTRACT))/$(part)_$(1).lib)
 
-EAST_TOP_ENV = TOP_BUILD_DIR=$(abspath $(EAST_TOP_LAYOUT)) TOP_NETLIST=$(EAST_TOP_NETLIST) \
+# The chains are stitched in the order of the base's placed top
+EAST_TOP_CHAINS := $(abspath $(TOP_LAYOUT))/placed.def
+
+EAST_TOP_ENV = TOP_BUILD_DIR=$(abspath $(EAST_TOP_LAYOUT)) TOP_NETLIST=$(EAST_TOP_NETLIST) BASE_TOP_SCAN_DEF=$(EAST_TOP_CHAINS) \
 	TOP_LEFS="$(EAST_TOP_LEFS)" TOP_LIBS="$(call east_top_libs,SS)" TOP_LIBS_FAST="$(call east_top_libs,FF)"
 
 # $(1) database, $(2) script, $(3) input, $(4) other inputs, $(5) route step
@@ -209,7 +212,7 @@ $(EAST_TOP_LAYOUT)/$(1).odb: $(3) $(EAST_TOP_STAMPS)/$(1).md5
 endef
 
 $(eval $(call east_top_stage,floorplan,floorplan.tcl pdn.tcl scan_swap.tcl,$(EAST_TOP_NETLIST),$(EAST_TOP_VIEWS)))
-$(eval $(call east_top_stage,placed,place.tcl scan_stitch.tcl,$(EAST_TOP_LAYOUT)/floorplan.odb))
+$(eval $(call east_top_stage,placed,place.tcl scan_stitch.tcl,$(EAST_TOP_LAYOUT)/floorplan.odb,$(EAST_TOP_CHAINS)))
 $(eval $(call east_top_stage,cts,cts.tcl,$(EAST_TOP_LAYOUT)/placed.odb))
 $(eval $(call east_top_stage,route_global,route.tcl,$(EAST_TOP_LAYOUT)/cts.odb,,global))
 $(eval $(call east_top_stage,route_detail,route.tcl,$(EAST_TOP_LAYOUT)/route_global.odb,,detail))
