@@ -296,10 +296,17 @@ The tree builder reads each partition's insertion delay from its timing view
 (216 ps at SS, 127 ps at FF) and gives the top's registers that much more
 than the partitions' clock pins, so that registers on both sides of a
 boundary see the same edge. Setup and hold are repaired at SS and FF after
-the tree and on the global routes, setup paths from ``scan_en`` and
-``test_mode`` being left to sign-off, which holds both at 0 in ``func`` and
-times ``shift`` at 10 ns. ``make top-route`` routes M1 to M7, repairs on
-extracted parasitics, adds fill and writes the final netlist and SPEF.
+the tree, setup paths from ``scan_en`` and ``test_mode`` being left to
+sign-off, which holds both at 0 in ``func`` and times ``shift`` at 10 ns.
+On the global routes only setup is repaired, aiming at 25 ps. Their
+parasitics put the clock of the gated request registers 86 ps after the
+port reference at FF, where the tree's estimate gives 42 ps and extraction
+36 ps, and a hold repair there padded every request input with buffers that
+the routed tree did not need (run 018). ``make top-route`` routes M1 to M7,
+repairs setup and hold on extracted parasitics with 25 ps and 10 ps of
+margin, adds fill and writes the final netlist and SPEF. The setup margin
+covers the spread between the flow's extraction and sign-off's, which read
+the worst path 17 ps slower in run 016 and 17 ps faster in run 018.
 ``make top-gds`` merges the layout with the partitions' GDS.
 
 The partitions' abstracts keep their own shapes within 1 um of each edge.
@@ -309,17 +316,19 @@ top's M6 straps stop 0.5 um short of the partitions' south, east and north
 edges, so that their via arrays keep clear of those that join the M7
 straps to the partitions' M6 pins.
 
-The routed figures are given below, at SS for setup and at each corner for
-hold, on extracted parasitics.
+The routed figures of the base top are given below from the flow's own
+extraction (run 018), at SS for setup and at each corner for hold.
 
 =====================================  ===================================
 Figure                                 Routed top
 =====================================  ===================================
-Setup WNS / TNS, SS                    +8.1 / 0 ps
-Hold WNS, SS / FF                      +17.5 / +10.1 ps
-Top registers' mean clock arrival      356.4 ps at SS, 212.8 ps at FF
-Partition clock pins                   160.5 to 167.9 ps at SS
-Router markers                         12, at six pins of the mirrored SUs
+Setup WNS / TNS, SS                    +91.5 / 0 ps
+Hold WNS, SS / FF                      +16.7 / +10.1 ps
+Top registers' mean clock arrival      378.1 ps at SS, 228.8 ps at FF
+Partition clock pins                   170.3 to 185.7 ps at SS
+Router markers                         0
+Cells                                  22,185, 1,505 of them hold
+                                       buffers in the west strip
 =====================================  ===================================
 
 9. Floorplan check

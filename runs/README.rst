@@ -44,9 +44,12 @@ Run    Level    Stage reached         WNS ps    TNS ps     Hold   Overflow    DR
 018    fst_top  timing sign-off       +108.6    0.0        +7.8   6 (gr)      0      54,496 (87%)
 018    fst_top  global route          -253.0    -39,264    n/a    n/a         n/a    n/a
 018    fst_top  routed, not closed    +126.5    0.0        -8.3   n/a         3,852  54,256 (86%)
+019    fst_su   clean sign-off, PASS  +35.5     0.0        +8.4   0 (gr)      0      5,551 (56%)
+019    fst_stu  clean sign-off, PASS  +62.4     0.0        +8.8   0 (gr)      0      6,235 (51%)
+019    fst_top  clean sign-off, PASS  +108.6    0.0        +7.8   6 (gr)      0      54,496 (87%)
 =====  =======  ====================  ========  =========  =====  ==========  =====  ================
 
 From run 006 on, clocks are propagated and hold is the worst at FF, and runs
-008 to 012 and 014 to 018 give sign-off's own figures on its extraction. Overflow
+008 to 012 and 014 to 019 give sign-off's own figures on its extraction. Overflow
 is the global placer's final density overflow (gp, its target is 0.1) or the
 global router's overflow after repair (gr). DRC counts the router's markers.
