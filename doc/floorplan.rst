@@ -387,3 +387,55 @@ Ports                        Mode    Input (ns)     Output (ns)     Driver, load
 clocks and resets            func                                   BUFx4
 every port                   shift   0 to 0.45      0 to 0.50       BUFx4, 3 fF
 ===========================  ======  =============  ==============  ==================
+
+11. East revision
+=================
+
+The ``east`` revision (specification section 6.1) is built by
+``eco/east/east.mk`` as an ECO on the base's databases. Make copies the
+base's layout scripts into ``build/east/source/flow`` and applies the patches
+of ``eco/east`` to the copy, so that the base's own scripts, and therefore
+its layout, stay as they are. The patches change only what the strip
+requires, and each gives its reason beside the change.
+
+The STU is laid out again from the base's synthesized netlist on a die of
+690 sites (37.26 um). The east macro column moves west with the edge and
+stands 0.018 um in from it, which keeps its pins between two M5 tracks as in
+the base. The pins stage puts every west pin back at the base's place,
+status and shape, read from the base's routed DEF, and ``qm_out`` keeps its
+order and heights on the new east edge. The chains are stitched in the
+base's order, traced in the base's DEF after global placement, so that the
+east STU keeps the base's logic.
+
+The top starts from the base's placed cells: every cell of the base's placed
+DEF goes back to its place, the ``qm_report`` buffers of the east column move
+west by the strip, and the 148 synthesized cells that the base's repair took
+out go beside the cells they connect to before legal placement. The chains
+keep the base's order. The M5 and M7 straps keep their base places and the
+narrower east column gets a pair of each of its own. The SUs' views are the
+base's, at the same places and orientations. Hold is repaired with 25 ps of
+margin after the tree and 20 ps on the routed layout, because sign-off
+chooses the port reference register at FF alone, and on the east top its
+reference lay 10 ps from the flow's at FF.
+
+``signoff/fst_stu_east.toml`` and ``signoff/fst_top_east.toml`` include the
+same locked limits as the base's and add the east outlines as goals. Their
+``[frozen]`` tables hold the east layouts to the base's routed ones:
+
+=================  ======================================================
+Level              Frozen against the base
+=================  ======================================================
+``fst_stu_east``   logic, except the registers behind the decode and
+                   update logic that the base's repair rebuilt after the
+                   tree; pin order
+``fst_top_east``   pins and pin order, except the ``qm_report`` pins on
+                   the moved east edge
+=================  ======================================================
+
+The top's logic is not held cell by cell, because timing repair rebuilds the
+logic in front of some 880 registers differently on each layout. Both tops
+are proved equal to the same RTL by sign-off's ``equiv`` and ``rtl`` checks.
+``make revision-match`` holds the east top's north, south and west pins, its
+east pin order, the SU places and the SU views to the base's, and
+``make checks-east`` runs the project checks on the east layouts, with the
+STU held to 56% utilization.
