@@ -20,7 +20,8 @@ def lanes(threads):
     """Steps in lanes: the lanes run side by side, the steps of one lane in
     order."""
     make = ["make", f"NUM_THREADS={threads}"]
-    result = [[("model", ["python3", "-m", "pytest", "model", "-q"])]]
+    # The packaged pytest serves the system's Python, which PATH may not give
+    result = [[("model", ["/usr/bin/python3", "-m", "pytest", "model", "-q"])]]
 
     # Function: lock, design, bench, coverage and mutants, one lane a level
     for level in LEVELS:
