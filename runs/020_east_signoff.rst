@@ -34,7 +34,7 @@ Run                                        Time (UTC)    Verdict
 ``--record``
 =========================================  ============  =====================================
 
-(1) The top reads its STU's power and drop from the STU's own sign-off
+At (1), the top reads its STU's power and drop from the STU's own sign-off
 report, and ``build/signoff/fst_stu_east/report.json`` did not exist yet::
 
     ERROR power        0 of 1 items passed, 469 s
@@ -44,7 +44,7 @@ The other 28 checks passed, among them ``frozen`` (0 pin and 0 pin order
 changes beside the 16 excepted ``qm_report`` pins), ``drc`` (0 markers
 judged on 131 of 651 windows) and ``lvs``.
 
-(2) ``levels`` wants a run of the SU's own on the GDS that the top places::
+At (2), ``levels`` wants a run of the SU's own on the GDS that the top places::
 
     FAIL  levels       1 of 2 items passed, 0 s
             fail fst_su: no run of its own has judged this GDS; see 'signoff help levels'

@@ -47,9 +47,17 @@ Run    Level    Stage reached         WNS ps    TNS ps     Hold   Overflow    DR
 019    fst_su   clean sign-off, PASS  +35.5     0.0        +8.4   0 (gr)      0      5,551 (56%)
 019    fst_stu  clean sign-off, PASS  +62.4     0.0        +8.8   0 (gr)      0      6,235 (51%)
 019    fst_top  clean sign-off, PASS  +108.6    0.0        +7.8   6 (gr)      0      54,496 (87%)
+020    fst_stu  east sign-off, PASS   +62.8     0.0        +10.1  n/a         0      6,229 (56%)
+020    fst_top  east, recorded        +68.1     0.0        +2.6   n/a         0      53,613 (87%)
+021    fst_su   release, PASS         +35.5     0.0        +8.4   0 (gr)      0      5,551 (56%)
+021    fst_stu  release, PASS         +62.4     0.0        +8.8   0 (gr)      0      6,235 (51%)
+021    fst_top  release, PASS         +108.6    0.0        +7.8   6 (gr)      0      54,496 (87%)
+021    fst_stu  east release, PASS    +62.8     0.0        +10.1  n/a         0      6,229 (56%)
+021    fst_top  east release, PASS    +68.1     0.0        +2.6   n/a         0      53,613 (87%)
+022    fst_top  DRC draws, PASS       n/a       n/a        n/a    n/a         0      n/a
 =====  =======  ====================  ========  =========  =====  ==========  =====  ================
 
 From run 006 on, clocks are propagated and hold is the worst at FF, and runs
-008 to 012 and 014 to 019 give sign-off's own figures on its extraction. Overflow
+008 to 012 and 014 to 021 give sign-off's own figures on its extraction. Overflow
 is the global placer's final density overflow (gp, its target is 0.1) or the
 global router's overflow after repair (gr). DRC counts the router's markers.
