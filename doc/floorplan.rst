@@ -416,7 +416,12 @@ narrower east column gets a pair of each of its own. The SUs' views are the
 base's, at the same places and orientations. Hold is repaired with 25 ps of
 margin after the tree and 20 ps on the routed layout, because sign-off
 chooses the port reference register at FF alone, and on the east top its
-reference lay 10 ps from the flow's at FF.
+reference lay 10 ps from the flow's at FF. The routed repair also sees the
+request inputs and the core scan inputs 50 ps earlier than the port budget
+gives. Timed flat, the east hierarchy takes its port reference among every
+register, and at FF that register is clocked about 39 ps before the flow's,
+so without the offset SU 1's request inputs missed hold flat by 22.9 ps
+(run 021) while sign-off of the top alone passed them.
 
 ``signoff/fst_stu_east.toml`` and ``signoff/fst_top_east.toml`` include the
 same locked limits as the base's and add the east outlines as goals. Their

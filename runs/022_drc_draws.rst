@@ -17,7 +17,10 @@ The layouts are the ones that ``make`` builds at commit 4bbc8c7 (run 020's
 build). The base top's routed DEF, and the SUs' and the STU's, are byte for
 byte the same as those of the release run 021, which checked the default
 draw, and as those of run 019, since the base's layout scripts have not
-changed since commit d954175.
+changed since commit d954175. The east top's windows were cut at the start
+of its runs, from the layout that run 021 signed off with the same sign-off
+figures. Run 023 then laid out the east top's routes again, and that layout
+was judged on its default draw only.
 
 1. Results
 ==========
@@ -34,6 +37,10 @@ Top               Draw                   Windows     Judged markers   Time (UTC)
 ``fst_top``       seed 2                 131         0                06:30-08:35
 ``fst_top``       seed 3                 131         0                06:30-08:41
 ``fst_top``       all three, distinct    222 of 651  0
+``fst_top_east``  default (run 021)      131         0                09:06-09:42
+``fst_top_east``  seed 2                 131         0                07:21-10:16
+``fst_top_east``  seed 3                 131         0                07:21-10:42
+``fst_top_east``  all three, distinct    230 of 651  0
 ================  =====================  ==========  ===============  =============
 
 Each run passed ``drc`` with its three items (wires and cells of the
@@ -51,7 +58,8 @@ not uniform over the die.
 ==============
 
 - 429 of the base top's 651 windows were in none of the three draws.
-- The east top's draws with seeds 2 and 3 are still to be counted.
+- 421 of the east top's 651 windows were in none of the three draws, and
+  the east top of run 023 was judged on its default draw alone.
 - The markers that sign-off sets aside as rules that stock blocks break too
   (about 133,000 a draw) were not examined.
 - The draws ran at lower priority beside other runs, which changes only

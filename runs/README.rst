@@ -55,9 +55,11 @@ Run    Level    Stage reached         WNS ps    TNS ps     Hold   Overflow    DR
 021    fst_stu  east release, PASS    +62.8     0.0        +10.1  n/a         0      6,229 (56%)
 021    fst_top  east release, PASS    +68.1     0.0        +2.6   n/a         0      53,613 (87%)
 022    fst_top  DRC draws, PASS       n/a       n/a        n/a    n/a         0      n/a
+022    fst_top  east DRC draws, PASS  n/a       n/a        n/a    n/a         0      n/a
+023    fst_top  east sign-off, PASS   +68.2     0.0        +4.8   n/a         0      53,614 (87%)
 =====  =======  ====================  ========  =========  =====  ==========  =====  ================
 
 From run 006 on, clocks are propagated and hold is the worst at FF, and runs
-008 to 012 and 014 to 021 give sign-off's own figures on its extraction. Overflow
+008 to 012, 014 to 021 and 023 give sign-off's own figures on its extraction. Overflow
 is the global placer's final density overflow (gp, its target is 0.1) or the
 global router's overflow after repair (gr). DRC counts the router's markers.

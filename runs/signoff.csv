@@ -73,16 +73,16 @@ fst_top_east,bench_latency_cycles,10
 fst_top_east,bench_packets_per_cycle,1
 fst_top_east,bench_window_from_ns,4749
 fst_top_east,bench_window_to_ns,8758
-fst_top_east,cell_area_um2,2715.6
+fst_top_east,cell_area_um2,2717.19
 fst_top_east,core_area_um2,61751.9
 fst_top_east,die_area_um2,61781.2
 fst_top_east,excepted_endpoints,324
 fst_top_east,exceptions,12
-fst_top_east,hold_slack_ns,0.002591
+fst_top_east,hold_slack_ns,0.004834
 fst_top_east,max_delays_ns,11
 fst_top_east,period_ns,1
-fst_top_east,power_mw,94.2287
-fst_top_east,setup_slack_ns,0.068139
+fst_top_east,power_mw,94.2261
+fst_top_east,setup_slack_ns,0.068172
 fst_top_east,synth_cells,7602
 fst_top_east,timed_endpoints,12202
-fst_top_east,wire_length_um,309495
+fst_top_east,wire_length_um,309548

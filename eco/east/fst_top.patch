@@ -96,6 +96,29 @@
  source [file join [file dirname [info script]] scan_stitch.tcl]
  
  # The blockage guides global placement only: the channel's taps lie under it,
+--- a/flow/fst_top/route.tcl
++++ b/flow/fst_top/route.tcl
+@@ -67,6 +67,20 @@
+ 
+     # A few nets come out of the router much longer than their global routes
+     source $::env(TOP_HOOKS)
++
++    # Request and core scan inputs against the flat port reference. Timed
++    # flat, the east hierarchy takes its port reference among every register,
++    # and at FF that register is clocked 39 ps before the one that the flow
++    # takes here (208.2 against 247.2 ps), so SU 1's request inputs missed hold
++    # flat by 22.9 ps where sign-off passed them by 2.6 ps. The routed repair
++    # therefore sees these inputs 50 ps earlier: the 39 ps, and about 10 ps
++    # by which the flow's extraction and sign-off's differ at FF.
++    set flat_input_offset 50
++    set flat_inputs {req_*}
++    for {set bit 0} {$bit < 24} {incr bit} {
++        lappend flat_inputs "scan_in\[$bit\]"
++    }
++    set_input_delay {*}[at_mean_arrival clk] -min -add_delay -$flat_input_offset [get_ports $flat_inputs]
+     finish_routed_timing $route_setup_margin $route_hold_margin $platform_dir/rcx_patterns.rules
+     check_antennas
+     report_top_timing route_detail
 --- a/flow/fst_top/scan_stitch.tcl
 +++ b/flow/fst_top/scan_stitch.tcl
 @@ -132,14 +132,78 @@
