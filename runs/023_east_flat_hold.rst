@@ -87,4 +87,7 @@ did not change.
 - Flat hold at FF is met by 2.2 ps and the top's own by 4.8 ps, thinner
   than the base's 7.7 and 7.8 ps.
 - Sign-off's DRC ran on this layout's default draw of 131 windows only.
-  The further draws of run 022 judged the layout of run 021.
+  The further draws of run 022 judged the layout of run 021. Draws with
+  seeds 2 and 3 on this layout were started at 11:01 UTC and stopped at
+  11:20 with 14 and 12 of their 131 windows done, because they would have
+  run for about another hour, so they count as not run.
