@@ -57,6 +57,11 @@ Run    Level    Stage reached         WNS ps    TNS ps     Hold   Overflow    DR
 022    fst_top  DRC draws, PASS       n/a       n/a        n/a    n/a         0      n/a
 022    fst_top  east DRC draws, PASS  n/a       n/a        n/a    n/a         0      n/a
 023    fst_top  east sign-off, PASS   +68.2     0.0        +4.8   n/a         0      53,614 (87%)
+024    fst_su   release 1.0, PASS     +35.5     0.0        +8.4   0 (gr)      0      5,551 (56%)
+024    fst_stu  release 1.0, PASS     +62.4     0.0        +8.8   0 (gr)      0      6,235 (51%)
+024    fst_top  release 1.0, PASS     +108.6    0.0        +7.8   6 (gr)      0      54,496 (87%)
+024    fst_stu  east rel. 1.0, PASS   +62.8     0.0        +10.1  n/a         0      6,229 (56%)
+024    fst_top  east rel. 1.0, PASS   +68.2     0.0        +4.8   n/a         0      53,614 (87%)
 =====  =======  ====================  ========  =========  =====  ==========  =====  ================
 
 From run 006 on, clocks are propagated and hold is the worst at FF, and runs
