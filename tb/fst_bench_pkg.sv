@@ -1845,6 +1845,32 @@ class fst_bench;
     entry_read(1, 160);
     entry_read(1, 161);
 
+    // CAS on words whose kept bits [116:32] are all ones, at k = 1 to 5. Every operand carries
+    // out of bit 63 when added to the word, so an ADD's sum taken for any kept bit changes it.
+    begin
+      logic [31:0] state[SUS];
+      int          gap[6] = '{0, 0, 1, 2, 3, 4};
+      for (int u = 0; u < SUS; u++) begin
+        state[u] = 32'h8000_0001 + 32'(u);
+        write_rstval(u, {3'b0, {85{1'b1}}, state[u]});
+      end
+      reset_entry(300, 6'h0F);
+      align();
+      for (int n = 0; n < 6; n++) begin
+        r = nop_request();
+        for (int u = 0; u < SUS; u++) begin
+          logic [31:0] desired = random32() | 32'h1;
+          logic [31:0] expected = (n % 3 == 1) ? state[u] ^ 32'h2 : state[u];
+          r = su_op(r, u, OP_CAS, 300, {expected, desired});
+          if (expected == state[u]) state[u] = desired;
+        end
+        push_nop(gap[n]);
+        push(r);
+      end
+      settle(12);
+      for (int u = 0; u < SUS; u++) entry_read(u, 300);
+    end
+
     // A zero rate gives no credit from any source: the reset value at k = 1, the words of k = 2, 3
     // and 4, the read, and the word before an update at k = 1
     now = 61'(model.now_of(cycle));
