@@ -127,9 +127,28 @@ run 022 did for the base::
 
     signoff run signoff/fst_top_east.toml --only drc --seed 2 -j 3 --out DRC_SEED2
 
-The two draws ran at lower priority beside the sign-off stages and had not
-ended when this record was first written, so they count as not run until
-the table below gives their result.
+The two draws ran at lower priority beside the sign-off stages. Each
+passed ``drc`` with its three items. Windows were told apart as in run 022,
+by the shapes of each clip that the runs leave, so a window drawn twice
+counts once. The table below gives each draw.
+
+=====================  ==========  ===============  =============
+Draw                   Windows     Judged markers   Time (UTC)
+=====================  ==========  ===============  =============
+default (this run)     131         0                13:01-13:54
+seed 2                 131         0                11:46-14:55
+seed 3                 131         0                11:46-15:04
+all three, distinct    230 of 651  0
+=====================  ==========  ===============  =============
+
+::
+
+    PASS  drc          3 of 3 items passed, 11875 s
+            note: the deck ran on 131 of the die's 651 windows; --seed draws others
+            note: 137813 markers lie in 18 rules that stock blocks break too, and are not judged
+
+The draws of the east top overlap as the base top's did, and 421 of its
+651 windows were in none of them.
 
 5. The east STU's drop
 ======================
@@ -144,11 +163,33 @@ in the base, where the strap at x 28.542 um stood outside the keep-out.
 The drop stays inside the partition's 1.0% share and the sum inside 3%, so
 the strap pitch was left as the base's.
 
-6. Not checked
+6. The testbench after the release
+==================================
+
+Commit e0df2cf, after release 1.0, adds a case to the ``meter`` run: CAS at
+k = 1 to 5 on words whose kept bits are all ones, with operands that carry
+out of bit 63. It catches the top's mutant 21 (SU 3's ADD decode with op
+bit 1 held at 0), which makes a CAS write an ADD's sum into kept bits and
+which the release run's draw left as a survivor. The bench, coverage and
+mutants then passed at ``fst_su``, ``fst_stu`` and ``fst_top``, and the
+bench and the gate-level runs at all five levels on this run's netlists.
+
+=========  ==========================  ==========================
+Level      Mutants, all and control    With commit e0df2cf
+=========  ==========================  ==========================
+fst_top    28 and 19 of 30 and 20      29 and 19 of 30 and 20
+fst_su     30 and 18                   30 and 18
+fst_stu    29 and 19                   29 and 19
+=========  ==========================  ==========================
+
+7. Not checked
 ==============
 
-- Sign-off's DRC ran on 131 of each top's 651 windows, 36 of the SU's 112
-  and 36 of each STU's 155, as it draws them.
+- Sign-off's DRC ran on 131 of the base top's 651 windows in this run (222
+  in three draws, run 022) and on 230 of the east top's in three draws, 36
+  of the SU's 112 and 36 of each STU's 155, as it draws them.
+- The markers that sign-off sets aside as rules that stock blocks break too
+  (about 138,000 a draw on the east top) were not examined.
 - The partitions' power and drop rest on the macros' typical-only view and
   the assumed 1.5 mW a macro, so they are estimates.
 - The tops' port register skews, 32.5 and 39.5 ps, are over the plan's 30 ps

@@ -62,9 +62,10 @@ Run    Level    Stage reached         WNS ps    TNS ps     Hold   Overflow    DR
 024    fst_top  release 1.0, PASS     +108.6    0.0        +7.8   6 (gr)      0      54,496 (87%)
 024    fst_stu  east rel. 1.0, PASS   +62.8     0.0        +10.1  n/a         0      6,229 (56%)
 024    fst_top  east rel. 1.0, PASS   +68.2     0.0        +4.8   n/a         0      53,614 (87%)
+024    fst_top  east DRC draws, PASS  n/a       n/a        n/a    n/a         0      n/a
 =====  =======  ====================  ========  =========  =====  ==========  =====  ================
 
 From run 006 on, clocks are propagated and hold is the worst at FF, and runs
-008 to 012, 014 to 021 and 023 give sign-off's own figures on its extraction. Overflow
+008 to 012, 014 to 021, 023 and 024 give sign-off's own figures on its extraction. Overflow
 is the global placer's final density overflow (gp, its target is 0.1) or the
 global router's overflow after repair (gr). DRC counts the router's markers.
