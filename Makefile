@@ -342,6 +342,7 @@ signoff: signoff-build
 	$(MAKE) --no-print-directory checks-east CHECK_STAGE_FILE=final || failed=1; \
 	test $$failed = 0
 
-# The east revision and the hand-off views of both revisions
+# The east revision, the 1.1 GHz grade and the hand-off views
 include eco/east/east.mk
+include eco/fast/fast.mk
 include handoff.mk
