@@ -17,7 +17,10 @@ import pending
 
 # Floorplan targets
 UTILIZATION_TARGET = {"fst_su": 56.0, "fst_stu": 52.0}
-UTILIZATION_TOLERANCE = 3.0
+# One point either way: the outlines are set to within a site and the
+# measured figures lie within 0.6 points of their targets, so one point
+# catches an outline made for another target
+UTILIZATION_TOLERANCE = 1.0
 MAX_CHANNEL_UM = 12.0
 MAX_CHAIN_LENGTH = 1000
 TOP_CHAINS = {"clk": [20, 21, 22, 23], "pclk": [24]}
