@@ -21,6 +21,9 @@ UTILIZATION_TARGET = {"fst_su": 56.0, "fst_stu": 52.0}
 # measured figures lie within 0.6 points of their targets, so one point
 # catches an outline made for another target
 UTILIZATION_TOLERANCE = 1.0
+# The clock tree, repair and hold buffers add 1.7 to 2.3 points after legal
+# placement, so a placed layout (--placed) may lie up to 3 points lower
+PLACED_ALLOWANCE = 3.0
 MAX_CHANNEL_UM = 12.0
 MAX_CHAIN_LENGTH = 1000
 TOP_CHAINS = {"clk": [20, 21, 22, 23], "pclk": [24]}
@@ -357,7 +360,7 @@ def check_settings(report, top_settings, partition_settings):
                       f"{settings['scan_chains']} chains of at most {settings['scan_max_length']}")
 
 
-def check_utilization(report, name, layout, masters, target):
+def check_utilization(report, name, layout, masters, target, placed):
     die = layout["die"]
     core = (die[2] - die[0]) * (die[3] - die[1])
     area = 0.0
@@ -369,8 +372,10 @@ def check_utilization(report, name, layout, masters, target):
             continue
         area += master["width"] * master["height"]
     percent = 100.0 * area / core
-    report.result(f"utilization:{name}", abs(percent - target) <= UTILIZATION_TOLERANCE,
-                  f"{percent:.1f}% of {core:.0f} um2 (target {target:.0f}% +/- {UTILIZATION_TOLERANCE:.0f})")
+    below = UTILIZATION_TOLERANCE + (PLACED_ALLOWANCE if placed else 0.0)
+    band = f"-{below:.0f}/+{UTILIZATION_TOLERANCE:.0f}" if placed else f"+/- {UTILIZATION_TOLERANCE:.0f}"
+    report.result(f"utilization:{name}", target - below <= percent <= target + UTILIZATION_TOLERANCE,
+                  f"{percent:.1f}% of {core:.0f} um2 (target {target:.0f}% {band})")
 
 
 def su_quadrants(layout):
@@ -645,6 +650,8 @@ def main():
     parser.add_argument("--only", default=",".join(CHECKS), help="comma-separated checks: " + ", ".join(CHECKS))
     parser.add_argument("--target", action="append", default=[], metavar="NAME=PERCENT",
                         help="utilization target of a partition in place of its default")
+    parser.add_argument("--placed", action="store_true",
+                        help="the partitions' layouts are placed, before the clock tree and repair")
     args = parser.parse_args()
     only = set(args.only.split(","))
     unknown = only - set(CHECKS)
@@ -685,7 +692,7 @@ def main():
 
         for name, layout in sorted(partitions.items()):
             if "utilization" in only:
-                check_utilization(report, name, layout, masters, targets[name])
+                check_utilization(report, name, layout, masters, targets[name], args.placed)
             if "keepouts" in only:
                 halo = float(read_settings(os.path.join(args.partition_settings, f"{name}.tcl"))["macro_halo"])
                 check_keepouts(report, name, layout, masters, halo)

@@ -311,7 +311,7 @@ EAST_CHECK_TOP ?= $(EAST_TOP_LAYOUT)/placed.def
 
 east-check-floorplan: $(EAST_COPY)
 	$(CHECK_FLOORPLAN) --settings $(EAST_TOP_SCRIPTS)/settings.tcl --partition-settings $(EAST_FLOW) \
-	    --target fst_stu=56 --partition fst_stu=$(EAST_CHECK_STU) \
+	    --target fst_stu=56 --partition fst_stu=$(EAST_CHECK_STU) $(call placed_flag,$(EAST_CHECK_STU)) \
 	    $(if $(EAST_CHECK_TOP),--top $(EAST_CHECK_TOP)) \
 	    $(foreach lef,$(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
 	        $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \

@@ -240,13 +240,18 @@ top-ir: $(TOP_FEEDS)VDD.vsrc
 # ----------------------------------------------------------------------------
 CHECK_FLOORPLAN := python3 scripts/check_floorplan.py
 
+# Partition layouts from legal placement are judged with the allowance for
+# what the clock tree and repair add later
+placed_flag = $(if $(filter %/placed.def,$(1)),--placed)
+
 # The layouts checked; CI may name a partition's earlier stage or leave the
 # top out (CHECK_TOP=)
 CHECK_TOP        ?= $(TOP_LAYOUT)/placed.def
 CHECK_PARTITIONS ?= fst_su=$(BUILD)/fst_su/placed.def fst_stu=$(BUILD)/fst_stu/placed.def
 
 check-floorplan:
-	$(CHECK_FLOORPLAN) $(if $(CHECK_TOP),--top $(CHECK_TOP)) $(addprefix --partition ,$(CHECK_PARTITIONS))
+	$(CHECK_FLOORPLAN) $(if $(CHECK_TOP),--top $(CHECK_TOP)) $(addprefix --partition ,$(CHECK_PARTITIONS)) \
+	    $(call placed_flag,$(CHECK_PARTITIONS))
 
 # The bad case must fail, and fail on the check that it was made for
 check-floorplan-selftest:
