@@ -317,18 +317,26 @@ ci:
 	python3 scripts/ci.py --threads $(NUM_THREADS)
 
 # ----------------------------------------------------------------------------
-# Sign-off: both revisions rebuilt to their GDS and hand-off views, one whole
-# sign-off run at a time, then the project's own checks on the routed netlists
-# of each revision
+# Sign-off: every revision and the grade rebuilt to their GDS and hand-off
+# views, one whole sign-off run at a time, then the project's own checks on
+# the routed netlists of each
 # ----------------------------------------------------------------------------
-SIGNOFF_LEVELS ?= fst_su fst_stu fst_top fst_stu_east fst_top_east
+SIGNOFF_LEVELS ?= fst_su fst_stu fst_top fst_stu_east fst_top_east fst_su_fast fst_stu_fast fst_top_fast
 SIGNOFF_ARGS   ?=
 # Levels whose figures are written to runs/signoff.csv rather than compared
 SIGNOFF_RECORD ?=
 
-.PHONY: signoff signoff-build
+# The 1.0 GHz revisions and the grade share no build step, so they are built
+# side by side, each with NUM_THREADS
+.PHONY: signoff signoff-build signoff-build-base signoff-build-fast
 signoff-build:
-	$(MAKE) handoff east-feeds
+	$(MAKE) -j2 signoff-build-base signoff-build-fast
+
+signoff-build-base:
+	$(MAKE) -j1 handoff-base handoff-east east-feeds
+
+signoff-build-fast:
+	$(MAKE) -j1 handoff-fast fast-feeds
 
 signoff: signoff-build
 	@mkdir -p $(SIGNOFF_DIR)
@@ -340,6 +348,7 @@ signoff: signoff-build
 	done; \
 	$(MAKE) --no-print-directory checks-all CHECK_STAGE_FILE=final || failed=1; \
 	$(MAKE) --no-print-directory checks-east CHECK_STAGE_FILE=final || failed=1; \
+	$(MAKE) --no-print-directory checks-fast CHECK_STAGE_FILE=final || failed=1; \
 	test $$failed = 0
 
 # The east revision, the 1.1 GHz grade and the hand-off views

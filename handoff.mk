@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # handoff.mk : hand-off views, pin files and revision match
 # ----------------------------------------------------------------------------
-REVISIONS      ?= base east
+REVISIONS      ?= base east fast
 HANDOFF_DIR    := $(BUILD)/handoff
 HANDOFF_LEVELS := fst_top fst_su fst_stu
 
@@ -44,7 +44,11 @@ endef
 handoff_views  = $(foreach file,$(2).gds $(2).lef $(2)_SS.lib $(2)_TT.lib $(2)_FF.lib $(2).v $(2).spef,\
                    $(VIEWS_$(1)_$(2))/$(file))
 handoff_inputs = $(call handoff_views,$(1),$(2)) $(LAYOUT_$(1)_$(2))/final.def $(LAYOUT_$(1)_$(2))/final.v \
-                 constraints/$(2).sdc constraints/$(2).func.sdc constraints/$(2).shift.sdc
+                 $(foreach mode,sdc func.sdc shift.sdc,constraints/$(call handoff_sdc,$(1),$(2)).$(mode))
+
+# Constraints of a level in a revision: the level's own, or those named by
+# SDC_NAME_revision_level
+handoff_sdc = $(or $(SDC_NAME_$(1)_$(2)),$(2))
 
 # The mode files source the level's constraints by their path in the
 # repository, so the hand-off copy takes them in at that line.
@@ -67,8 +71,8 @@ define handoff_level
 	for corner in SS TT FF; do \
 	    cp $(VIEWS_$(1)_$(2))/$(2).spef $(HANDOFF_DIR)/$(1)/$(2)/$(2)_$$corner.spef || exit 1; \
 	done
-	$(call mode_sdc,$(2),func,$(HANDOFF_DIR)/$(1)/$(2)/$(2).func.sdc)
-	$(call mode_sdc,$(2),shift,$(HANDOFF_DIR)/$(1)/$(2)/$(2).shift.sdc)
+	$(call mode_sdc,$(call handoff_sdc,$(1),$(2)),func,$(HANDOFF_DIR)/$(1)/$(2)/$(2).func.sdc)
+	$(call mode_sdc,$(call handoff_sdc,$(1),$(2)),shift,$(HANDOFF_DIR)/$(1)/$(2)/$(2).shift.sdc)
 	python3 scripts/pin_file.py --def $(LAYOUT_$(1)_$(2))/final.def --netlist $(LAYOUT_$(1)_$(2))/final.v \
 	    --output $(HANDOFF_DIR)/$(1)/$(2)/$(2).pins.csv
 endef
@@ -80,7 +84,7 @@ HANDOFF_BUILD ?= 1
 handoff: $(addprefix handoff-,$(REVISIONS))
 
 handoff-%: FORCE
-	$(if $(VIEWS_$*_fst_top),,$(error handoff: unknown revision $*, known are base and east))
+	$(if $(VIEWS_$*_fst_top),,$(error handoff: unknown revision $*, known are base, east and fast))
 	+$(if $(filter 1,$(HANDOFF_BUILD)),$(handoff_build_$*))
 	$(call handoff_level,$*,fst_top)
 	$(call handoff_level,$*,fst_su)
@@ -97,6 +101,7 @@ pin-files:
 	    case $$revision in \
 	        base) layout=$(LAYOUT_base_fst_top) ;; \
 	        east) layout=$(LAYOUT_east_fst_top) ;; \
+	        fast) layout=$(LAYOUT_fast_fst_top) ;; \
 	        *) echo "pin-files: unknown revision $$revision"; failed=1; continue ;; \
 	    esac; \
 	    python3 scripts/pin_file.py --def $$layout/final.def --netlist $$layout/final.v \

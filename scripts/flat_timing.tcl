@@ -22,6 +22,7 @@ set libs     $::env(FLAT_LIBS)
 set netlists [pairs $::env(FLAT_NETLISTS)]
 set spefs    [expr {$::env(FLAT_SPEFS) eq "none" ? {} : [pairs $::env(FLAT_SPEFS)]}]
 set sdc      constraints/$top.$mode.sdc
+if {[info exists ::env(FLAT_SDC)]} { set sdc $::env(FLAT_SDC) }
 
 # Every input, before anything is read
 set missing {}

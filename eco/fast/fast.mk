@@ -72,3 +72,125 @@ FAST_TARGET ?= place
 
 fast-stage: $(FAST_COPY)
 	$(if $(filter fst_top,$(FAST_LEVEL)),$(FAST_TOP_MAKE),$(call fast_level,$(FAST_LEVEL))) $(FAST_TARGET)
+
+# ----------------------------------------------------------------------------
+# Top supply feed points
+# ----------------------------------------------------------------------------
+# The grade's top has the base's floorplan, so the points should come out as
+# the base's. The generator names the base's file in its banner, so the
+# banner is rewritten for the grade's.
+FAST_FEEDS      := signoff/fst_top_fast.feeds.toml
+FAST_TOP_LAYOUT := $(FAST_DIR)/fst_top/layout
+
+$(FAST_FEEDS) $(FAST_TOP_LAYOUT)/feeds_VDD.vsrc $(FAST_TOP_LAYOUT)/feeds_VSS.vsrc &: \
+        $(FAST_TOP_LAYOUT)/placed.odb scripts/feed_points.py $(FAST_COPY)
+	python3 scripts/feed_points.py --def $(FAST_TOP_LAYOUT)/placed.def --settings $(FAST_SOURCE)/flow/fst_top/settings.tcl \
+	    --output $(FAST_FEEDS) --sources $(FAST_TOP_LAYOUT)/feeds_
+	sed -i -e '2s/.*/# fst_top_fast.feeds.toml : 1.1 GHz top-level supply feed points/' \
+	    -e '4s/from the placed top;/from the placed 1.1 GHz top (make fast-feeds);/' $(FAST_FEEDS)
+
+fast-feeds: $(FAST_FEEDS)
+
+# ----------------------------------------------------------------------------
+# Die pins held to the base's
+# ----------------------------------------------------------------------------
+# Every level's pin file from the grade's hand-off against the base's: each
+# port on the same edge and layer at the same place. The self-test moves one
+# pin of the committed base file and must see it named.
+PIN_MATCH := python3 scripts/pin_match.py
+
+fast-pins:
+	@failed=0; for level in $(FAST_LEVELS); do \
+	    $(PIN_MATCH) --base $(HANDOFF_DIR)/base/$$level/$$level.pins.csv \
+	        --other $(HANDOFF_DIR)/fast/$$level/$$level.pins.csv || failed=1; \
+	done; test $$failed = 0
+
+fast-pins-selftest:
+	@mkdir -p $(FAST_DIR)/selftest
+	@sed -e 's/^\(req_valid,input,west,M4,[0-9.]*\),\([0-9.]*\)$$/\1,9.000/' handoff/fst_top.base.pins.csv \
+	    > $(FAST_DIR)/selftest/moved_pin.csv
+	@! cmp -s handoff/fst_top.base.pins.csv $(FAST_DIR)/selftest/moved_pin.csv || \
+	    { echo "FAIL the self-test could not move req_valid"; exit 1; }
+	@if $(PIN_MATCH) --base handoff/fst_top.base.pins.csv --other $(FAST_DIR)/selftest/moved_pin.csv \
+	        > $(FAST_DIR)/selftest/moved_pin.log 2>&1; then \
+	    echo "FAIL a moved pin passed the pin match"; exit 1; \
+	fi
+	@grep -q "^FAIL pins:req_valid" $(FAST_DIR)/selftest/moved_pin.log || \
+	    { echo "FAIL the pin match did not name req_valid"; cat $(FAST_DIR)/selftest/moved_pin.log; exit 1; }
+	@$(PIN_MATCH) --base handoff/fst_top.base.pins.csv --other handoff/fst_top.base.pins.csv \
+	    > $(FAST_DIR)/selftest/same_pins.log 2>&1 || \
+	    { echo "FAIL the base's pin file did not match itself"; cat $(FAST_DIR)/selftest/same_pins.log; exit 1; }
+	@echo "ok a moved req_valid fails the pin match, and the base's file matches itself"
+
+# ----------------------------------------------------------------------------
+# Project checks of the grade
+# ----------------------------------------------------------------------------
+# The checks of checks.mk on the grade's RTL, layouts and sign-off runs. The
+# IR sum reads the sign-off runs at 1.65 mW a macro, and flat timing the
+# grade's constraints at 0.909 ns.
+FAST_CHECK_VARS = CHECKS_DIR=$(FAST_DIR)/checks RTL_DIR=$(FAST_SOURCE)/rtl CHECK_TOP_DIR=$(FAST_TOP_LAYOUT) \
+	'check_netlist_fst_su=$(FAST_DIR)/fst_su/$$(CHECK_STAGE_FILE).$$(1)' \
+	'check_netlist_fst_stu=$(FAST_DIR)/fst_stu/$$(CHECK_STAGE_FILE).$$(1)'
+
+FAST_FLAT_NETLISTS = $(foreach level,$(FAST_LEVELS),$(level)=$(FAST_SIGNOFF)/$(level)_fast/layout/final.v)
+fast_flat_spefs = $(foreach level,$(FAST_LEVELS),$(level)=$(FAST_SIGNOFF)/$(level)_fast/parasitics/$(1).spef)
+
+# $(1) mode, $(2) corner, $(3) reports
+define fast_flat_run
+	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORTS=$(3) FLAT_SDC=constraints/fst_top_fast.$(1).sdc \
+	FLAT_LIBS="$(call top_libs,$(2)) $(MACRO_LIB)" \
+	FLAT_NETLISTS="$(FAST_FLAT_NETLISTS)" FLAT_SPEFS="$(call fast_flat_spefs,$(2))" \
+	$(call pnr_command,scripts/flat_timing.tcl,$(3)/$(1)_$(2).log) || failed=1; \
+	grep -h "^flat \|^PASS \|^FAIL " $(3)/$(1)_$(2).log || { echo "FAIL flat:$(1)/$(2): no result"; failed=1; };
+endef
+
+fast-check-ir:
+	$(IR_SUM) --top fst_top=$(FAST_SIGNOFF)/fst_top_fast/report.json \
+	    --partition fst_su=$(FAST_SIGNOFF)/fst_su_fast/report.json \
+	    --partition fst_stu=$(FAST_SIGNOFF)/fst_stu_fast/report.json
+
+fast-flat-timing: $(MACRO_LIB)
+	@mkdir -p $(FAST_DIR)/checks/flat
+	@failed=0; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call fast_flat_run,$(mode),$(corner),$(FAST_DIR)/checks/flat))) \
+	test $$failed = 0
+
+# The grade's layouts at the base's targets, by the copy's settings
+FAST_CHECK_STAGE ?= final
+
+fast-check-floorplan: $(FAST_COPY)
+	$(CHECK_FLOORPLAN) --settings $(FAST_SOURCE)/flow/fst_top/settings.tcl --partition-settings $(FAST_SOURCE)/flow \
+	    --top $(FAST_TOP_LAYOUT)/$(FAST_CHECK_STAGE).def \
+	    --partition fst_su=$(FAST_DIR)/fst_su/$(FAST_CHECK_STAGE).def --partition fst_stu=$(FAST_DIR)/fst_stu/$(FAST_CHECK_STAGE).def \
+	    $(call placed_flag,$(FAST_DIR)/fst_su/$(FAST_CHECK_STAGE).def) \
+	    $(foreach lef,$(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	        $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+	        $(FAST_DIR)/fst_top/abstract/fst_su.lef $(FAST_DIR)/fst_top/abstract/fst_stu.lef,--lef $(lef))
+
+checks-fast:
+	@failed=0; for target in check-scan check-reset check-reset-gates check-slvt; do \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target $(FAST_CHECK_VARS) || failed=1; \
+	done; \
+	for target in fast-check-ir fast-flat-timing fast-pins; do \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed=1; \
+	done; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) fast-check-floorplan FAST_CHECK_STAGE=$(CHECK_STAGE_FILE) || failed=1; \
+	test $$failed = 0
+
+# ----------------------------------------------------------------------------
+# Hand-off of the grade
+# ----------------------------------------------------------------------------
+VIEWS_fast_fst_top  := $(FAST_DIR)/fst_top/views
+LAYOUT_fast_fst_top := $(FAST_TOP_LAYOUT)
+VIEWS_fast_fst_su   := $(FAST_DIR)/fst_su/views
+LAYOUT_fast_fst_su  := $(FAST_DIR)/fst_su
+VIEWS_fast_fst_stu  := $(FAST_DIR)/fst_stu/views
+LAYOUT_fast_fst_stu := $(FAST_DIR)/fst_stu
+
+SDC_NAME_fast_fst_top := fst_top_fast
+SDC_NAME_fast_fst_su  := fst_su_fast
+SDC_NAME_fast_fst_stu := fst_stu_fast
+
+define handoff_build_fast
+	$(MAKE) --no-print-directory NUM_THREADS=$(NUM_THREADS) fast
+endef
