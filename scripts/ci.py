@@ -2,6 +2,8 @@
 # ci.py : continuous-integration steps and their tally
 # ----------------------------------------------------------------------------
 import argparse
+import glob
+import json
 import os
 import subprocess
 import sys
@@ -9,6 +11,21 @@ import threading
 import time
 
 LEVELS = ["fst_su", "fst_stu", "fst_top"]
+
+
+def grade_patched_levels():
+    """Levels of the 1.1 GHz grade whose own RTL files a patch changes."""
+    changed = set()
+    for patch in glob.glob("eco/fast/*.patch"):
+        with open(patch) as handle:
+            changed |= {line.split()[1][2:] for line in handle if line.startswith("+++ b/rtl/")}
+    levels = []
+    for level in LEVELS:
+        with open(f"designs/{level}_fast.json") as handle:
+            files = {path.replace("build/fast/source/", "") for path in json.load(handle)["files"]}
+        if files & changed:
+            levels.append(level)
+    return levels
 
 
 def signoff_only(level, checks):
@@ -41,6 +58,17 @@ def lanes(threads):
     # Early sign-off of the others on their synthesized netlists
     result.append([(f"early-{level}", make + ["early", f"LEVEL={level}", f"EARLY_INPUT=build/{level}/synth/netlist.v"])
                    for level in ["fst_stu", "fst_top"]])
+
+    # The 1.1 GHz grade: synthesis of its patched copy, early sign-off of
+    # each level on its netlist, and the pin match's self-test. Where the
+    # grade's RTL differs from the base's, the function checks run on it too.
+    grade = [("fast-synth", make + ["fast-synth"])]
+    grade += [(f"early-{level}_fast", ["signoff", "run", f"signoff/{level}_fast.toml",
+                                       "--early", f"build/fast/{level}/synth/netlist.v"]) for level in LEVELS]
+    grade.append(("fast-pins-selftest", make + ["fast-pins-selftest"]))
+    result.append(grade)
+    for level in grade_patched_levels():
+        result.append([(f"signoff-{level}_fast", signoff_only(f"{level}_fast", "lock,design,bench,coverage,mutants"))])
     return result
 
 
@@ -84,11 +112,13 @@ def main():
     workers = []
     start = time.time()
 
-    # The macro's run-time view, which every level's flow reads, is made once
-    # ahead of the lanes
-    if not run_step("macro-view", ["make", "build/platform/fakeregfile_128x64.lib"], tally, lock):
-        print("1 failed")
-        return 1
+    # The macro's run-time view, which every level's flow reads, and the
+    # grade's patched copy are made once ahead of the lanes
+    for name, command in [("macro-view", ["make", "build/platform/fakeregfile_128x64.lib"]),
+                          ("fast-source", ["make", "fast-source"])]:
+        if not run_step(name, command, tally, lock):
+            print("1 failed")
+            return 1
     for lane in lanes(args.threads):
         steps = [step for step in lane if not args.only or step[0] in args.only]
         if steps:
