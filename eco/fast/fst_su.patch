@@ -60,10 +60,33 @@ index f57bb6e..9b9d14a 100644
  
      for (int level = 1; level <= LEVELS; level++) begin
 diff --git a/rtl/fst_su_update.sv b/rtl/fst_su_update.sv
-index 79b1c83..5c8deef 100644
+index 79b1c83..0ea250a 100644
 --- a/rtl/fst_su_update.sv
 +++ b/rtl/fst_su_update.sv
-@@ -43,11 +43,14 @@ module fst_su_update
+@@ -30,10 +30,19 @@ module fst_su_update
+   output logic                 flag
+ );
+ 
+-  // ADD
+-  logic [COUNT_W-1:0] count;
++  // ADD, as carry select: the upper count bits are incremented beside the
++  // low add, which takes a 117-bit carry chain out of the update loop.
++  localparam int UPPER_W = COUNT_W - OPERAND_W;
+ 
+-  assign count = word[COUNT_W-1:0] + COUNT_W'(operand);
++  logic [OPERAND_W:0]   count_low;
++  logic [UPPER_W-1:0]   count_upper;
++  logic [UPPER_W-1:0]   count_upper_next;
++  logic [COUNT_W-1:0]   count;
++
++  assign count_low        = {1'b0, word[OPERAND_W-1:0]} + {1'b0, operand};
++  assign count_upper      = word[COUNT_W-1:OPERAND_W];
++  assign count_upper_next = count_upper + 1'b1;
++  assign count            = {count_low[OPERAND_W] ? count_upper_next : count_upper, count_low[OPERAND_W-1:0]};
+ 
+   // CAS
+   logic [STATE_W-1:0] state;
+@@ -43,11 +52,14 @@ module fst_su_update
    assign swap  = state == operand[2*STATE_W-1:STATE_W];
  
    // METER: the product arrives in carry-save form with the phase beside
@@ -83,7 +106,7 @@ index 79b1c83..5c8deef 100644
    localparam int WIDE_W = BUCKET_W + 3;
  
    logic [BUCKET_W-1:0]   tc;
-@@ -63,6 +66,8 @@ module fst_su_update
+@@ -63,6 +75,8 @@ module fst_su_update
    logic [BUCKET_W-1:0]   part_carry_c;
    logic [BUCKET_W-1:0]   part_sum_p;
    logic [BUCKET_W-1:0]   part_carry_p;
@@ -92,7 +115,7 @@ index 79b1c83..5c8deef 100644
    logic                  fill_c;
    logic                  fill_p;
    logic [BUCKET_W-1:0]   sum_c;
-@@ -106,17 +111,22 @@ module fst_su_update
+@@ -106,17 +120,22 @@ module fst_su_update
    assign part_sum_p   = product_sum_p[RATE_SHIFT +: BUCKET_W];
    assign part_carry_p = product_carry_p[RATE_SHIFT +: BUCKET_W];
  
