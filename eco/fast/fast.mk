@@ -94,16 +94,14 @@ fast-feeds: $(FAST_FEEDS)
 # ----------------------------------------------------------------------------
 # Die pins held to the base's
 # ----------------------------------------------------------------------------
-# Every level's pin file from the grade's hand-off against the base's: each
-# port on the same edge and layer at the same place. The self-test moves one
-# pin of the committed base file and must see it named.
+# The die pins of the grade's hand-off against the base's committed pin file:
+# each port on the same edge and layer at the same place. The partitions'
+# pins are placed again with their own netlists, and only the top's reach the
+# chip. The self-test moves one pin of the base's file and must see it named.
 PIN_MATCH := python3 scripts/pin_match.py
 
 fast-pins:
-	@failed=0; for level in $(FAST_LEVELS); do \
-	    $(PIN_MATCH) --base $(HANDOFF_DIR)/base/$$level/$$level.pins.csv \
-	        --other $(HANDOFF_DIR)/fast/$$level/$$level.pins.csv || failed=1; \
-	done; test $$failed = 0
+	$(PIN_MATCH) --base handoff/fst_top.base.pins.csv --other $(HANDOFF_DIR)/fast/fst_top/fst_top.pins.csv
 
 fast-pins-selftest:
 	@mkdir -p $(FAST_DIR)/selftest
