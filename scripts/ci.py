@@ -60,12 +60,15 @@ def lanes(threads):
                    for level in ["fst_stu", "fst_top"]])
 
     # The 1.1 GHz grade: synthesis of its patched copy, early sign-off of
-    # each level on its netlist, and the pin match's self-test. Where the
-    # grade's RTL differs from the base's, the function checks run on it too.
+    # each level on its netlist, the pin match's self-test, and the update
+    # match with its self-test. Where the grade's RTL differs from the base's,
+    # the function checks run on it too.
     grade = [("fast-synth", make + ["fast-synth"])]
     grade += [(f"early-{level}_fast", ["signoff", "run", f"signoff/{level}_fast.toml",
                                        "--early", f"build/fast/{level}/synth/netlist.v"]) for level in LEVELS]
     grade.append(("fast-pins-selftest", make + ["fast-pins-selftest"]))
+    grade.append(("fast-update-match", make + ["fast-update-match"]))
+    grade.append(("fast-update-match-selftest", make + ["fast-update-match-selftest"]))
     result.append(grade)
     for level in grade_patched_levels():
         result.append([(f"signoff-{level}_fast", signoff_only(f"{level}_fast", "lock,design,bench,coverage,mutants"))])

@@ -10,7 +10,8 @@ FAST_SIGNOFF  := $(SIGNOFF_DIR)
 FAST_LEVELS   := fst_su fst_stu fst_top
 
 .PHONY: fast fast-source fast-synth fast-su fast-stu fast-top fast-views fast-feeds fast-pins \
-        fast-pins-selftest checks-fast fast-check-ir fast-flat-timing fast-check-floorplan
+        fast-pins-selftest fast-update-match fast-update-match-selftest checks-fast fast-check-ir \
+        fast-flat-timing fast-check-floorplan
 
 fast: fast-su fast-stu fast-top fast-views fast-feeds
 
@@ -119,6 +120,50 @@ fast-pins-selftest:
 	    > $(FAST_DIR)/selftest/same_pins.log 2>&1 || \
 	    { echo "FAIL the base's pin file did not match itself"; cat $(FAST_DIR)/selftest/same_pins.log; exit 1; }
 	@echo "ok a moved req_valid fails the pin match, and the base's file matches itself"
+
+# ----------------------------------------------------------------------------
+# METER and ADD update held to the base's
+# ----------------------------------------------------------------------------
+# The grade's two products and update beside the base's, on random and corner
+# inputs. The base's modules are renamed in generated copies so that both
+# versions compile together. The self-test drops the carry-out correction
+# from a copy of the grade's update and must see the bench name a mismatch.
+UPDATE_MATCH_DIR     := $(FAST_DIR)/update_match
+UPDATE_MATCH_BENCH   := tests/fast/update_match_tb.sv
+UPDATE_MATCH_VECTORS ?= 20000000
+
+# $(1) folder, $(2) grade's update
+define update_match_files
+	@mkdir -p $(1)
+	@sed -e 's/\<fst_meter_product\>/base_meter_product/' rtl/fst_meter_product.sv > $(1)/base_meter_product.sv
+	@sed -e 's/\<fst_su_update\>/base_su_update/' rtl/fst_su_update.sv > $(1)/base_su_update.sv
+	@printf '%s\n' rtl/fst_pkg.sv $(1)/base_meter_product.sv $(1)/base_su_update.sv \
+	    $(FAST_SOURCE)/rtl/fst_meter_product.sv $(2) $(UPDATE_MATCH_BENCH) > $(1)/files.f
+endef
+
+update_match_sim = $(subst {top},update_match_tb,$(subst {files},$(1)/files.f,$(SIM_COMMAND))) \
+	+vectors=$(UPDATE_MATCH_VECTORS) > $(1)/sim.log 2>&1
+
+fast-update-match: $(FAST_COPY)
+	$(call update_match_files,$(UPDATE_MATCH_DIR),$(FAST_SOURCE)/rtl/fst_su_update.sv)
+	@$(call update_match_sim,$(UPDATE_MATCH_DIR)) || { cat $(UPDATE_MATCH_DIR)/sim.log; exit 1; }
+	@grep -q "^PASS update match" $(UPDATE_MATCH_DIR)/sim.log || \
+	    { echo "FAIL the update match gave no result"; cat $(UPDATE_MATCH_DIR)/sim.log; exit 1; }
+	@grep "^PASS update match" $(UPDATE_MATCH_DIR)/sim.log
+
+fast-update-match-selftest: $(FAST_COPY)
+	$(call update_match_files,$(UPDATE_MATCH_DIR)/selftest,$(UPDATE_MATCH_DIR)/selftest/fst_su_update.sv)
+	@sed -e 's/{carry_out_c, burst_c}/{2'"'"'b00, burst_c}/' $(FAST_SOURCE)/rtl/fst_su_update.sv \
+	    > $(UPDATE_MATCH_DIR)/selftest/fst_su_update.sv
+	@! cmp -s $(FAST_SOURCE)/rtl/fst_su_update.sv $(UPDATE_MATCH_DIR)/selftest/fst_su_update.sv || \
+	    { echo "FAIL the self-test could not drop the carry-out correction"; exit 1; }
+	@if $(call update_match_sim,$(UPDATE_MATCH_DIR)/selftest); then \
+	    echo "FAIL an update without the carry-out correction passed the update match"; exit 1; \
+	fi
+	@grep -q "^FAIL update match" $(UPDATE_MATCH_DIR)/selftest/sim.log || \
+	    { echo "FAIL the update match named no mismatch"; cat $(UPDATE_MATCH_DIR)/selftest/sim.log; exit 1; }
+	@grep "^FAIL update match" $(UPDATE_MATCH_DIR)/selftest/sim.log
+	@echo "ok an update without the carry-out correction fails the update match"
 
 # ----------------------------------------------------------------------------
 # Project checks of the grade
