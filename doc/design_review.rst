@@ -164,3 +164,53 @@ form.
        distance 2 only with bytes of at least 2^61 and packets of at least
        2^53 at once. That residual case stays open.
      - bench run poison; model tests of the decode
+
+3. Review of the 1.1 GHz grade
+==============================
+
+The grade of specification section 10 was read against its budgets before
+its layouts were made. Three cases were found, listed below in the same form.
+
+.. list-table:: Findings of the grade's review
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - Port budgets scaled with the period (409, 455 and 500 ps) shrink the
+       neighbours' 450, 500 and 550 ps by 9%. A ``qm_report`` path of 360 ps
+       inside meets 860 ps against the scaled budget and reaches the queue
+       manager 31 ps late.
+     - serious
+     - The grade keeps the top's port budgets of 450, 500 and 550 ps, which
+       leave 429, 379 and 329 ps inside. Specification section 10.
+     - sign-off timing of ``fst_top_fast`` with its port budgets, run 025
+   * - G2
+     - The interface fixes the read address in cycle 2, the write in cycle 6
+       and results in cycle 10, so the SU cannot gain a stage. Scaled from
+       the 1.0 GHz placement, cycles 3 to 6 fall 9 to 48 ps short at 0.909 ns,
+       and the update loop feeds itself, so skew cannot help it. A separate
+       refill stage would widen the forwarding window and fail the
+       testbench's case at k = 5.
+     - serious
+     - No stage is added and the window stays. Each stage has a budget at
+       0.909 ns (specification section 10.2), and the grade is synthesized at
+       its own period. The METER product and the ADD count are restructured
+       for the grade (specification section 10.3).
+     - the testbench on the grade's RTL and netlists (sign-off of
+       ``fst_su_fast``, ``fst_stu_fast`` and ``fst_top_fast``); ``make
+       fast-update-match``; stage slacks before and after, runs 025 and 026
+   * - G3
+     - Both macro clocks take the branch 40 ps early, so the cycle 6 write
+       pays 40 ps on top of the macros' 55 ps setup, and +81.6 ps at 1.0 GHz
+       becomes -9.3 ps at 0.909 ns.
+     - minor
+     - Only the read clock takes the early branch in the grade. The write
+       clock arrives with the registers, and delay cells pay the hold on the
+       write pins. Specification section 10.4.
+     - sign-off timing of ``fst_su_fast`` and ``fst_stu_fast`` at the macro
+       write pins, run 025

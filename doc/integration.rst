@@ -38,11 +38,36 @@ gives up a strip of 3.294 um on the east side (specification section 6.1).
 The ``qm_report`` pins keep their order and heights in both revisions, so the
 queue manager's wiring to them differs only by the strip.
 
+A faster grade of the ``base`` revision, ``fast``, runs ``clk`` at 1.1 GHz
+(0.909 ns) with the same function, latency, port budgets, outline and die
+pins (specification section 10). Its layouts and views are its own, so the
+block comes as three products, each a set of views that must not be mixed
+with another's.
+
+.. table:: Products and their views
+
+   ====================  ========================  ================================
+   Product               Hand-off folder           Sign-off configurations
+   ====================  ========================  ================================
+   1.0 GHz, ``base``     ``build/handoff/base``    ``fst_top``, ``fst_su``,
+                                                   ``fst_stu``
+   1.0 GHz, ``east``     ``build/handoff/east``    ``fst_top_east``, ``fst_su``,
+                                                   ``fst_stu_east``
+   1.1 GHz, ``fast``     ``build/handoff/fast``    ``fst_top_fast``,
+                                                   ``fst_su_fast``,
+                                                   ``fst_stu_fast``
+   ====================  ========================  ================================
+
+The ``east`` folder's SU views are the ``base`` folder's. The ``fast``
+folder's abstracts have the base's outlines and pins, but its netlists,
+parasitics, timing views and GDS are the grade's own, and its constraints
+run ``clk`` at 0.909 ns.
+
 2. Views
 ========
 
-``make handoff`` builds the views of both revisions from a clean checkout,
-and the section below lists them. None of them is committed except the top's
+``make handoff`` builds the views of both revisions and the grade from a
+clean checkout, and the section below lists them. None of them is committed except the top's
 pin files. Take the views of one revision as a set: the top's abstract,
 timing views, netlist and parasitics, with the GDS merged with its
 partitions. The partitions' own views are for flat analysis only.
@@ -55,9 +80,10 @@ partitions' views of the same corner. The constraints of each mode are in
 2.1 Hand-off folders
 --------------------
 
-The block is delivered in two revisions. ``base`` is the layout above, and
-``east`` has an STU 3.294 um narrower, with the die's east edge moved in by
-the same strip and the base's SU views unchanged. ``make handoff`` first runs
+The block is delivered in two revisions and a grade. ``base`` is the layout
+above, ``east`` has an STU 3.294 um narrower, with the die's east edge moved
+in by the same strip and the base's SU views unchanged, and ``fast`` is the
+1.1 GHz grade of ``base``. ``make handoff`` first runs
 the make targets that build each revision's views, so only what they find out
 of date is laid out again, and then copies the views into
 ``build/handoff/REVISION/``, one folder for the top and one for each partition.
@@ -94,8 +120,13 @@ west, north, east, south. Supply pins are left out, because the abstract gives
 them as straps across the block. ``scripts/pin_file.py`` writes the file from
 the routed DEF and fails on a pin that is not placed or not on exactly one
 edge, and on a port of the netlist without a pin. The top's pin files of both
-revisions are committed as ``handoff/fst_top.base.pins.csv`` and
-``handoff/fst_top.east.pins.csv``, and ``make pin-files`` writes them again.
+revisions and the grade are committed as ``handoff/fst_top.base.pins.csv``,
+``handoff/fst_top.east.pins.csv`` and ``handoff/fst_top.fast.pins.csv``, and
+``make pin-files`` writes them again. ``make fast-pins`` holds the grade's
+die pins to the base's committed file, port by port, and fails on any port
+that moved, changed layer or edge, or is missing on either side. The
+partitions' own pins are placed again with the grade's netlists and differ
+from the base's, which the chip never sees.
 
 ``make revision-match`` holds the east revision's routed top to the base's,
 with the checks below. It exits 1 when a check fails and 2 when a layout or

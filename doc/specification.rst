@@ -444,3 +444,129 @@ Project scripts cover what it does not measure: scan shift through every
 chain, a four-state reset simulation, flat timing of the whole hierarchy,
 SLVT share, utilization, channel widths and the IR drops of the levels added
 per rail.
+
+10. 1.1 GHz grade
+=================
+
+The grade ``fast`` is the base revision built for a 0.909 ns core clock. A
+pipe then keeps line rate down to 72-byte frames, since 800 Gb/s over 92 bytes
+on the wire (frame, preamble and gap) is 1.087 Gpps, one packet per cycle. The
+grade has the base's function, latency and throughput, its outlines, partition
+places, macro places and orientations, and its die pins, so the chip's
+floorplan is the same for both grades. It is laid out again from a copy of the
+sources with the patches in ``eco/fast/``, in a build folder of its own, and
+the 1.0 GHz revisions are built and signed off as before. The grade covers the
+base floorplan only. The items that differ are given below.
+
+.. table:: The grade against the base
+
+   ===========================  =====================  =========================
+   Item                         ``base``               ``fast``
+   ===========================  =====================  =========================
+   ``clk`` period               1.000 ns               0.909 ns
+   Setup, hold uncertainty      30 ps, 8 ps            the same
+   OCV                          5%                     the same
+   ``req_*`` input delay        450 ps                 450 ps
+   ``res_*`` output delay       500 ps                 500 ps
+   ``qm_report`` output delay   550 ps                 550 ps
+   APB and scan shift           100 MHz, 4 ns          the same
+   Partition ports              600 ps out, 400 in     545 ps out, 364 in
+   Macro clocks                 both 40 ps early       read 40 ps early, write
+                                                       with the registers
+   Assumed macro draw           1.5 mW                 1.65 mW
+   Sign-off configurations      ``fst_su``,            ``fst_su_fast``,
+                                ``fst_stu``,           ``fst_stu_fast``,
+                                ``fst_top``            ``fst_top_fast``
+   ===========================  =====================  =========================
+
+The port budgets are the neighbours' own delays, which do not shrink with this
+block's clock, so they stay as at 1.0 GHz. After 30 ps of uncertainty they
+leave 429 ps inside the block for requests, 379 ps for results and 329 ps for
+``qm_report``. The macro draw scales with the clock, and the IR-drop shares of
+section 8 are unchanged.
+
+10.1 Partition ports
+--------------------
+
+The partition budgets keep the base's split of one stage, 60% outside and 40%
+inside, so 545 ps outside and 364 ps inside at 0.909 ns. Outside, 545 ps
+covers the top register's clock to output (about 60 ps) and up to 150 um of
+buffered wire (about 300 ps), with 185 ps of margin where the base had 240 ps.
+Inside, 364 ps covers the run from the pin to the register next to it, which
+is under 150 ps in every partition.
+
+10.2 Stage budgets
+------------------
+
+Of the 909 ps period, 879 ps remain after uncertainty and about 837 ps of path
+after the late derate. A register's setup leaves about 810 ps to its data
+input, and a macro write pin, with its 55 ps of setup after derate, about
+790 ps. The stages of cycles 3 to 6 keep their work, since the interface fixes
+the read address in cycle 2, the write in cycle 6 and the forwarding window of
+section 3.1. Their budgets at 0.909 ns are given below.
+
+.. table:: Stage budgets at 0.909 ns
+
+   ==========================  ====================================================  ======
+   Stage                       Work, estimated at the slow corner                    Budget
+   ==========================  ====================================================  ======
+   SU 3, read and decode       macro clock to output 240 ps after derate, from a     810 ps
+                               read clock 40 ps ahead; bank select 60 ps; decode,
+                               correction and poison match 375 ps
+   SU 4, forward select        choice of the read word or the k = 2 to 4 results,    810 ps
+                               with poison and status, about 500 ps
+   SU 4, METER refill          choice among the six rate and stamp sources, about    810 ps
+                               390 ps; 36 by 17 bit carry-save product, 430 ps
+                               in six levels, or four in radix 4 (section 10.3)
+   SU 5, update loop           k = 1 bypass; carry-save sum, bucket adds with the    810 ps
+                               burst and length compares, or the ADD count; color
+                               and result muxes, about 800 ps in all
+   SU 6, encode and write      SECDED encode about 250 ps; poison mux and the run    790 ps
+                               to four banks, about 200 ps
+   STU 4, read and decode      as SU 3                                               810 ps
+   STU 5, forward select       as SU 4                                               810 ps
+   STU 6, counter loop         k = 1 bypass and the 64-bit and 56-bit adds           810 ps
+   STU 7, encode and write     as SU 6                                               790 ps
+   ==========================  ====================================================  ======
+
+The update loop feeds itself through the k = 1 bypass, so it cannot borrow
+time from a neighbour by clock skew, and the METER refill is the longest
+stage. The measured slack of every stage at placement and after routing is in
+the physical design document.
+
+10.3 Restructured SU logic
+--------------------------
+
+Synthesized at 0.909 ns, the released SU meets its stages only with 6% more
+cells and an SLVT share of 31% after repair, against the limit of 32%, and
+fills 58% of its outline. Two stages are therefore restructured for the grade
+alone, by the patch ``eco/fast/fst_su.patch``, with every cycle at the ports
+and the forwarding window unchanged.
+
+- The METER product multiplies by radix-4 digits of the rate, from -2 to 2,
+  so nine rows in place of seventeen enter the carry-save tree, which is four
+  levels deep in place of six. A negative row is the complement of its
+  magnitude, and the one that it lacks fills an empty low bit of the next
+  row. The sum and carry parts then add up to the product modulo 2^53, so
+  they may exceed it by 2^53, which leaves the 43-bit credit as it is. Below
+  a credit of 2^26 the low 26-bit windows of the two parts add up to the
+  credit plus 2^26 times their carry out, and the update takes that carry
+  off together with the burst and the length.
+- The ADD count is the 64-bit add of the word's low bits and the operand,
+  beside an increment of the upper 53 bits that the low add's carry selects,
+  as the lane update forms its byte count. The 117-bit carry chain leaves the
+  update loop.
+
+``make fast-update-match`` drives the base's and the grade's METER and ADD
+paths with the same inputs and compares every result, value and flag.
+
+10.4 Macro clocks
+-----------------
+
+Only the macros' read clock takes the early branch in the grade. The read path
+of cycle 3 can afford the 40 ps lead, which also pays part of the macros'
+hold on the read address. The write clock arrives with the registers that
+launch the write data, address and enable, so the cycle 6 write keeps its
+whole period, and delay cells on the write pins pay the macros' 55 ps of hold.
+The clock-tree script builds one branch for each clock pin, each fed from the
+register tree at the point whose arrival comes closest to its lead.
