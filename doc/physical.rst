@@ -355,3 +355,43 @@ Both partitions pass every check of a whole sign-off run on these layouts
 (runs 014 and 016), on the outlines that were derived from their routed areas. The
 run records under ``runs/`` give the paths of each stage and the history of
 the figures.
+
+11. 1.1 GHz grade
+=================
+
+The grade of specification section 10 is laid out by ``make fast`` in
+``build/fast``, from a copy of the sources with the patches of ``eco/fast/``
+applied, so the 1.0 GHz scripts and databases stay as released. Every level
+is synthesized again at 0.909 ns and taken through the stages above with the
+base's settings, outlines, macro columns, partition places and die pins, and
+with the grade's constraints. Two patches change what the stages do.
+
+- ``clock.patch`` gives the macros two clock branches in place of one. The
+  read clock keeps its 40 ps lead, and the write clock is fed from the
+  register tree at the point whose arrival comes closest to the registers'
+  mean (``macro_write_lead`` of 0 ps). Hold repair after the tree then pays
+  the macros' hold on the write pins.
+- ``fst_su.patch`` restructures the SU's METER product and ADD count
+  (specification section 10.3).
+
+The partitions' pins are placed by the pins stage from the grade's own
+netlists and differ from the base's. The die pins of the top are placed by
+the base's script from the same settings and equal the base's exactly, which
+``make fast-pins`` checks.
+
+The figures of the grade's first layouts (run 025) and of the restructured
+SU (run 026) are given below, with stage slacks from the router's
+extraction.
+
+=============================  ===========  ===========  ===========
+Figure                         fst_su       fst_stu      fst_top
+=============================  ===========  ===========  ===========
+Cells after synthesis          17,021       8,741        7,746
+Cells routed, without fill     21,578       12,164       20,432
+SLVT share routed              25.6%        1.9%         13.7%
+Utilization routed             56.3%        51.8%        n/a
+Worst stage slack routed (ps)  +30.9        +30.0        n/a
+Read clock lead (ps)           38.1         47.7         n/a
+=============================  ===========  ===========  ===========
+
+Sign-off's own figures for the grade are in the README and the run records.

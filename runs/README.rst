@@ -63,6 +63,10 @@ Run    Level    Stage reached         WNS ps    TNS ps     Hold   Overflow    DR
 024    fst_stu  east rel. 1.0, PASS   +62.8     0.0        +10.1  n/a         0      6,229 (56%)
 024    fst_top  east rel. 1.0, PASS   +68.2     0.0        +4.8   n/a         0      53,614 (87%)
 024    fst_top  east DRC draws, PASS  n/a       n/a        n/a    n/a         0      n/a
+025    fst_su   1.1 GHz, sign-off     +36.7     0.0        +9.3   0 (gr)      0      5,748 (58%)
+025    fst_stu  1.1 GHz, sign-off     +31.4     0.0        +9.5   0 (gr)      0      6,281 (52%)
+025    fst_top  1.1 GHz, routed       +25.5     0.0        +10.1  8 (gr)      0      54,376 (87%)
+026    fst_su   1.1 GHz, routed       +30.9     0.0        n/a    0 (gr)      0      5,564 (56%)
 =====  =======  ====================  ========  =========  =====  ==========  =====  ================
 
 From run 006 on, clocks are propagated and hold is the worst at FF, and runs
