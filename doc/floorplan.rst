@@ -338,18 +338,24 @@ Cells                                  22,185, 1,505 of them hold
 settings to the floorplan and scan targets, and prints one line for each
 check. ``CHECK_TOP`` and ``CHECK_PARTITIONS`` name other layouts, such as a
 partition's legal placement in CI. It fails on any miss and on any input that it cannot read. Partition
-utilization (cells, taps and macros over the die) must lie within 3 points
-of its target (SU 56%, STU 52%), a figure that grows by a few points through
-clock tree and repair. ``make check-floorplan-selftest`` runs it on a top
-placement with the north-east SU unmirrored and expects the orientation
-check to fail.
+utilization (cells, taps and macros over the die) must lie within one point
+of its target (SU 56%, STU 52%, the east STU 56%). The outlines are set to
+within a site, and the routed figures lie within 0.6 points of their
+targets, so one point catches an outline made for another target. A layout
+from legal placement (``placed.def``, judged with ``--placed``) may lie up to
+three points lower, since the clock tree, repair and hold buffers add 1.7 to
+2.3 points after it. ``make check-floorplan-selftest`` runs it on a top
+placement with the north-east SU unmirrored, on a small layout against the
+east target, and on the base STU's outline at 54% against the east target,
+and expects each to fail on its own check.
 
 =============  ===============================================================
 Check          Rule
 =============  ===============================================================
 settings       channels at most 12 um, top routing to M7, four core chains of
                at most 1,000 flops, SU orientations R0, MY, MX, R180
-utilization    each partition within 3 points of its target
+utilization    each partition within one point of its target, or from three
+               under to one over it on a placed layout
 channels       every gap between partitions and die edges at most 12 um
 keepouts       a placement blockage over every partition and macro, and no
                cell within the keep-out

@@ -82,6 +82,23 @@ with ``--record`` to write their first rows of ``runs/signoff.csv``::
 The STU failed only on ``record``, since ``runs/signoff.csv`` had no row for
 it yet. Setup and hold are from sign-off's extraction at SS and FF.
 
+The top, signed off after the SU's RTL had already been patched for run 026,
+failed on two checks::
+
+    SIGNOFF FAIL fst_top_fast (not signed off): 28 passed; failed: electrical, levels; ...
+    fail slew/func/SS: 8 pins over; worst load_slew21291/A 0.6357 ns (at most 0.32), load_slew21721/A 0.5743 ns (at most 0.32)
+    fail fst_su: build/signoff/fst_su_fast/report.json says PASS, but changed since: .../fst_meter_product.sv, .../fst_su_update.sv
+
+``levels`` failed because the partitions' RTL had changed since their runs.
+The slew misses are real. Two nets in the west strip, each from a repair
+buffer to a load 35 um away (``net10127`` and ``net13002``), were routed over
+249 and 262 um, up towards the north strip and back, around the 8 gcell edges
+that the global route had left short of tracks there. The flow's own report
+after routing (``final_electrical.rpt``) already listed 7 of the 8 pins, and
+the flow went on. Setup was +20.4 ps and hold +8.7 ps at sign-off, and every
+other check passed. The top laid out again on run 026's SU views had no slew
+miss in that report, so this layout was not repaired.
+
 =============================  ===========  ===========
 Figure                         fst_su       fst_stu
 =============================  ===========  ===========

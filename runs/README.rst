@@ -65,11 +65,11 @@ Run    Level    Stage reached         WNS ps    TNS ps     Hold   Overflow    DR
 024    fst_top  east DRC draws, PASS  n/a       n/a        n/a    n/a         0      n/a
 025    fst_su   1.1 GHz, sign-off     +36.7     0.0        +9.3   0 (gr)      0      5,748 (58%)
 025    fst_stu  1.1 GHz, sign-off     +31.4     0.0        +9.5   0 (gr)      0      6,281 (52%)
-025    fst_top  1.1 GHz, routed       +25.5     0.0        +10.1  8 (gr)      0      54,376 (87%)
+025    fst_top  1.1 GHz, sign-off     +20.4     0.0        +8.7   8 (gr)      0      54,376 (87%)
 026    fst_su   1.1 GHz, routed       +30.9     0.0        n/a    0 (gr)      0      5,564 (56%)
 =====  =======  ====================  ========  =========  =====  ==========  =====  ================
 
 From run 006 on, clocks are propagated and hold is the worst at FF, and runs
-008 to 012, 014 to 021, 023 and 024 give sign-off's own figures on its extraction. Overflow
+008 to 012, 014 to 021 and 023 to 025 give sign-off's own figures on its extraction. Overflow
 is the global placer's final density overflow (gp, its target is 0.1) or the
 global router's overflow after repair (gr). DRC counts the router's markers.
