@@ -379,19 +379,21 @@ netlists and differ from the base's. The die pins of the top are placed by
 the base's script from the same settings and equal the base's exactly, which
 ``make fast-pins`` checks.
 
-The figures of the grade's first layouts (run 025) and of the restructured
-SU (run 026) are given below, with stage slacks from the router's
-extraction.
+The grade's figures from the build of run 028 and the sign-off of run 029
+are given below. Stage slacks are the router's, the rest sign-off's.
 
 =============================  ===========  ===========  ===========
 Figure                         fst_su       fst_stu      fst_top
 =============================  ===========  ===========  ===========
-Cells after synthesis          17,021       8,741        7,746
-Cells routed, without fill     21,578       12,164       20,432
-SLVT share routed              25.6%        1.9%         13.7%
+Cells after synthesis          17,021       8,725        7,741
+Cells routed, without fill     21,578       12,164       20,427
+SLVT share routed              25.6%        1.9%         14.3%
 Utilization routed             56.3%        51.8%        n/a
+Setup WNS, SS (ps)             +38.8        +31.4        +28.8
+Hold WNS, FF (ps)              +9.2         +9.5         +8.9
 Worst stage slack routed (ps)  +30.9        +30.0        n/a
 Read clock lead (ps)           38.1         47.7         n/a
 =============================  ===========  ===========  ===========
 
-Sign-off's own figures for the grade are in the README and the run records.
+The SU's stage slacks before and after its restructuring are in run 026, and
+the top's one DRC marker in run 029.

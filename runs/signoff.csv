@@ -33,6 +33,23 @@ fst_stu_east,setup_slack_ns,0.062819
 fst_stu_east,synth_cells,8672
 fst_stu_east,timed_endpoints,10694
 fst_stu_east,wire_length_um,147547
+fst_stu_fast,bench_cycles,13895
+fst_stu_fast,bench_latency_cycles,10
+fst_stu_fast,bench_packets_per_cycle,1
+fst_stu_fast,bench_window_from_ns,4703.2
+fst_stu_fast,bench_window_to_ns,8347.3
+fst_stu_fast,cell_area_um2,1720.64
+fst_stu_fast,core_area_um2,12121.2
+fst_stu_fast,die_area_um2,12121.2
+fst_stu_fast,excepted_endpoints,0
+fst_stu_fast,exceptions,4
+fst_stu_fast,hold_slack_ns,0.009454
+fst_stu_fast,period_ns,0.909
+fst_stu_fast,power_mw,29.9747
+fst_stu_fast,setup_slack_ns,0.031359
+fst_stu_fast,synth_cells,8725
+fst_stu_fast,timed_endpoints,10694
+fst_stu_fast,wire_length_um,145336
 fst_su,bench_cycles,13047
 fst_su,bench_latency_cycles,10
 fst_su,bench_packets_per_cycle,1
@@ -50,6 +67,23 @@ fst_su,setup_slack_ns,0.035485
 fst_su,synth_cells,17568
 fst_su,timed_endpoints,15014
 fst_su,wire_length_um,191403
+fst_su_fast,bench_cycles,13895
+fst_su_fast,bench_latency_cycles,10
+fst_su_fast,bench_packets_per_cycle,1
+fst_su_fast,bench_window_from_ns,4703.2
+fst_su_fast,bench_window_to_ns,8347.3
+fst_su_fast,cell_area_um2,3272.79
+fst_su_fast,core_area_um2,7061.74
+fst_su_fast,die_area_um2,9890.84
+fst_su_fast,excepted_endpoints,0
+fst_su_fast,exceptions,4
+fst_su_fast,hold_slack_ns,0.009239
+fst_su_fast,period_ns,0.909
+fst_su_fast,power_mw,17.2681
+fst_su_fast,setup_slack_ns,0.038847
+fst_su_fast,synth_cells,17021
+fst_su_fast,timed_endpoints,15022
+fst_su_fast,wire_length_um,186623
 fst_top,bench_cycles,13047
 fst_top,bench_latency_cycles,10
 fst_top,bench_packets_per_cycle,1
@@ -86,3 +120,21 @@ fst_top_east,setup_slack_ns,0.068172
 fst_top_east,synth_cells,7602
 fst_top_east,timed_endpoints,12202
 fst_top_east,wire_length_um,309548
+fst_top_fast,bench_cycles,13895
+fst_top_fast,bench_latency_cycles,10
+fst_top_fast,bench_packets_per_cycle,1
+fst_top_fast,bench_window_from_ns,4703.2
+fst_top_fast,bench_window_to_ns,8347.3
+fst_top_fast,cell_area_um2,2504.86
+fst_top_fast,core_area_um2,62736.4
+fst_top_fast,die_area_um2,62766.1
+fst_top_fast,excepted_endpoints,324
+fst_top_fast,exceptions,12
+fst_top_fast,hold_slack_ns,0.008866
+fst_top_fast,max_delays_ns,10.909
+fst_top_fast,period_ns,0.909
+fst_top_fast,power_mw,103.202
+fst_top_fast,setup_slack_ns,0.02876
+fst_top_fast,synth_cells,7741
+fst_top_fast,timed_endpoints,12202
+fst_top_fast,wire_length_um,310291
