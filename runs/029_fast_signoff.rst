@@ -75,10 +75,15 @@ The deck ran on 131 of the top's 651 windows and judged one marker::
     fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 along the direction
          perpendicular to the M1 length' at (3.97, 124.34) in fst_top; stock blocks have none
 
-The marker is an 18 nm square, a V0 cut, inside the cell ``_12179_``
-(OAI21x1) in the row at y 124.2 um of the west strip, where the router
-dropped a via onto a pin. The router's own check found no marker, and the
-base and east tops had none in three draws each. The layout repeats exactly
+The marker is an 18 nm square, a V0 cut inside the cell ``_12179_``
+(OAI21x1) in the row at y 124.2 um of the west strip. The router reached
+that cell's pin A2 on net ``_06972_`` with a via to M2 at (3.969, 124.317)
+um and two M1 patches 7 nm wide beside it (``RECT ( 9 28 16 47 )`` and
+``RECT ( 9 -11 16 10 )`` in the routed DEF), which widen the pin's M1 over
+the cell's own V0, so the V0 no longer matches the M1 width. The router's
+own check found no marker, and the base and east tops had none in three
+draws each. The layout repeats exactly
 from the same commit and thread count, so the marker stands until an ECO
-reroutes the net on that pin in the routed top. That ECO was not written in
+reroutes ``_06972_`` in the routed top, with its pin access kept off those
+patches. That ECO was not written in
 this run, and the miss is listed in ``signoff/pending``.
