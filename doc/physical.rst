@@ -364,7 +364,7 @@ The grade of specification section 10 is laid out by ``make fast`` in
 applied, so the 1.0 GHz scripts and databases stay as released. Every level
 is synthesized again at 0.909 ns and taken through the stages above with the
 base's settings, outlines, macro columns, partition places and die pins, and
-with the grade's constraints. Two patches change what the stages do.
+with the grade's constraints. Three patches change what the stages do.
 
 - ``clock.patch`` gives the macros two clock branches in place of one. The
   read clock keeps its 40 ps lead, and the write clock is fed from the
@@ -373,6 +373,12 @@ with the grade's constraints. Two patches change what the stages do.
   the macros' hold on the write pins.
 - ``fst_su.patch`` restructures the SU's METER product and ADD count
   (specification section 10.3).
+- ``top_eco.patch`` adds an ECO stage to the top after fill. The router had
+  reached pin A2 of ``_12179_``, an OAI21x1 in the west strip, with an M1 jog
+  across the cell's V0, which sign-off's deck marks (``V0.M1.AUX.3``) and
+  the router's rules do not. The stage routes the nets of that cell and of
+  its two row neighbours again, and the router then lands on the pin's
+  upright part (run 030). It stops if one of the cells is missing.
 
 The partitions' pins are placed by the pins stage from the grade's own
 netlists and differ from the base's. The die pins of the top are placed by
@@ -395,5 +401,5 @@ Worst stage slack routed (ps)  +30.9        +30.0        n/a
 Read clock lead (ps)           38.1         47.7         n/a
 =============================  ===========  ===========  ===========
 
-The SU's stage slacks before and after its restructuring are in run 026, and
-the top's one DRC marker in run 029.
+The SU's stage slacks before and after its restructuring are in run 026, the
+top's one DRC marker in run 029, and its ECO in run 030.

@@ -71,6 +71,7 @@ Run    Level    Stage reached         WNS ps    TNS ps     Hold   Overflow    DR
 029    fst_su   1.1 GHz, PASS         +38.8     0.0        +9.2   0 (gr)      0      5,564 (56%)
 029    fst_stu  1.1 GHz, PASS         +31.4     0.0        +9.5   0 (gr)      0      6,281 (52%)
 029    fst_top  1.1 GHz, DRC fail     +28.8     0.0        +8.9   4 (gr)      1      54,386 (87%)
+030    fst_top  1.1 GHz ECO, DRC      +29.5     0.0        +10.1  n/a         0      n/a
 =====  =======  ====================  ========  =========  =====  ==========  =====  ================
 
 From run 006 on, clocks are propagated and hold is the worst at FF, and runs
