@@ -71,3 +71,29 @@ equiv_job = { \
 	echo "budget_wall_s: $(EQUIV_WALL_S)"; \
 	} > $(1)
 comma := ,
+
+# Synthesis of a block without clocks for a proof, with its stages kept
+# $(1) top, $(2) output folder, $(3) sources
+proof_synth = $(SYNTH_TOOL) --top $(1) $(foreach lib,$(LIB_FILES_SLOW),--lib $(lib)) \
+	$(foreach cell,$(SYNTH_DONT_USE),--dont-use '$(cell)') --same-polarity \
+	--threads $(NUM_THREADS) --stages $(2)/stages -o $(2)/netlist.v $(3) > $(2)/synth.log 2>&1
+
+# Equivalence job of a block without clocks; a difference leaves its waves
+# $(1) job file, $(2) top
+PROOF_WALL_S ?= 600
+proof_job = { \
+	echo "input_paths:"; \
+	echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	echo "  - ['in/netlist.v', 'in/ref.v.boxes']"; \
+	echo "verilog_design1_top: '$(2)'"; \
+	echo "verilog_design2_top: '$(2)'"; \
+	echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(LIB_FILES_SLOW) $(MACRO_LIB),'$(abspath $(lib))'))]"; \
+	echo "mode: replace"; \
+	echo "golden_x: free"; \
+	echo "coarse_cells: true"; \
+	echo "clock: []"; \
+	echo "hints: ['in/stages']"; \
+	echo "threads: $(NUM_THREADS)"; \
+	echo "budget_wall_s: $(PROOF_WALL_S)"; \
+	echo "trace_vcd: difference.vcd"; \
+	} > $(1)
