@@ -203,7 +203,8 @@ its layouts were made. Three cases were found, listed below in the same form.
        for the grade (specification section 10.3).
      - the testbench on the grade's RTL and netlists (sign-off of
        ``fst_su_fast``, ``fst_stu_fast`` and ``fst_top_fast``); ``make
-       fast-update-match``; stage slacks before and after, runs 025 and 026
+       fast-update-match`` and ``make fast-update-proof``; stage slacks
+       before and after, runs 025 and 026
    * - G3
      - Both macro clocks take the branch 40 ps early, so the cycle 6 write
        pays 40 ps on top of the macros' 55 ps setup, and +81.6 ps at 1.0 GHz

@@ -560,6 +560,15 @@ and the forwarding window unchanged.
 ``make fast-update-match`` drives the base's and the grade's METER and ADD
 paths with the same inputs and compares every result, value and flag.
 
+``make fast-update-proof`` proves the two paths equal for every input, in
+three parts that chain. The base's sum and carry add up to the rate times
+the elapsed time exactly, and the grade's add up to it modulo 2^53. The
+grade's update then equals the base's for any pair of products whose totals
+meet both conditions, which every real pair does, so the whole path from
+rate and elapsed time to result, value and flag is equal. Each part compares
+a synthesized netlist with the other side's RTL and with its own RTL. A
+single proof of both products and the update together stays undecided.
+
 10.4 Macro clocks
 -----------------
 

@@ -70,6 +70,10 @@ def lanes(threads):
     grade.append(("fast-update-match", make + ["fast-update-match"]))
     grade.append(("fast-update-match-selftest", make + ["fast-update-match-selftest"]))
     result.append(grade)
+
+    # The grade's update proved equal to the base's, and its self-test
+    result.append([("fast-update-proof", make + ["fast-update-proof"]),
+                   ("fast-update-proof-selftest", make + ["fast-update-proof-selftest"])])
     for level in grade_patched_levels():
         result.append([(f"signoff-{level}_fast", signoff_only(f"{level}_fast", "lock,design,bench,coverage,mutants"))])
     return result

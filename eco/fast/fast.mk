@@ -10,7 +10,8 @@ FAST_SIGNOFF  := $(SIGNOFF_DIR)
 FAST_LEVELS   := fst_su fst_stu fst_top
 
 .PHONY: fast fast-source fast-synth fast-su fast-stu fast-top fast-views fast-feeds fast-pins \
-        fast-pins-selftest fast-update-match fast-update-match-selftest checks-fast fast-check-ir \
+        fast-pins-selftest fast-update-match fast-update-match-selftest fast-update-proof \
+        fast-update-proof-selftest checks-fast fast-check-ir \
         fast-flat-timing fast-check-floorplan
 
 fast: fast-su fast-stu fast-top fast-views fast-feeds
@@ -164,6 +165,79 @@ fast-update-match-selftest: $(FAST_COPY)
 	    { echo "FAIL the update match named no mismatch"; cat $(UPDATE_MATCH_DIR)/selftest/sim.log; exit 1; }
 	@grep "^FAIL update match" $(UPDATE_MATCH_DIR)/selftest/sim.log
 	@echo "ok an update without the carry-out correction fails the update match"
+
+# ----------------------------------------------------------------------------
+# METER and ADD update proved equal to the base's
+# ----------------------------------------------------------------------------
+# Two products and the update in one proof stay undecided, so the path is
+# proved in three parts that chain. The base's product adds up to elapsed
+# times rate exactly, and the grade's adds up to it modulo 2^53. The grade's
+# update then equals the base's on any products that satisfy both, which
+# every pair of real products does. The wrappers hold their outputs at zero
+# elsewhere, since the equivalence job takes no assumption. Each part's
+# netlist is proved against the other side's RTL and against its own, so no
+# step rests on synthesis alone. The self-test drops the carry-out
+# correction and must end as a difference, with its waves.
+UPDATE_PROOF_DIR   := $(FAST_DIR)/update_proof
+UPDATE_PROOF_WRAPS := tests/fast/update_proof
+UPDATE_PROOF_PKG   := $(FAST_SOURCE)/rtl/fst_pkg.sv
+UPDATE_PROOF_BASE  := $(UPDATE_PROOF_DIR)/base
+
+# $(1) job folder, $(2) top, $(3) netlist folder, $(4) reference sources
+define update_proof_job
+	mkdir -p $(1)/in
+	cp -r $(3)/netlist.v $(3)/stages $(1)/in/
+	$(call equiv_reference,$(2),$(1)/in/ref.v,$(UPDATE_PROOF_PKG) $(4))
+	$(call proof_job,$(1)/job.yaml,$(2))
+endef
+
+# $(1) part, $(2) top, $(3) candidate sources, $(4) reference sources
+define update_proof_part
+	rm -rf $(UPDATE_PROOF_DIR)/$(1) && mkdir -p $(UPDATE_PROOF_DIR)/$(1)/netlist
+	$(call proof_synth,$(2),$(UPDATE_PROOF_DIR)/$(1)/netlist,$(UPDATE_PROOF_PKG) $(3))
+	$(call update_proof_job,$(UPDATE_PROOF_DIR)/$(1)/reference,$(2),$(UPDATE_PROOF_DIR)/$(1)/netlist,$(4))
+	$(call update_proof_job,$(UPDATE_PROOF_DIR)/$(1)/own,$(2),$(UPDATE_PROOF_DIR)/$(1)/netlist,$(3))
+	$(call equiv_command,$(UPDATE_PROOF_DIR)/$(1)/reference,job.yaml,proof.log) || \
+	    { echo "FAIL update proof $(1): netlist against the reference"; \
+	      tail -5 $(abspath $(UPDATE_PROOF_DIR)/$(1))/reference/proof.log; exit 1; }
+	$(call equiv_command,$(UPDATE_PROOF_DIR)/$(1)/own,job.yaml,proof.log) || \
+	    { echo "FAIL update proof $(1): netlist against its own RTL"; \
+	      tail -5 $(abspath $(UPDATE_PROOF_DIR)/$(1))/own/proof.log; exit 1; }
+	@echo "PASS update proof $(1)"
+endef
+
+fast-update-proof: $(FAST_COPY) $(MACRO_LIB)
+	$(call update_match_files,$(UPDATE_PROOF_BASE),$(FAST_SOURCE)/rtl/fst_su_update.sv)
+	$(call update_proof_part,base_product,product_total,\
+	    $(UPDATE_PROOF_WRAPS)/product_exact.sv,\
+	    $(UPDATE_PROOF_BASE)/base_meter_product.sv $(UPDATE_PROOF_WRAPS)/base_product_total.sv)
+	$(call update_proof_part,grade_product,product_total,\
+	    $(FAST_SOURCE)/rtl/fst_meter_product.sv $(UPDATE_PROOF_WRAPS)/grade_product_total.sv,\
+	    $(UPDATE_PROOF_WRAPS)/product_modulo.sv)
+	$(call update_proof_part,update,update_given_products,\
+	    $(FAST_SOURCE)/rtl/fst_su_update.sv $(UPDATE_PROOF_WRAPS)/grade_update_given.sv,\
+	    $(UPDATE_PROOF_BASE)/base_su_update.sv $(UPDATE_PROOF_WRAPS)/base_update_given.sv)
+
+fast-update-proof-selftest: $(FAST_COPY) $(MACRO_LIB)
+	$(call update_match_files,$(UPDATE_PROOF_BASE),$(FAST_SOURCE)/rtl/fst_su_update.sv)
+	rm -rf $(UPDATE_PROOF_DIR)/selftest && mkdir -p $(UPDATE_PROOF_DIR)/selftest/netlist
+	@sed -e 's/{carry_out_c, burst_c}/{2'"'"'b00, burst_c}/' $(FAST_SOURCE)/rtl/fst_su_update.sv \
+	    > $(UPDATE_PROOF_DIR)/selftest/fst_su_update.sv
+	@! cmp -s $(FAST_SOURCE)/rtl/fst_su_update.sv $(UPDATE_PROOF_DIR)/selftest/fst_su_update.sv || \
+	    { echo "FAIL the self-test could not drop the carry-out correction"; exit 1; }
+	$(call proof_synth,update_given_products,$(UPDATE_PROOF_DIR)/selftest/netlist,$(UPDATE_PROOF_PKG) \
+	    $(UPDATE_PROOF_DIR)/selftest/fst_su_update.sv $(UPDATE_PROOF_WRAPS)/grade_update_given.sv)
+	$(call update_proof_job,$(UPDATE_PROOF_DIR)/selftest/reference,update_given_products,\
+	    $(UPDATE_PROOF_DIR)/selftest/netlist,\
+	    $(UPDATE_PROOF_BASE)/base_su_update.sv $(UPDATE_PROOF_WRAPS)/base_update_given.sv)
+	@status=0; ( $(call equiv_command,$(UPDATE_PROOF_DIR)/selftest/reference,job.yaml,proof.log) ) || status=$$?; \
+	if [ $$status != 1 ]; then \
+	    echo "FAIL an update without the carry-out correction ended with status $$status, not as a difference"; \
+	    tail -5 $(UPDATE_PROOF_DIR)/selftest/reference/proof.log; exit 1; \
+	fi
+	@test -s $(UPDATE_PROOF_DIR)/selftest/reference/difference.vcd || \
+	    { echo "FAIL the update proof left no waves of the difference"; exit 1; }
+	@echo "ok an update without the carry-out correction fails the update proof"
 
 # ----------------------------------------------------------------------------
 # Project checks of the grade
