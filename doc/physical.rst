@@ -385,8 +385,8 @@ netlists and differ from the base's. The die pins of the top are placed by
 the base's script from the same settings and equal the base's exactly, which
 ``make fast-pins`` checks.
 
-The grade's figures from the build of run 028 and the sign-off of run 029
-are given below. Stage slacks are the router's, the rest sign-off's.
+The grade's figures from release run 031 are given below, equal to those of
+runs 028 and 029. Stage slacks are the router's, the rest sign-off's.
 
 =============================  ===========  ===========  ===========
 Figure                         fst_su       fst_stu      fst_top

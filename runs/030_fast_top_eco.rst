@@ -32,18 +32,18 @@ the wires of a set of nets inside an incremental global route, and ran the
 detailed router again, in a scratch folder. The pin's wiring was then read
 back from the database.
 
-=====  =======================================  ======  ====================================
-Trial  Nets routed again                        Router  Pin A2 of ``_12179_``
-=====  =======================================  ======  ====================================
-1      ``_06972_`` alone                        1 open  jog kept
-2      211 nets of the cells in 9 x 7 um        clean   jog kept, one patch
-3      four nets of ``_12179_``                 3 opens via on the upright part
-4      the cell flipped to N                    10      cell moved onto its neighbour
-5      four nets of the cell and 207 near it    clean   jog kept
-6      four nets of the cell and 58 near it     clean   jog kept
-7      10 nets of ``_12179_``, ``_12178_``,     clean   via on the upright part, no jog
+=====  =======================================  ==========  ==================================
+Trial  Nets routed again                        Router      Pin A2 of ``_12179_``
+=====  =======================================  ==========  ==================================
+1      ``_06972_`` alone                        1 open      jog kept
+2      211 nets of the cells in 9 x 7 um        clean       jog kept, one patch
+3      four nets of ``_12179_``                 3 opens     via on the upright part
+4      the cell flipped to N                    10 markers  cell moved onto its neighbour
+5      four nets of the cell and 207 near it    clean       jog kept
+6      four nets of the cell and 58 near it     clean       jog kept
+7      10 nets of ``_12179_``, ``_12178_``,     clean       via on the upright part, no jog
        ``_12177_``
-=====  =======================================  ======  ====================================
+=====  =======================================  ==========  ==================================
 
 Trial 4 was stopped as a method: setting the orientation on the placed
 instance moved its origin, and the cell came to overlap ``_12178_``. Rerouting

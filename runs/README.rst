@@ -72,9 +72,13 @@ Run    Level    Stage reached         WNS ps    TNS ps     Hold   Overflow    DR
 029    fst_stu  1.1 GHz, PASS         +31.4     0.0        +9.5   0 (gr)      0      6,281 (52%)
 029    fst_top  1.1 GHz, DRC fail     +28.8     0.0        +8.9   4 (gr)      1      54,386 (87%)
 030    fst_top  1.1 GHz ECO, DRC      +29.5     0.0        +10.1  n/a         0      n/a
+031    all      release 1.1, PASS     same      same       same   same        0      as run 024
+031    fst_su   1.1 GHz rel., PASS    +38.8     0.0        +9.2   0 (gr)      0      5,564 (56%)
+031    fst_stu  1.1 GHz rel., PASS    +31.4     0.0        +9.5   0 (gr)      0      6,281 (52%)
+031    fst_top  1.1 GHz rel., PASS    +28.8     0.0        +8.9   4 (gr)      0      54,386 (87%)
 =====  =======  ====================  ========  =========  =====  ==========  =====  ================
 
 From run 006 on, clocks are propagated and hold is the worst at FF, and runs
-008 to 012, 014 to 021, 023 to 025 and 029 give sign-off's own figures on its extraction. Overflow
+008 to 012, 014 to 021, 023 to 025, 029 and 031 give sign-off's own figures on its extraction. Overflow
 is the global placer's final density overflow (gp, its target is 0.1) or the
 global router's overflow after repair (gr). DRC counts the router's markers, and sign-off's judged markers where it failed.
