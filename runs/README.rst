@@ -76,6 +76,7 @@ Run    Level    Stage reached         WNS ps    TNS ps     Hold   Overflow    DR
 031    fst_su   1.1 GHz rel., PASS    +38.8     0.0        +9.2   0 (gr)      0      5,564 (56%)
 031    fst_stu  1.1 GHz rel., PASS    +31.4     0.0        +9.5   0 (gr)      0      6,281 (52%)
 031    fst_top  1.1 GHz rel., PASS    +28.8     0.0        +8.9   4 (gr)      0      54,386 (87%)
+032    fst_top  1.1 GHz DRC draws     n/a       n/a        n/a    n/a         0      n/a
 =====  =======  ====================  ========  =========  =====  ==========  =====  ================
 
 From run 006 on, clocks are propagated and hold is the worst at FF, and runs
