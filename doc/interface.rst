@@ -376,6 +376,96 @@ A pending entry read takes the next idle cycle ahead of the sequencer. A start
 written while a read is pending is ignored. A read of a table number that does
 not exist completes at once with data and kind zero.
 
+7.3 Error injection
+-------------------
+
+The products of release 1.2 can store a word with chosen check bits, so that
+every error path can be exercised without a memory fault. Each table has its
+own register ERR_INJECT, with an 8-bit mask FLIP over the stored check bits
+[127:120] and a one-shot ENABLE. A core reset clears both fields. The release
+1.1 products do not have the register, and its address is unmapped there.
+
+While ENABLE is 1, the table's next entry-reset write stores the reset value's
+data with the reset value's check bits XOR FLIP, and ENABLE clears itself in
+the same slot. So one write of ERR_INJECT with ENABLE set corrupts exactly
+one word, the first that the sequencer writes in that table afterwards (the
+word at FIRST when the table is in the mask of the next sequence). FLIP keeps
+its value and reads back. Updates, entry reads and the write-back of every
+slot that decodes never take FLIP, so words in service are never touched. The
+reset write itself makes no event.
+
+The decoder of section 5.2 sees the stored word w = {c XOR FLIP, d}, where c
+are the check bits of the reset value's data d. Its syndrome is FLIP[6:0] and
+its parity the parity of FLIP, so FLIP alone selects the outcome of the next
+slot that decodes the word. The classes are listed below, where pos(i) is the
+Hamming position of data bit i (section 5.1).
+
+.. table:: Outcome of the next decode by FLIP
+
+   ====================================  =======  ==============================================
+   FLIP                                  Count    Outcome
+   ====================================  =======  ==============================================
+   0                                     1        clean; the word reads as d
+   one bit set, bit j                    8        corrected, check bit j; the word reads as d
+   odd weight of 3 or more, FLIP[6:0]    120      corrected at data bit i; the word reads as d
+   = pos(i)                                       with bit i inverted, except as below
+   even weight, not 0                    127      uncorrectable; the word becomes the poison
+                                                  word and later slots are poison hits
+   ====================================  =======  ==============================================
+
+FLIP[7] of the pattern of data bit i is 1 when pos(i) has an even number of
+ones, so that FLIP has odd weight. For example the patterns of data bits 117,
+118 and 119 are 0xFD, 0xFE and 0x7F, and that of data bit 0 is 0x83.
+
+The event of that slot is as for a memory error of the same kind. It is
+counted in the table's counter, offered to the log, reported on
+``qm_report`` by the rules of section 10, and for an update it sets the
+result's kind and the default action of section 4.6. An entry read leaves the
+kind in ERD_STATUS and the data in ERD_DATA0 to 3. The slot writes back the
+corrected word with clean check bits, or the poison word, as section 5.4
+states, so the injected error is seen once.
+
+Special cases:
+
+* An access to the word at distance 1 to 4 from the injecting write (section
+  6.2) uses the forwarded reset value, which is clean, and writes it back
+  clean. The injected error is then gone, and no event is made. Only a slot at
+  distance 5 or more sees it.
+* SU data bits [119:117] are reserved. In an SU table the corrected data's
+  bits [119:117] are zero, so a FLIP of 0xFD, 0xFE or 0x7F gives a corrected
+  event and the data d unchanged. Lane tables use all 120 data bits.
+* The poison match of section 5.2 comes first and uses the word as read. A
+  stored word within one bit of the poison word is a poison hit, whatever FLIP
+  is. A lane whose reset value holds the poison word's data bits stores the
+  poison word with FLIP = 0x03, and a word one bit from it with FLIP = 0x01,
+  0x02, 0x07, 0x0B, 0x13, 0x23, 0x43 or 0x83. Those nine values give a poison
+  hit, and the other values the outcome of the table above. An SU word is never
+  within two bits of the poison word, whatever FLIP is.
+* A range reset with ENABLE set injects only its first write of the table, at
+  index FIRST. The other indices are written clean.
+* A write of ERR_INJECT while a sequence runs takes effect between two of its
+  writes. Writes before it use the old value, and the first write of the table
+  after it, if ENABLE is set, is injected. A write of ERR_INJECT in the same
+  slot as an injecting write sets the new value, and that slot used the old
+  one. Software learns the outcome by reading ERR_INJECT after ERST_CTRL.busy
+  reads 0: ENABLE still 1 means that no word was injected.
+* A core reset while ENABLE is 1 clears the register, and the next reset
+  writes are clean. An injecting write that the core reset cuts (section 9.2)
+  is not written at all.
+* An APB reset alone while ENABLE is 1 leaves the register as it is. A write
+  of ERR_INJECT that the APB reset abandons is done whole or not at all
+  (section 9.3).
+
+The software sequence for one error in table t at index x is:
+
+1. Write ERR_INJECT of table t with ENABLE = 1 and the chosen FLIP.
+2. Write ERST_RANGE with FIRST = LAST = x, and RSTVAL of table t if needed.
+3. Write ERST_CTRL with bit t of the mask and the start bit, and wait until
+   ERST_CTRL.busy reads 0. ERR_INJECT.ENABLE then reads 0.
+4. Access the word by an update or an entry read. Every APB access lasts about
+   80 core cycles, so any access that software starts after step 3 is at
+   distance 5 or more.
+
 8. Registers
 ============
 
@@ -421,6 +511,8 @@ register reads as written, and a core reset sets it to its reset value.
    0x100 + 0x20t    ERR_CORRECTED of table t    RW    count of kind 1 events; any write clears it
    0x104 + 0x20t    ERR_UNCORRECTABLE           RW    count of kind 2 events; any write clears it
    0x108 + 0x20t    ERR_POISON_HIT              RW    count of kind 3 events; any write clears it
+   0x110 + 0x20t    ERR_INJECT of table t       RW    [7:0] FLIP, [31] ENABLE (section 7.3); reset 0;
+                                                      release 1.2 products only
    0x200 + 0x10t    RSTVAL0 to 3 of table t     RW    reset value, words as ERD_DATA; reset 0
    0x400 + 0x100u   profiles of SU u            RW    + 0x10p: CIR; + 0x10p + 4: PIR; + 8: CBS;
                                                       + 0xC: PBS, of profile p; reset 0
