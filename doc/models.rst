@@ -34,6 +34,13 @@ the model's constants and refuses a constant it cannot find.
    model/murphi/model.mk       ``model``, ``model-neg``, ``model-assumption-off``
    ==========================  ====================================================
 
+Error injection (interface section 7.3) changes neither model, because an
+injecting entry-reset write differs from a clean one only in the check bits it
+stores, and ERR_INJECT is one more register behind the handshake. To the
+pipeline model the word it leaves is a stored error like those of the bit-error
+rule, and which outcome each FLIP gives, including the poison match of a lane,
+is a property of the code that the reference model checks.
+
 2. Update pipeline model
 ========================
 

@@ -229,6 +229,45 @@ class Meter:
 
 
 # ----------------------------------------------------------------------------
+# Error injection register of one table
+# ----------------------------------------------------------------------------
+
+FLIP_MASK = 0xFF
+ENABLE_BIT = 1 << 31
+
+
+class InjectRegister:
+    """ERR_INJECT: FLIP over the stored check bits and a one-shot ENABLE."""
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.flip = 0
+        self.enable = False
+        self.written = None
+
+    def read(self):
+        return self.enable << 31 | self.flip
+
+    def write(self, value):
+        self.written = value
+
+    def take(self):
+        """Flip for a reset write landing now; ENABLE clears with it."""
+        if not self.enable:
+            return 0
+        self.enable = False
+        return self.flip
+
+    def edge(self):
+        # A write in the cycle of a take wins, and that take used the old value
+        if self.written is not None:
+            self.flip, self.enable = self.written & FLIP_MASK, bool(self.written & ENABLE_BIT)
+            self.written = None
+
+
+# ----------------------------------------------------------------------------
 # Table storage and forwarding
 # ----------------------------------------------------------------------------
 
@@ -261,6 +300,8 @@ class Table:
         self.number = number
         self.codec = codec
         self.write_edge = write_edge
+        self.reserved_mask = 0
+        self.injection = InjectRegister()
         self.macro = [0] * ENTRIES
         self.pending = {}
         self.armed = {}
@@ -282,7 +323,10 @@ class Table:
                 kind = POISON_HIT if touch.poisoned else CLEAN
                 return Fetched(touch.after, kind, True, touch if touch is self.history[0] else None)
         decoded = self.codec.decode(self.macro[index])
-        return Fetched(decoded.data, decoded.kind, False)
+        data = decoded.data
+        if decoded.kind == CORRECTED:
+            data &= ~self.reserved_mask
+        return Fetched(data, decoded.kind, False)
 
     def commit(self, cycle, touch):
         """Record one slot on this table; touch is None if the slot missed it."""
@@ -293,7 +337,8 @@ class Table:
             word = self.codec.POISON_WORD
         else:
             word = self.codec.encode(touch.after)
-        self.pending.setdefault(cycle + self.write_edge, []).append((touch.index, word))
+        write = (touch.index, word, touch.slot_kind)
+        self.pending.setdefault(cycle + self.write_edge, []).append(write)
 
     def read(self, cycle, index):
         fetched = self.fetch(index)
@@ -304,8 +349,13 @@ class Table:
         self.commit(cycle, Touch(index, RESET_WRITE, value, value, False))
 
     def land_writes(self, edge):
-        for index, word in self.pending.pop(edge, []):
+        for index, word, slot_kind in self.pending.pop(edge, []):
+            if slot_kind == RESET_WRITE:
+                word = self.flip_check_bits(word, self.injection.take())
             self.macro[index] = word ^ self.armed.pop(index, 0)
+
+    def flip_check_bits(self, word, flip):
+        return word ^ flip << self.codec.DATA_BITS
 
 
 # ----------------------------------------------------------------------------
@@ -326,12 +376,14 @@ class StatefulUnit:
 
     def __init__(self, table, meter):
         self.table = table
+        table.reserved_mask = table.codec.RESERVED_SU_MASK
         self.meter = meter
         self.profiles = [MeterProfile() for _ in range(16)]
         self.reset_value = 0
 
     def reset(self):
         self.table.clear_pipeline()
+        self.table.injection.reset()
         self.profiles = [MeterProfile() for _ in range(16)]
         self.reset_value = 0
 
@@ -367,6 +419,7 @@ class StatisticsLane:
 
     def reset(self):
         self.table.clear_pipeline()
+        self.table.injection.reset()
         self.reset_value = 0
 
     def update(self, cycle, index, length):
@@ -576,6 +629,7 @@ ADDR_REPORT_DROPPED = 0x050
 ADDR_TIME_LO = 0x060
 ADDR_TIME_HI = 0x064
 ADDR_ERRORS = 0x100
+ADDR_ERR_INJECT = 0x110
 ADDR_RSTVAL = 0x200
 ADDR_PROFILES = 0x400
 
@@ -587,6 +641,10 @@ PROFILE_FIELDS = (("cir", RATE_MASK), ("pir", RATE_MASK), ("cbs", BURST_MASK), (
 
 def errors_address(table, kind):
     return ADDR_ERRORS + 0x20 * table + 4 * (kind - 1)
+
+
+def inject_address(table):
+    return ADDR_ERR_INJECT + 0x20 * table
 
 
 def rstval_address(table, word):
@@ -657,6 +715,9 @@ class RegisterBank:
                 kind = ERROR_KINDS[offset // 4]
                 return (lambda: model.reporter.counts[table][kind],
                         lambda value: self.clear_errors(table, kind))
+            if offset == ADDR_ERR_INJECT - ADDR_ERRORS:
+                injection = model.table(table).injection
+                return injection.read, injection.write
 
         if ADDR_RSTVAL <= addr < ADDR_RSTVAL + 0x10 * model.table_count:
             table, offset = divmod(addr - ADDR_RSTVAL, 0x10)
@@ -857,6 +918,7 @@ class FstModel:
         self.run_units(cycle - STU_READ_EDGE, self.lane_units, SU_COUNT)
         for table_unit in self.units + self.lane_units:
             table_unit.table.land_writes(cycle)
+            table_unit.table.injection.edge()
         self.load_result(self.slots.get(cycle - self.result_edge))
         self.load_report(self.slots.pop(cycle - self.report_edge, None))
         self.counter.advance()

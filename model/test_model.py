@@ -18,12 +18,12 @@ sys.path[:0] = [str(MODEL_DIR), str(VARIANT_DIR)]
 import gen_secded_table  # noqa: E402
 import secded  # noqa: E402
 from fst_model import (  # noqa: E402
-    ADD, CAS, METER, NOP, GREEN, YELLOW, RED, START_BIT, DONE_BIT,
+    ADD, CAS, METER, NOP, GREEN, YELLOW, RED, START_BIT, DONE_BIT, ENABLE_BIT,
     ADDR_ID, ADDR_ACTION, ADDR_PARAMS, ADDR_ERST_RANGE, ADDR_ERST_CTRL, ADDR_ERD_CTRL,
     ADDR_ERD_DATA, ADDR_ERD_STATUS, ADDR_LOG_STATUS, ADDR_LOG_DATA, ADDR_LOG_LOST,
     ADDR_LOG_FIRST, ADDR_REPORT_DROPPED, ADDR_TIME_LO, ADDR_TIME_HI,
     CycleInputs, Event, FstModel, Injection, MeterWord, RegisterAccess, Request, ResultPorts,
-    errors_address, profile_address, rstval_address,
+    errors_address, inject_address, profile_address, rstval_address,
 )
 
 CORRECTED, UNCORRECTABLE, POISON_HIT = secded.CORRECTED, secded.UNCORRECTABLE, secded.POISON_HIT
@@ -805,6 +805,292 @@ def check_time_registers(build):
 
 
 # ----------------------------------------------------------------------------
+# Model checks: error injection
+# ----------------------------------------------------------------------------
+
+SU_VALUE = 0x1A_2B3C_4D5E_6F70_8192_A3B4_C5D6_E7F8
+LANE_VALUE = 0xC3_5A69_0F1E_2D3C_4B5A_6978_8796_A5B4
+POISON_NEAR_FLIPS = (0x03, 0x01, 0x02, 0x07, 0x0B, 0x13, 0x23, 0x43, 0x83)
+
+
+def injected_outcome(flip, data, reserved=0):
+    """Data and kind of the first decode of an injected word, by FLIP's class."""
+    weight = flip.bit_count()
+    if weight == 0:
+        return data, 0
+    if weight == 1:
+        return data, CORRECTED
+    if weight % 2 == 0:
+        return secded.POISON_DATA, UNCORRECTABLE
+    bit = secded.DATA_POSITIONS.index(flip & 0x7F)
+    return (data ^ 1 << bit) & ~reserved, CORRECTED
+
+
+def arm(bench, table, flip):
+    bench.write(inject_address(table), ENABLE_BIT | flip)
+
+
+def lane_counted(data, length):
+    packets = ((data >> 64) + 1) & ((1 << 56) - 1)
+    return packets << 64 | (data + length) & BYTES_MASK
+
+
+def check_inject_flip_classes(build):
+    codec, rng = build.codec, random.Random(21)
+    for data in (0, su_legal(rng), rng.getrandbits(120)):
+        word = codec.encode(data)
+        clean, check_bits, uncorrectable, data_bits = [], [], [], {}
+        for flip in range(256):
+            stored = word ^ flip << codec.DATA_BITS
+            assert codec.syndrome(stored) == flip & 0x7F
+            assert codec.parity(stored) == flip.bit_count() & 1
+            decoded = codec.decode(stored)
+            changed = decoded.data ^ data
+            if decoded.kind == secded.CLEAN:
+                assert changed == 0
+                clean.append(flip)
+            elif decoded.kind == CORRECTED and not changed:
+                check_bits.append(flip)
+            elif decoded.kind == CORRECTED:
+                assert changed.bit_count() == 1, hex(flip)
+                data_bits[changed.bit_length() - 1] = flip
+            else:
+                assert decoded.kind == UNCORRECTABLE, hex(flip)
+                uncorrectable.append(flip)
+
+        # 1 zero, 8 check-bit, 120 data-bit and 127 even patterns
+        assert clean == [0]
+        assert check_bits == [1 << j for j in range(8)]
+        assert sorted(data_bits) == list(range(120))
+        assert len(uncorrectable) == 127
+        assert all(flip.bit_count() % 2 == 0 for flip in uncorrectable)
+
+        # A data bit's pattern is its position, made odd by FLIP[7]
+        for bit, flip in data_bits.items():
+            position = codec.DATA_POSITIONS[bit]
+            assert flip & 0x7F == position
+            assert flip >> 7 == 1 - position.bit_count() % 2
+        assert [data_bits[bit] for bit in (0, 117, 118, 119)] == [0x83, 0xFD, 0xFE, 0x7F]
+
+
+def check_inject_outcome_by_flip(build):
+    bench = build.bench()
+    values = {1: SU_VALUE, 5: LANE_VALUE}
+    for flip in range(256):
+        for table in values:
+            arm(bench, table, flip)
+        bench.entry_reset(values, flip)
+        for table, value in values.items():
+            reserved = secded.RESERVED_SU_MASK if table < 4 else 0
+            data, kind = injected_outcome(flip, value, reserved)
+            assert bench.entry_read(table, flip) == (data, kind), (table, hex(flip))
+            assert bench.read(inject_address(table)) == flip
+            stored = secded.POISON_WORD if kind == UNCORRECTABLE else secded.encode(data)
+            assert bench.model.table(table).macro[flip] == stored
+    assert bench.error_counts(1) == (128, 127, 0)
+    assert bench.error_counts(5) == (128, 127, 0)
+
+    # Clean, check bit 4, data bit 0 and uncorrectable through updates
+    bench = build.bench()
+    for offset, flip in enumerate((0x00, 0x10, 0x83, 0x03)):
+        arm(bench, 0, flip)
+        arm(bench, 4, flip)
+        bench.entry_reset({0: SU_VALUE, 4: LANE_VALUE}, 40 + offset)
+    start = bench.cycle
+    for offset in range(4):
+        bench.step(request({0: (ADD, 40 + offset, 1)}))
+        bench.step(request(lanes={0: (40 + offset, 64)}))
+    bench.idle(14)
+
+    su_results = [bench.results[start + 10 + 2 * n] for n in range(4)]
+    lane_results = [bench.results[start + 11 + 2 * n] for n in range(4)]
+    kinds = [0, CORRECTED, CORRECTED, UNCORRECTABLE]
+    assert [r.su_kind(0) for r in su_results] == kinds
+    assert [r.lane_kind(0) for r in lane_results] == kinds
+    assert [r.su_value(0) for r in su_results] == [SU_VALUE + 1 & BYTES_MASK] * 2 + [
+        (SU_VALUE ^ 1) + 1 & BYTES_MASK, 0]
+    assert [r.res_action for r in su_results + lane_results] == [0, 0, 0, 2] * 2
+
+    expected = {}
+    for n, kind in enumerate(kinds):
+        if kind:
+            fields = {"kind": kind, "index": 40 + n, "dropped": 0}
+            expected[start + 11 + 2 * n] = {**fields, "table": 0}
+            expected[start + 12 + 2 * n] = {**fields, "table": 4}
+    assert {cycle: report_fields(word) for cycle, word in bench.reports.items()} == expected
+    assert bench.drain_log() == [log_word(kind, table, 40 + n)
+                                 for n, kind in enumerate(kinds) if kind for table in (0, 4)]
+    assert bench.error_counts(0) == (2, 1, 0)
+    assert bench.error_counts(4) == (2, 1, 0)
+    assert bench.read(inject_address(0)) == 0x03
+
+    assert bench.entry_read(0, 41) == (SU_VALUE + 1, 0)
+    assert bench.entry_read(0, 42) == ((SU_VALUE ^ 1) + 1, 0)
+    assert bench.entry_read(0, 43) == (secded.POISON_DATA, POISON_HIT)
+    assert bench.entry_read(4, 41) == (lane_counted(LANE_VALUE, 64), 0)
+    assert bench.entry_read(4, 42) == (lane_counted(LANE_VALUE ^ 1, 64), 0)
+    assert bench.entry_read(4, 43) == (secded.POISON_DATA, POISON_HIT)
+
+
+def check_inject_su_reserved_bits(build):
+    bench = build.bench()
+    patterns = {117: 0xFD, 118: 0xFE, 119: 0x7F}
+    for offset, flip in enumerate(patterns.values()):
+        arm(bench, 2, flip)
+        arm(bench, 4, flip)
+        bench.entry_reset({2: SU_VALUE, 4: LANE_VALUE}, 50 + offset)
+    start = bench.cycle
+    for offset in range(3):
+        bench.step(request({2: (ADD, 50 + offset, 0)}))
+    bench.idle(14)
+
+    # Corrected at an SU with its data unchanged; a lane takes the flip
+    for offset, bit in enumerate(patterns):
+        result = bench.results[start + 10 + offset]
+        assert (result.su_kind(2), result.su_value(2)) == (CORRECTED, SU_VALUE & BYTES_MASK)
+        assert bench.entry_read(2, 50 + offset) == (SU_VALUE, 0)
+        assert bench.model.table(2).macro[50 + offset] == secded.encode(SU_VALUE)
+        assert bench.entry_read(4, 50 + offset) == (LANE_VALUE ^ 1 << bit, CORRECTED)
+    assert bench.error_counts(2) == (3, 0, 0)
+
+
+def check_inject_distance(build):
+    bench = build.bench()
+
+    # Updates and entry reads leave an armed register alone
+    arm(bench, 0, 0x03)
+    results = run_updates(bench, 0, 70, [0, 6, 12])
+    assert [r.su_kind(0) for r in results] == [0, 0, 0]
+    assert bench.entry_read(0, 70) == (3, 0)
+    assert bench.read(inject_address(0)) == ENABLE_BIT | 0x03
+
+    # First access at k = 1 to 5 from the injecting write
+    bench.set_rstval(0, 1000)
+    bench.set_rstval(4, 5 << 64 | 700)
+    first, later = [], []
+    for k in range(1, 6):
+        index = 60 + k
+        arm(bench, 0, 0x03)
+        arm(bench, 4, 0x03)
+        bench.write(ADDR_ERST_RANGE, index << 16 | index)
+        bench.write(ADDR_ERST_CTRL, START_BIT | 1 << 4 | 1)
+        bench.idle(k)
+        start = bench.cycle
+        bench.step(request({0: (ADD, index, 1)}, {0: (index, 64)}))
+        bench.idle(14)
+        first.append(bench.results[start + 10])
+        assert bench.read(inject_address(0)) == 0x03
+        assert bench.read(inject_address(4)) == 0x03
+        start = bench.cycle
+        bench.step(request({0: (ADD, index, 1)}, {0: (index, 64)}))
+        bench.idle(14)
+        later.append(bench.results[start + 10])
+
+    assert [(r.su_kind(0), r.lane_kind(0)) for r in first] == [(0, 0)] * 4 + [(UNCORRECTABLE,) * 2]
+    assert [r.su_value(0) for r in first] == [1001] * 4 + [0]
+    assert [(r.su_kind(0), r.lane_kind(0)) for r in later] == [(0, 0)] * 4 + [(POISON_HIT,) * 2]
+    assert [r.su_value(0) for r in later] == [1002] * 4 + [0]
+    assert bench.error_counts(0) == (0, 1, 1)
+    assert bench.error_counts(4) == (0, 1, 1)
+    twice = lane_counted(lane_counted(5 << 64 | 700, 64), 64)
+    assert [bench.entry_read(4, 60 + k) for k in range(1, 5)] == [(twice, 0)] * 4
+
+
+def check_inject_lane_poison_data(build):
+    codec = build.codec
+    poison = secded.POISON_DATA
+
+    # The nine FLIPs within one bit of the poison word, and none for an SU
+    stored = codec.encode(poison) ^ codec.POISON_WORD
+    near = [flip for flip in range(256) if (stored ^ flip << codec.DATA_BITS).bit_count() <= 1]
+    assert sorted(near) == sorted(POISON_NEAR_FLIPS)
+    su_data = poison & ~secded.RESERVED_SU_MASK
+    stored = codec.encode(su_data) ^ codec.POISON_WORD
+    assert min((stored ^ flip << codec.DATA_BITS).bit_count() for flip in range(256)) == 3
+
+    bench = build.bench()
+    for flip in range(256):
+        values = {4: poison, 3: poison} if flip in POISON_NEAR_FLIPS else {4: poison}
+        for table in values:
+            arm(bench, table, flip)
+        bench.entry_reset(values, flip)
+        if flip in POISON_NEAR_FLIPS:
+            assert bench.entry_read(4, flip) == (poison, POISON_HIT), hex(flip)
+            expected = injected_outcome(flip, su_data, secded.RESERVED_SU_MASK)
+            assert bench.entry_read(3, flip) == expected, hex(flip)
+        else:
+            assert bench.entry_read(4, flip) == injected_outcome(flip, poison), hex(flip)
+    assert bench.error_counts(4)[POISON_HIT - 1] == 9
+    assert bench.error_counts(3)[POISON_HIT - 1] == 0
+
+
+def check_inject_range_first_only(build):
+    bench = build.bench()
+    arm(bench, 2, 0x10)
+    arm(bench, 5, 0x03)
+    bench.entry_reset({2: SU_VALUE, 5: LANE_VALUE}, 20, 27)
+    assert bench.read(inject_address(2)) == 0x10
+    assert bench.read(inject_address(5)) == 0x03
+    assert bench.entry_read(2, 20) == (SU_VALUE, CORRECTED)
+    assert bench.entry_read(5, 20) == (secded.POISON_DATA, UNCORRECTABLE)
+    for index in range(21, 28):
+        assert bench.entry_read(2, index) == (SU_VALUE, 0), index
+        assert bench.entry_read(5, index) == (LANE_VALUE, 0), index
+
+    # A register write in the cycle in which index 30 lands is taken by index 31
+    bench.set_rstval(3, SU_VALUE)
+    arm(bench, 3, 0x01)
+    bench.write(ADDR_ERST_RANGE, 37 << 16 | 30)
+    bench.write(ADDR_ERST_CTRL, START_BIT | 1 << 3)
+    bench.idle(6)
+    arm(bench, 3, 0x02)
+    bench.idle(10)
+    assert bench.read(inject_address(3)) == 0x02
+    clean = secded.encode(SU_VALUE)
+    stored = [clean ^ 0x01 << 120, clean ^ 0x02 << 120] + [clean] * 6
+    assert bench.model.table(3).macro[30:38] == stored
+
+
+def check_inject_register(build):
+    for lanes in (1, 2, 3):
+        bench = build.bench(lanes)
+        tables = 4 + lanes
+        for table in range(tables):
+            assert bench.read(inject_address(table)) == 0
+            bench.write(inject_address(table), 0xFFFF_FFFF)
+            assert bench.read(inject_address(table)) == ENABLE_BIT | 0xFF
+        for addr in (0x10C, 0x114, 0x11C, inject_address(tables)):
+            response = bench.step(access=RegisterAccess(False, addr)).response
+            assert (response.prdata, response.pslverr) == (0, True), hex(addr)
+
+    # FLIP without ENABLE injects nothing
+    bench = build.bench()
+    bench.entry_reset({1: 55}, 81)
+    bench.write(inject_address(1), 0x03)
+    bench.entry_reset({1: 77}, 80)
+    assert bench.entry_read(1, 80) == (77, 0)
+    assert bench.read(inject_address(1)) == 0x03
+
+    # An APB reset alone keeps the register, and the write it abandons is lost
+    arm(bench, 1, 0x03)
+    outputs = bench.step(access=RegisterAccess(True, inject_address(1), 0), presetn=False)
+    assert outputs.response is None
+    assert bench.read(inject_address(1)) == ENABLE_BIT | 0x03
+
+    # A core reset clears it and cuts the injecting write in flight
+    bench.write(ADDR_ERST_RANGE, 81 << 16 | 81)
+    bench.write(ADDR_ERST_CTRL, START_BIT | 1 << 1)
+    for _ in range(3):
+        bench.step(rst_n=False)
+    bench.idle(8)
+    assert bench.read(inject_address(1)) == 0
+    assert bench.entry_read(1, 81) == (55, 0)
+    bench.entry_reset({1: 77}, 82)
+    assert bench.entry_read(1, 82) == (77, 0)
+    assert bench.error_counts(1) == (0, 0, 0)
+
+
+# ----------------------------------------------------------------------------
 # Each check on the model, and on the wrong variant it must reject
 # ----------------------------------------------------------------------------
 
@@ -836,6 +1122,13 @@ CHECKS = {
     check_core_reset: "reset_one_edge_early",
     check_apb_reset: "apb_reset_ignored",
     check_time_registers: "registers_time_high_staged",
+    check_inject_flip_classes: "decode_data_index",
+    check_inject_outcome_by_flip: "inject_data_bits",
+    check_inject_su_reserved_bits: "decode_su_reserved_kept",
+    check_inject_distance: "inject_any_write",
+    check_inject_lane_poison_data: "decode_correct_first",
+    check_inject_range_first_only: "inject_clears_flip",
+    check_inject_register: "inject_kept_on_core_reset",
 }
 
 
