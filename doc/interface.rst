@@ -264,11 +264,19 @@ runs beside the syndrome and takes precedence.
                                                                         bit at
                                                                         position s
                                                                         flipped (s =
-                                                                        0: bit 127)
+                                                                        0: bit 127);
+                                                                        in SU tables
+                                                                        bits
+                                                                        [119:117]
+                                                                        zero
    4      s != 0 and p = 0                              uncorrectable   none
    =====  ============================================  ==============  ============
 
-Every position 1 to 127 is used, so order 3 always names one bit.
+Every position 1 to 127 is used, so order 3 always names one bit. In the
+products of release 1.2 an SU table clears the reserved bits [119:117] of
+every corrected word, so that a correction never sets them (section 7.3).
+Release 1.1 corrects them like any other bit. Both agree on every word that
+the engine wrote with at most one bit in error.
 
 5.3 Poison word
 ---------------
@@ -384,10 +392,11 @@ every error path can be exercised without a memory fault. Each table has its
 own register ERR_INJECT, with an 8-bit mask FLIP over the stored check bits
 [127:120] and a one-shot ENABLE. A core reset clears both fields. The release
 1.1 products do not have the register, and its address is unmapped there.
+ID is the same in both, so software tells them apart by that address.
 
 While ENABLE is 1, the table's next entry-reset write stores the reset value's
-data with the reset value's check bits XOR FLIP, and ENABLE clears itself in
-the same slot. So one write of ERR_INJECT with ENABLE set corrupts exactly
+data with the reset value's check bits XOR FLIP, and ENABLE clears itself at
+that write (cycle 6 of the slot in an SU table, cycle 7 in a lane). So one write of ERR_INJECT with ENABLE set corrupts exactly
 one word, the first that the sequencer writes in that table afterwards (the
 word at FIRST when the table is in the mask of the next sequence). FLIP keeps
 its value and reads back. Updates, entry reads and the write-back of every
@@ -396,9 +405,10 @@ reset write itself makes no event.
 
 The decoder of section 5.2 sees the stored word w = {c XOR FLIP, d}, where c
 are the check bits of the reset value's data d. Its syndrome is FLIP[6:0] and
-its parity the parity of FLIP, so FLIP alone selects the outcome of the next
-slot that decodes the word. The classes are listed below, where pos(i) is the
-Hamming position of data bit i (section 5.1).
+its parity the parity of FLIP, so FLIP selects the outcome of the next slot
+that decodes the word, unless the stored word lies within one bit of the
+poison word (below). The classes are listed below, where pos(i) is the Hamming
+position of data bit i (section 5.1).
 
 .. table:: Outcome of the next decode by FLIP
 
@@ -439,8 +449,10 @@ Special cases:
   is. A lane whose reset value holds the poison word's data bits stores the
   poison word with FLIP = 0x03, and a word one bit from it with FLIP = 0x01,
   0x02, 0x07, 0x0B, 0x13, 0x23, 0x43 or 0x83. Those nine values give a poison
-  hit, and the other values the outcome of the table above. An SU word is never
-  within two bits of the poison word, whatever FLIP is.
+  hit, and the other values the outcome of the table above. A lane reset value
+  one data bit from the poison word's data has one such FLIP value, the
+  pattern of that bit XOR 0x03. An SU word is never within two bits of the
+  poison word, whatever FLIP is.
 * A range reset with ENABLE set injects only its first write of the table, at
   index FIRST. The other indices are written clean.
 * A write of ERR_INJECT while a sequence runs takes effect between two of its
@@ -448,7 +460,9 @@ Special cases:
   after it, if ENABLE is set, is injected. A write of ERR_INJECT in the same
   slot as an injecting write sets the new value, and that slot used the old
   one. Software learns the outcome by reading ERR_INJECT after ERST_CTRL.busy
-  reads 0: ENABLE still 1 means that no word was injected.
+  reads 0: ENABLE still 1 means that no word was injected, unless the write
+  itself set ENABLE in the cycle of an injecting write, which arms the
+  register again.
 * A core reset while ENABLE is 1 clears the register, and the next reset
   writes are clean. An injecting write that the core reset cuts (section 9.2)
   is not written at all.

@@ -579,3 +579,86 @@ launch the write data, address and enable, so the cycle 6 write keeps its
 whole period, and delay cells on the write pins pay the macros' 55 ps of hold.
 The clock-tree script builds one branch for each clock pin, each fed from the
 register tree at the point whose arrival comes closest to its lead.
+
+11. Error injection, release 1.2
+================================
+
+Release 1.2 adds error injection to each table (interface section 7.3), so
+that every error path can be exercised in the chip. The change reaches the
+three released products, ``base``, ``east`` and ``fast``, as a functional ECO
+of each released routed layout. The released RTL, scripts and sign-off
+configurations stay as they are, and make still rebuilds and signs off every
+released level. The RTL change is the patch ``eco/inj/fst_inj.patch``, which
+make applies to a copy of the sources, after the grade's patches for ``fast``.
+
+11.1 Logic
+----------
+
+The logic sits where the register bus and the table already meet, so no
+partition pin and no die pin changes.
+
+.. table:: Placement of the new logic
+
+   ====================  ===========================================================
+   Level                 Logic
+   ====================  ===========================================================
+   ``fst_su``            ERR_INJECT at word 0x10 of the register window, nine plain
+                         flops on ``clk``; the take in the write stage (cycle 6);
+                         the FLIP term as one more leaf of each check bit's XOR
+                         tree; bits [119:117] of the decoded data cleared when the
+                         parity is odd
+   ``fst_stu``           ERR_INJECT of lane l at word 0x04 + 8l, nine flops a lane;
+                         the take in the lane's write stage (cycle 7 of the slot)
+   ``fst_top``           the register decode of 0x110 + 0x20t, which sends the
+                         access to the partition over the existing register bus
+   ====================  ===========================================================
+
+The take is the write stage of a reset slot while ENABLE is set, and the
+encoder XORs FLIP into the check bits only then. The write data of updates
+and entry reads passes the same trees with a zero leaf. Each check bit's tree
+takes 63 data bits in six XOR levels, so the 64th leaf adds no level. Its
+term is the register's FLIP bit gated by the slot kind, which arrives a gate
+or two after the clock, well ahead of the data leaves' deepest paths.
+
+The reserved bits of an SU word are cleared from the decode's parity rather
+than its kind. A word with odd parity is either corrected, or a poison hit
+whose data is not used, so the result equals the interface's rule, and the
+parity tree is the one that the correction of every other bit already waits
+for, so cycle 3 gains no level either.
+
+11.2 The ECO stage
+------------------
+
+Each released level's routed database is changed by a scripted stage, which
+make runs after it has rebuilt that level and checked it against the
+released checksums of its routed DEF and netlist. The stage has two parts.
+
+1. ``scripts/eco_patch.py`` reads the released routed netlist and a synthesis
+   of the new RTL, made with the release's settings and thread count. It
+   simulates both from the same random values on every register, macro,
+   partition and port that they share by name, in segments of differing bit
+   density so that single addresses of a decode come up, and takes the value
+   and the set of leaves of every net. An endpoint (a register's D, a clock
+   gate's enable, a macro or partition input, an output port) has changed
+   when either differs. Its cone in the new netlist is copied back to the
+   first nets that the routed netlist already has, by value and leaves, or
+   their complements through one inverter. New registers keep their names
+   from synthesis.
+2. ``flow/eco.tcl`` applies that patch to the released database: it removes
+   the filler, adds the gates and registers, moves every changed endpoint to
+   its new net, and sweeps the gates left without a load. New cells go to the
+   mean place of the pins they join, at least 2 um inside the core, so that
+   the band along the edges in which the top's routing abstract shows the
+   partition's shapes keeps its wiring; the placer then legalizes them with
+   every other cell locked. A new register is a scan flop on the leaf net of
+   the nearest register on the ungated clock, and enters its partition's
+   chain whose ``scan_out`` end lies nearest, ahead of the port buffer, so no
+   existing hop changes. Setup at the slow corner and hold at the fast corner
+   are repaired with the flow's margins on new and touched nets alone, every
+   other cell and net being held, then the touched nets are routed again,
+   repaired once more on extracted wires, and filled.
+
+The stage lists every cell it added or removed and every net it touched in
+``eco_cells.txt``, and the sign-off configuration ``NAME_inj`` of each level
+holds the released placement, pins, outline and clock tree with those cells
+under ``except``.
