@@ -126,17 +126,18 @@
    // Entry-read holding registers, loaded by the lane that the read selects
    logic [LANES-1:0]              lane_read;
    logic [LANES-1:0][DATA_W-1:0]  lane_read_data;
-@@ -205,8 +235,20 @@
+@@ -205,8 +235,21 @@
      end
    end
  
-+  // Injection registers join the read data beside the mux, which stays as it was
-+  logic [CFG_DATA_W-1:0] inject_read;
++  // Injection registers join the read data beside the mux, which stays as it
++  // was, and their term is kept as its own net for a layout ECO
++  (* keep *) logic [CFG_DATA_W-1:0] inject_read;
 +
 +  always_comb begin
 +    inject_read = '0;
 +    for (int l = 0; l < LANES; l++) begin
-+      if (cfg_addr_q == STU_CFG_INJECT + CFG_ADDR_W'(8 * l)) begin
++      if (cfg_sel_q && !cfg_write_q && cfg_addr_q == STU_CFG_INJECT + CFG_ADDR_W'(8 * l)) begin
 +        inject_read = {inject_enable[l], 23'd0, inject_flip[l]};
 +      end
 +    end
@@ -148,7 +149,7 @@
    end
  
    assign cfg_rdata = cfg_rdata_q;
-@@ -273,7 +315,10 @@
+@@ -273,7 +316,10 @@
        .write_index      (lane_write_index[l]),
        .write_data       (write_data),
        .write_poison     (write_poison),
@@ -283,15 +284,16 @@
    // Entry read holding registers
    // --------------------------------------------------------------------------
    logic              hold_gclk;
-@@ -161,25 +191,32 @@
+@@ -161,25 +191,33 @@
    // --------------------------------------------------------------------------
    // Read data
    // --------------------------------------------------------------------------
 +  logic [CFG_DATA_W-1:0] window_rdata;
-+  logic [CFG_DATA_W-1:0] inject_rdata;
++  (* keep *) logic [CFG_DATA_W-1:0] inject_rdata;
 +
-+  // The injection register joins the read data beside the mux, which stays as it was
-+  assign inject_rdata = (read && cfg_addr == SU_CFG_INJECT) ? {inject_enable_q, 23'd0, inject_flip_q} : '0;
++  // The injection register joins the read data beside the mux, which stays as
++  // it was, and its term is kept as its own net for a layout ECO
++  assign inject_rdata = (rst_n && read && cfg_addr == SU_CFG_INJECT) ? {inject_enable_q, 23'd0, inject_flip_q} : '0;
 +  assign cfg_rdata    = window_rdata | inject_rdata;
 +
    always_comb begin
@@ -373,16 +375,22 @@
      .word  (read_word),
      .data  (decoded_data),
      .error (decoded_error)
-@@ -345,8 +355,12 @@
+@@ -345,8 +355,18 @@
  
    logic [CHECK_W-1:0] write_check;
  
++  // The FLIP term is kept as its own net, so that a layout ECO can add it to
++  // each check-bit tree as one leaf
++  (* keep *) logic [CHECK_W-1:0] inject_term;
++
++  assign inject_term = inject_flip & {CHECK_W{inject_taken}};
++
 +  // Only the write stage of an entry-reset write takes the flip
 +  assign inject_taken = kind_6_q == SLOT_RESET && inject_enable;
 +
    fst_secded_enc u_encode (
      .data  (result_data_q),
-+    .flip  (inject_flip & {CHECK_W{inject_taken}}),
++    .flip  (inject_term),
      .check (write_check)
    );
  
