@@ -514,9 +514,10 @@ def main():
         master, pins = new.instances[name]
         return 1 + sum(copy_cost(pins.get(pin), seen) for pin in cells[master].inputs)
 
-    # Endpoints whose change is a term of the new registers, gated by what
-    # lies between a pin of the old cone and the endpoint: the term is added
-    # to the old cone as one leaf at such a pin, where the cone is linear
+    # An endpoint whose change is one net of the new netlist, the old cone
+    # kept whole, takes that net through one XOR at its own pin. Cones that
+    # change inside are copied whole instead, so that the ECO'd netlist keeps
+    # the new synthesis's structure there and its equivalence can be proved.
     inserts = []
     inserted = set()
     if not args.no_leaf_terms and new_registers:
@@ -524,34 +525,22 @@ def main():
         for register in new_registers:
             for pin in cells[new.instances[register][0]].outputs:
                 register_leaves |= new_values.leaf_support(f"leaf:{register}/{pin}")
-        terms = [net for net in sorted(new_values.driver) if new_values.support_of(net) & register_leaves]
-        terms.sort(key=lambda net: (bin(new_values.support_of(net)).count("1"), net))
-        linear = Linear(routed, old_values)
-        groups = defaultdict(list)
+        terms = {}
+        for net in sorted(new_values.driver, key=lambda name: (copy_cost(name), name)):
+            if new_values.support_of(net) & register_leaves:
+                terms.setdefault(new_values.get(net), net)
         for point in changed:
-            if point.split("/")[0] in new_registers or point not in old_points:
+            if point.split("/")[0] in new_registers or point not in old_points or point.startswith("port/"):
                 continue
             old_net = old_points[point]
             if old_net is None or old_net.startswith("1'b"):
                 continue
             difference = net_value(new_values, new_points[point])[0] ^ net_value(old_values, old_net)[0]
-            groups[(old_net, difference)].append(point)
-        for (old_net, difference), points in sorted(groups.items()):
-            options = []
-            for pin, sensitive in linear.pins(old_net, set(points)):
-                if difference & ~sensitive:
-                    continue
-                matching = [net for net in terms if new_values.get(net) & sensitive == difference]
-                if matching:
-                    options.append({"pin": pin, "term": min(matching, key=lambda net: (copy_cost(net), net))})
-            if not options:
+            term = terms.get(difference)
+            if term is None:
                 continue
-            cheapest = min(copy_cost(option["term"]) for option in options)
-            options = [option for option in options if copy_cost(option["term"]) == cheapest][:24]
-            for option in options:
-                option["term"] = source(option["term"])
-            inserts.append({"endpoints": sorted(points), "options": options})
-            inserted.update(points)
+            inserts.append({"endpoints": [point], "options": [{"pin": point, "term": source(term)}]})
+            inserted.add(point)
 
     rewires = []
     registers_out = []
@@ -579,131 +568,6 @@ def main():
     for point in changed[:40]:
         print("  changed", point)
     return 0
-
-
-class Linear:
-    """Pins of a routed cone through which a toggle reaches exactly a given
-    set of endpoints, each in every pattern: an XOR there adds a term."""
-
-    def __init__(self, netlist, values):
-        self.netlist = netlist
-        self.values = values
-        self.mask = values.mask
-        self.level = {}
-
-    def depth(self, net):
-        stack = [net]
-        while stack:
-            current = stack[-1]
-            if current in self.level:
-                stack.pop()
-                continue
-            if self.values.leaf_key(current) is not None:
-                self.level[current] = 0
-                stack.pop()
-                continue
-            name, _ = self.values.driver[current]
-            master, pins = self.netlist.instances[name]
-            inputs = [pins.get(pin) for pin in self.netlist.cells[master].inputs if pins.get(pin)]
-            pending = [item for item in inputs if item not in self.level and not item.startswith("1'b")]
-            if pending:
-                stack.extend(pending)
-                continue
-            self.level[current] = 1 + max([self.level.get(item, 0) for item in inputs] or [0])
-            stack.pop()
-        return self.level[net]
-
-    def endpoints_of(self, net):
-        found = []
-        for name, pin in self.values.loads.get(net, []):
-            master = self.netlist.instances[name][0]
-            cell = self.netlist.cells.get(master)
-            if cell is None or cell.sequential or cell.buses or master.startswith(("DFF", "SDF", "ICG")):
-                found.append(f"{name}/{pin}")
-        if net in self.netlist.ports and self.netlist.ports[net] == "output":
-            found.append(f"port/{net}")
-        return found
-
-    def toggled(self, name, pin):
-        """Endpoints whose value a toggle of one gate input changes, with how often."""
-        master, pins = self.netlist.instances[name]
-        changed = {}
-        override = {}
-
-        def output_values(instance, forced):
-            cell_master, cell_pins = self.netlist.instances[instance]
-            cell = self.netlist.cells[cell_master]
-            results = {}
-            for output, function in cell.outputs.items():
-                net = cell_pins.get(output)
-                if net is None or function is None:
-                    continue
-                names, code = compile_function(function)
-                scope = {}
-                for input_pin in names:
-                    source = cell_pins.get(input_pin)
-                    if (instance, input_pin) in forced:
-                        scope[input_pin] = forced[(instance, input_pin)]
-                    elif source is None:
-                        scope[input_pin] = 0
-                    elif source.startswith("1'b"):
-                        scope[input_pin] = self.mask if source.endswith("1") else 0
-                    else:
-                        scope[input_pin] = override.get(source, self.values.get(source))
-                results[net] = eval(code, {}, scope) & self.mask
-            return results
-
-        source = pins.get(pin)
-        base = self.values.get(source) if source and not source.startswith("1'b") else 0
-        queue = [(name, {(name, pin): base ^ self.mask})]
-        seen = 0
-        while queue:
-            instance, forced = queue.pop(0)
-            seen += 1
-            if seen > 2000:
-                return None
-            for net, value in output_values(instance, forced).items():
-                if value == override.get(net, self.values.get(net)):
-                    continue
-                override[net] = value
-                for point in self.endpoints_of(net):
-                    changed[point] = value ^ self.values.get(net)
-                for load, load_pin in self.values.loads.get(net, []):
-                    master = self.netlist.instances[load][0]
-                    cell = self.netlist.cells.get(master)
-                    if cell is None or cell.sequential or cell.buses or master.startswith(("DFF", "SDF", "ICG")):
-                        continue
-                    queue.append((load, {}))
-        return changed
-
-    def pins(self, root, group):
-        """Linear pins of the cone of root, deepest first, and the group's own pins."""
-        candidates = []
-        frontier = [root]
-        visited = set()
-        while frontier and len(candidates) < 400:
-            net = frontier.pop(0)
-            if net in visited or self.values.leaf_key(net) is not None:
-                continue
-            visited.add(net)
-            name, _ = self.values.driver[net]
-            master, pins = self.netlist.instances[name]
-            for pin in self.netlist.cells[master].inputs:
-                source = pins.get(pin)
-                if source is None or source.startswith("1'b"):
-                    continue
-                toggled = self.toggled(name, pin)
-                if toggled is None or set(toggled) != group:
-                    continue
-                sensitive = set(toggled.values())
-                if len(sensitive) != 1:
-                    continue
-                candidates.append((self.depth(root) - self.depth(source), f"{name}/{pin}", sensitive.pop()))
-                frontier.append(source)
-        candidates.sort(key=lambda item: (-item[0], item[1]))
-        if len(group) == 1:
-            candidates.append((0, next(iter(group)), self.mask))
-        return [(pin, sensitive) for _, pin, sensitive in candidates]
 
 
 def net_value(values, net):
