@@ -81,15 +81,12 @@ package fst_ref_pkg;
   // ==========================================================================
   // SECDED code
   // ==========================================================================
+  // Positions run from 3 and skip 4, 8, 16, 32 and 64
   function automatic int position_of_data(int i);
-    int count = -1;
-    for (int position = 3; position < 128; position++) begin
-      if ((position & (position - 1)) != 0) begin
-        count++;
-        if (count == i) return position;
-      end
-    end
-    return -1;
+    int position = i + 3;
+    if (i < 0 || i > 119) return -1;
+    for (int j = 2; j < 7; j++) if (position >= (1 << j)) position++;
+    return position;
   endfunction
 
   // Bit of the codeword at a Hamming position (1 to 127)
