@@ -355,6 +355,8 @@ class fst_bench;
     int       slot_kind;
     int       target = -1;
 
+    // Live traffic of the injection groups
+    if (live_on && steps.size() == 0) steps.push_back(make_step(live_step()));
     if (steps.size() != 0) begin
       s = steps[0];
       steps.delete(0);
@@ -2438,10 +2440,514 @@ class fst_bench;
   endtask
 
   // ==========================================================================
+  // Injection groups: ERR_INJECT of each table, run after a test by +inject
+  // ==========================================================================
+  bit         live_on = 0;
+  logic [7:0] flip_plan[TABLES];
+
+  // Words that the groups never inject: neighbours of the injected words and their macro addresses
+  // in the other banks
+  int         live_index[$];
+
+  function automatic request_t live_update(request_t r, int t);
+    int index = live_index[random_below(live_index.size())];
+    if (t >= SUS) return lane_op(r, t - SUS, index, 16'(random64()));
+    if (random_below(3) == 0)
+      return su_op(r, t, OP_CAS, index, {random_below(2) == 0 ? model.written[t][index][31:0] : random32(), random32()});
+    return su_op(r, t, OP_ADD, index, 64'(random_below(1 << 20)));
+  endfunction
+
+  function automatic request_t live_request();
+    request_t r = nop_request();
+    for (int t = 0; t < TABLES; t++) if (random_below(2) != 0) r = live_update(r, t);
+    return r;
+  endfunction
+
+  // Packets and idle cycles in turn, or packets alone while hold is set
+  function automatic request_t live_step();
+    if (hold || random_below(2) == 0) return live_request();
+    return idle_request();
+  endfunction
+
+  function automatic void push_live(int n);
+    for (int i = 0; i < n; i++) push(live_request());
+  endfunction
+
+  function automatic request_t access_tables(logic [5:0] mask, int index);
+    request_t r = live_request();
+    for (int t = 0; t < TABLES; t++) if (mask[t]) r = with_add(r, t, index, 64'(1 + random_below(1 << 16)));
+    return r;
+  endfunction
+
+  function automatic request_t access_word(int t, int index);
+    return access_tables(6'(1 << t), index);
+  endfunction
+
+  // FLIP that makes the decoder correct data bit i
+  function automatic logic [7:0] data_pattern(int i);
+    logic [6:0] position = 7'(position_of_data(i));
+    return {~^position, position};
+  endfunction
+
+  // FLIP of each outcome class: 0 clean, 1 a check bit, 2 a data bit, 3 an even pattern
+  function automatic logic [7:0] class_flip(int kind, int t, int n);
+    logic [7:0] even[6] = '{8'h03, 8'h81, 8'hFF, 8'h5A, 8'h18, 8'hC0};
+    int         lane_bit[2][3] = '{'{119, 63, 0}, '{118, 64, 1}};
+    case (kind)
+      0:       return 8'h00;
+      1:       return 8'(1 << ((t + 3 * n) % 8));
+      2:       return data_pattern(t < SUS ? (7 + 41 * n + 13 * t) % 117 : lane_bit[t - SUS][n]);
+      default: return even[(t + n) % 6];
+    endcase
+  endfunction
+
+  // ERR_INJECT of the tables in mask from flip_plan, in one burst. Packets fill every cycle, so a
+  // running sequence makes no write during the burst.
+  task automatic arm(logic [5:0] mask, bit enable = 1);
+    burst.delete();
+    for (int t = 0; t < TABLES; t++) if (mask[t]) burst_write(a_inject(t), {enable, 23'b0, flip_plan[t]});
+    drain();
+    hold = 1;
+    run_burst("ERR_INJECT writes");
+    hold = 0;
+  endtask
+
+  task automatic read_inject(logic [5:0] mask);
+    burst.delete();
+    for (int t = 0; t < TABLES; t++) if (mask[t]) burst_read(a_inject(t));
+    run_burst("ERR_INJECT reads");
+  endtask
+
+  // One reset write of index in the tables of mask, in the next cycle
+  task automatic reset_now(int index, logic [5:0] mask);
+    erst_start(index, index, mask);
+    push_idle(1);
+  endtask
+
+  // Entry read whose slot is the next cycle, its data and kind read in one burst 40 cycles later
+  task automatic quick_read(int t, int index);
+    erd_start(t, index);
+    push_idle(1);
+    settle(40);
+    burst.delete();
+    for (int w = 0; w < 4; w++) burst_read(A_ERD_DATA + 12'(4 * w));
+    burst_read(A_ERD_STATUS);
+    run_burst("entry read");
+  endtask
+
+  task automatic counter_burst();
+    burst.delete();
+    for (int t = 0; t < TABLES; t++) for (int k = 1; k <= 3; k++) burst_read(a_counter(t, k));
+    run_burst("error counters");
+  endtask
+
+  // Log state, every held entry and the empty read after them
+  task automatic log_burst(bit clear = 0);
+    int held = model.log_fifo.size();
+    burst.delete();
+    burst_read(A_LOG_STATUS);
+    burst_read(A_LOG_LOST);
+    burst_read(A_LOG_FIRST);
+    burst_read(A_REPORT_DROPPED);
+    for (int n = 0; n <= held; n++) burst_read(A_LOG_DATA);
+    burst_read(A_LOG_STATUS);
+    if (clear) begin
+      burst_write(A_LOG_FIRST, '0);
+      burst_write(A_LOG_LOST, '0);
+    end
+    run_burst("log");
+  endtask
+
+  // Every word reset before traffic starts, since the test before may have left errors and poison
+  task automatic group_begin(logic [11:0] action);
+    for (int n = 0; n < fst_sram_inject::ENTRIES; n++)
+      if (fst_sram_inject::entry[n].armed === 1'b1) mismatch("testbench: an entry of the macro model is still armed");
+    burst.delete();
+    for (int t = 0; t < TABLES; t++) burst_write(a_rstval(t, 0), 32'h3C5A_0000 | 32'(t << 8) | 32'(t));
+    run_burst("reset values");
+    erst_start(0, ENTRIES - 1, 6'h3F);
+    push_idle(ENTRIES);
+    erst_wait();
+    reg_write(A_ACTION, 32'(action));
+    log_burst(1);
+    live_index = '{1, 2, 77, 127, 128, 205, 255, 256, 332, 334, 383, 384, 461, 509, 510};
+    live_on = 1;
+  endtask
+
+  task automatic group_end();
+    counter_burst();
+    log_burst();
+    quick_read(SUS + 1, 510);
+    live_on = 0;
+    settle(20);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // classes: every class of FLIP at words 0, 333 and 511 of every table
+  // --------------------------------------------------------------------------
+  task automatic group_classes();
+    int index_of[3] = '{0, 333, 511};
+    group_begin(12'h000);
+
+    // Named bits only; ERR_INJECT of tables that do not exist, and the words beside it, unmapped
+    burst.delete();
+    for (int t = 0; t < TABLES; t++) begin
+      burst_write(a_inject(t), 32'h7FFF_FFFF);
+      burst_read(a_inject(t));
+    end
+    burst_write(a_inject(TABLES), 32'hFFFF_FFFF);
+    burst_read(a_inject(TABLES));
+    burst_read(a_inject(7));
+    burst_read(12'h114);
+    burst_read(12'h118);
+    burst_read(a_inject(0));
+    run_burst("ERR_INJECT map");
+    for (int n = 0; n < 3; n++) begin
+      int          x = index_of[n];
+      logic [11:0] action = '0;
+      for (int t = 0; t < TABLES; t++) action[2 * t +: 2] = 2'((t + n) % 3 + 1);
+      reg_write(A_ACTION, 32'(action));
+      for (int round = 0; round < 4; round++) begin
+        for (int t = 0; t < TABLES; t++) flip_plan[t] = class_flip((round + t) % 4, t, n);
+        arm(6'h3F);
+        reset_now(x, 6'h3F);
+        if (n == 0 && round == 0) begin
+          erst_wait();
+          read_inject(6'h3F);
+        end
+
+        // Data and even classes met once per table by an entry read, the others in SU 1 and lane 1
+        for (int t = 0; t < TABLES; t++)
+          if ((t + (round + t) % 4) % 3 == n && ((round + t) % 4 >= 2 || t == 1 || t == SUS + 1)) quick_read(t, x);
+        align();
+        for (int t = 0; t < TABLES; t++) push(access_word(t, x));
+
+        // Poison hits, one table at a time and then together
+        for (int t = 0; t < TABLES; t++)
+          if ((round + t) % 4 == 3) begin
+            push_live(2);
+            push(access_word(t, x));
+          end
+        push_live(5);
+        push(access_tables(6'h3F, x));
+        settle(14);
+      end
+      if (n < 2) log_burst(1);
+    end
+    group_end();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // cases: distance, reserved bits, ranges, the poison word, arming and sequence timing
+  // --------------------------------------------------------------------------
+  // The sequencer's last write of table t lands delay_ns into an ERR_INJECT write of the table.
+  // The core takes the register at an unknown cycle of the access, so ENABLE, read once the
+  // sequence has ended, decides whether that write was injected.
+  task automatic arm_over_last_write(int t, int index, logic [7:0] flip, real delay_ns);
+    logic [31:0] data;
+    bit          error, aborted;
+    longint      first, last, first_read, last_read, written_at;
+    drain();
+    hold = 1;
+    fork
+      apb_access(1, a_inject(t), {1'b1, 23'b0, flip}, data, error, aborted, first, last);
+      begin
+        @(vif.pclk_drive);
+        repeat (int'(delay_ns / clk_period) + 1) @(posedge vif.clk);
+        push_idle(1);
+      end
+    join
+    hold = 0;
+    if (error !== 1'b0) mismatch($sformatf("write of ERR_INJECT of table %0d: pslverr %b (interface 8.1)", t, error));
+    written_at = model.last_cycle[t][index];
+    if (model.erst_active || model.last_touch[t][index] != TOUCH_RESET || written_at < first)
+      mismatch("testbench: the last reset write missed the ERR_INJECT access");
+    model.register_write(a_inject(t), {1'b1, 23'b0, flip}, first);
+    erst_wait();
+    reg_read_value(a_inject(t), data, error, first_read, last_read);
+    if (error !== 1'b0 || data[30:0] !== {23'b0, flip})
+      mismatch($sformatf("ERR_INJECT of table %0d reads %h pslverr %b, expected FLIP %h (interface 7.3)", t, data, error, flip));
+    else if (data[31] === 1'b0) begin
+      model.stored[t][index] = model.written[t][index] ^ {flip, 120'b0};
+      model.inject_enable[t] = 0;
+    end else if (data[31] !== 1'b1 || written_at > last)
+      mismatch($sformatf("ERR_INJECT of table %0d reads ENABLE %b after a write of the table %0d cycles after the access (interface 7.3)",
+                         t, data[31], written_at - last));
+    $display("ERR_INJECT of table %0d over its last reset write in cycle %0d of access %0d to %0d: %s", t, written_at, first,
+             last, data[31] === 1'b0 ? "taken" : "left armed");
+  endtask
+
+  task automatic group_cases();
+    logic [7:0] near_poison[12] = '{8'h03, 8'h01, 8'h02, 8'h07, 8'h0B, 8'h13, 8'h23, 8'h43, 8'h83, 8'h04, 8'h0C, 8'h80};
+    logic [7:0] su_near[6] = '{8'h03, 8'h01, 8'h02, 8'h83, 8'h07, 8'h7F};
+    group_begin(12'h9C6);
+
+    // An access k slots after the injecting write
+    for (int k = 1; k <= 5; k++) begin
+      int x = 20 + k;
+      for (int t = 0; t < TABLES; t++) flip_plan[t] = class_flip(1 + (t + k) % 3, t, k % 3);
+      arm(6'h3F);
+      reset_now(x, 6'h3F);
+      push_live(k - 1);
+      push(access_tables(6'h3F, x));
+      push_live(6);
+      push(access_tables(6'h3F, x));
+      settle(14);
+      read_inject(6'(3 << (k % 5)));
+      if (k % 2 == 1) quick_read((k + 2) % TABLES, x);
+    end
+
+    // Data bits 117 to 119: corrected with the data unchanged in an SU, inverted in a lane. Each
+    // bit is met first by an entry read and first by an update.
+    for (int s = 0; s < 2; s++) begin
+      int x = 30 + s;
+      int reserved_bit[2][TABLES] = '{'{117, 118, 119, 119, 117, 119}, '{118, 117, 117, 118, 118, 117}};
+      for (int t = 0; t < TABLES; t++) flip_plan[t] = data_pattern(reserved_bit[s][t]);
+      arm(6'h3F);
+      reset_now(x, 6'h3F);
+      for (int u = 0; u < SUS; u++) if ((u + s) % 2 == 0) quick_read(u, x);
+      quick_read(SUS + s, x);
+      align();
+      push(access_tables(6'h3F, x));
+      settle(14);
+      for (int u = 0; u < SUS; u++) if ((u + s) % 2 == 1) quick_read(u, x);
+      push(access_tables(6'h0F, x));
+      settle(14);
+    end
+
+    // A range reset injects its first write only
+    for (int t = 0; t < TABLES; t++) flip_plan[t] = class_flip(1 + t % 3, t, 1);
+    arm(6'h3F);
+    erst_start(40, 43, 6'h3F);
+    erst_wait();
+    read_inject(6'h3F);
+    align();
+    for (int x = 40; x <= 43; x++) push(access_tables(6'h3F, x));
+    settle(14);
+    quick_read(SUS, 41);
+
+    // Armed through updates, an entry read, an empty range and a sequence that leaves the table out
+    flip_plan[1] = 8'h10;
+    flip_plan[SUS + 1] = data_pattern(5);
+    arm(6'b100010);
+    burst.delete();
+    burst_write(A_ERST_RANGE, {7'b0, 9'd70, 7'b0, 9'd71});
+    burst_write(A_ERST_CTRL, {1'b1, 24'b0, 7'h3F});
+    run_burst("empty range");
+    align();
+    push(access_tables(6'b100010, 70));
+    push_live(2);
+    push(access_tables(6'b100010, 70));
+    settle(10);
+    quick_read(1, 71);
+    reset_now(72, 6'b011101);
+    settle(10);
+    read_inject(6'b100011);
+    align();
+    for (int x = 70; x <= 72; x++) push(access_tables(6'h3F, x));
+    settle(14);
+    reset_now(73, 6'h3F);
+    settle(10);
+    read_inject(6'b100010);
+    align();
+    push(access_tables(6'h3F, 73));
+    settle(14);
+
+    // Written while a sequence runs: writes before it use the old value, the next write the new
+    for (int t = 0; t < TABLES; t++) flip_plan[t] = class_flip(1 + t % 3, t, 0);
+    arm(6'b010101);
+    erst_start(80, 83, 6'h3F);
+    push_idle(2);
+    for (int t = 0; t < TABLES; t++) flip_plan[t] = class_flip(1 + (t + 1) % 3, t, 2);
+    arm(6'b101011);
+    hold = 1;
+    read_inject(6'h3F);
+    hold = 0;
+    push_idle(2);
+    erst_wait();
+    read_inject(6'h0F);
+    align();
+    for (int x = 80; x <= 83; x++) push(access_tables(6'h3F, x));
+    settle(14);
+
+    // Written over the last write of a sequence, early and late in the access
+    for (int trial = 0; trial < 2; trial++) begin
+      int t = trial == 0 ? 2 : SUS;
+      int x = 90 + 2 * trial;
+      erst_start(x, x + 1, 6'(1 << t));
+      push_idle(1);
+      arm_over_last_write(t, x + 1, class_flip(1 + trial, t, 1), trial == 0 ? 1.0 : 30.0);
+      align();
+      push(access_tables(6'h3F, x + 1));
+      settle(14);
+      reset_now(95 + trial, 6'(1 << t));
+      settle(10);
+      read_inject(6'(1 << t));
+      align();
+      push(access_tables(6'h3F, 95 + trial));
+      settle(14);
+    end
+    log_burst(1);
+
+    // Reset values of the poison word's data: a lane stores the poison word or a word one bit from
+    // it, an SU word stays three bits or more away
+    for (int t = 2; t < TABLES; t++) if (t != 3) write_rstval(t, POISON[119:0]);
+    for (int s = 0; s < 6; s++) begin
+      int x = 50 + s;
+      flip_plan[2] = su_near[s];
+      flip_plan[SUS] = near_poison[2 * s];
+      flip_plan[SUS + 1] = near_poison[2 * s + 1];
+      arm(6'b110100);
+      reset_now(x, 6'h3F);
+      if (s == 1 || s == 4) quick_read(SUS + 1, x);
+      align();
+      push(access_tables(6'h3F, x));
+      push_live(6);
+      push(access_tables(6'h3F, x));
+      settle(14);
+    end
+    group_end();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // resets: core reset and APB reset against an armed register
+  // --------------------------------------------------------------------------
+  // Core reset low for low_cycles from the step after the given ones, then the last ignored
+  // request and the first accepted one, both on word index of every table
+  task automatic core_reset_around(request_t requests[$], int reset_at, int low_cycles, int index);
+    align();
+    push_with_reset(requests, reset_at, low_cycles);
+    push_idle(3);
+    push(access_tables(6'h3F, index));
+    push(access_tables(6'h3F, index));
+    settle(20);
+    repeat (5) @(vif.pclk_drive);
+  endtask
+
+  task automatic group_resets();
+    request_t    none[$];
+    request_t    one_idle[$];
+    logic [31:0] data, old_value, new_value;
+    bit          error, aborted;
+    longint      first, last;
+    logic [31:0] delays[6] = '{0, 1, 2, 3, 4, 6};
+    group_begin(12'hB1E);
+    one_idle.push_back(idle_request());
+
+    // A stored injected word outlives a core reset; the armed register does not
+    for (int t = 0; t < TABLES; t++) flip_plan[t] = class_flip(1 + t % 3, t, 2);
+    arm(6'h3F);
+    reset_now(100, 6'h3F);
+    for (int t = 0; t < TABLES; t++) flip_plan[t] = class_flip(3 - t % 3, t, 0);
+    arm(6'h3F);
+    settle(4);
+    core_reset_around(none, 4, 200, 100);
+    read_inject(6'h3F);
+    reset_now(101, 6'h3F);
+    settle(10);
+    align();
+    push(access_tables(6'h3F, 101));
+    settle(14);
+    log_burst(1);
+
+    // A write of ERR_INJECT while the core is in reset ends with pslverr
+    align();
+    begin
+      longint reset_start = cycle;
+      push_idle(2);
+      push_reset_level(1'b0, 300);
+      rst_level = 1'b1;
+      while (cycle < reset_start + 60) @(posedge vif.clk);
+      apb_access(1, a_inject(3), 32'h8000_00FF, data, error, aborted, first, last);
+      if (error !== 1'b1) mismatch("write of ERR_INJECT during core reset: no pslverr (interface 8.1, 9.3)");
+      drain();
+      push_idle(3);
+      push(access_tables(6'h3F, 101));
+      push(access_tables(6'h3F, 101));
+      settle(20);
+      repeat (5) @(vif.pclk_drive);
+    end
+    read_inject(6'b001000);
+
+    // The injecting write cut by a core reset, then kept by one a cycle later
+    for (int a = 1; a <= 2; a++) begin
+      for (int t = 0; t < TABLES; t++) flip_plan[t] = class_flip(1 + (t + a) % 3, t, a);
+      arm(6'h3F);
+      erst_start(102 + a, 102 + a, 6'h3F);
+      core_reset_around(one_idle, a, 60, 102 + a);
+      read_inject(6'h3F);
+    end
+    log_burst(1);
+
+    // An APB reset alone keeps an armed register; an access in its first cycle after
+    for (int t = 0; t < TABLES; t++) flip_plan[t] = class_flip(1 + (t + 2) % 3, t, 1);
+    arm(6'h3F);
+    @(vif.pclk_drive);
+    vif.presetn = 1'b0;
+    repeat (3) @(vif.pclk_drive);
+    vif.presetn = 1'b1;
+    apb_access(0, a_inject(SUS + 1), '0, data, error, aborted, first, last, 1);
+    if (error !== 1'b0 || data !== {1'b1, 23'b0, flip_plan[SUS + 1]})
+      mismatch($sformatf("ERR_INJECT of lane 1 after presetn: %h pslverr %b, expected %h (interface 7.3, 9.3)", data, error,
+                         {1'b1, 23'b0, flip_plan[SUS + 1]}));
+    read_inject(6'h3F);
+    reset_now(110, 6'h3F);
+    settle(10);
+    align();
+    push(access_tables(6'h3F, 110));
+    settle(14);
+
+    // A write of ERR_INJECT cut by presetn is done whole or not at all
+    for (int t = 0; t < TABLES; t++) flip_plan[t] = 8'h20 >> (t % 3);
+    arm(6'h3F, 0);
+    for (int t = 0; t < TABLES; t++) begin
+      old_value = {model.inject_enable[t], 23'b0, model.inject_flip[t]};
+      new_value = {1'b1, 23'b0, class_flip(3, t, 2)};
+      fork
+        apb_access(1, a_inject(t), new_value, data, error, aborted, first, last);
+        begin
+          @(vif.pclk_drive);
+          repeat (delays[t]) @(vif.pclk_drive);
+          vif.presetn = 1'b0;
+        end
+      join
+      repeat (2) @(vif.pclk_drive);
+      vif.presetn = 1'b1;
+      apb_access(0, a_inject(t), '0, data, error, aborted, first, last, 1);
+      if (error !== 1'b0) mismatch("read of ERR_INJECT after presetn: pslverr (interface 9.3)");
+      if (!aborted && data !== new_value)
+        mismatch($sformatf("ERR_INJECT of table %0d holds %h after a completed write of %h (interface 8.2)", t, data, new_value));
+      else if (data !== old_value && data !== new_value)
+        mismatch($sformatf("ERR_INJECT of table %0d holds %h, neither %h nor %h (interface 7.3, 9.3)", t, data, old_value, new_value));
+      else begin
+        model.inject_flip[t] = data[7:0];
+        model.inject_enable[t] = data[31];
+      end
+    end
+    read_inject(6'h3F);
+    reset_now(111, 6'h3F);
+    settle(10);
+    align();
+    push(access_tables(6'h3F, 111));
+    settle(14);
+    group_end();
+  endtask
+
+  task automatic run_group(string name);
+    case (name)
+      "classes": group_classes();
+      "cases":   group_cases();
+      "resets":  group_resets();
+      default: mismatch({"unknown injection group ", name});
+    endcase
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
   task automatic run();
-    int seed = 1;
+    int    seed = 1;
+    string group;
     fst_sram_inject::clear();
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2472,6 +2978,7 @@ class fst_bench;
       "models":           test_models();
       default: mismatch({"unknown test ", test_name});
     endcase
+    if ($value$plusargs("inject=%s", group)) run_group(group);
 
     settle(30);
     if (expected_results.size() != 0 || expected_reports.size() != 0)

@@ -38,6 +38,10 @@ package fst_ref_pkg;
     return 12'h100 + 12'(32 * t) + 12'(4 * (kind - 1));
   endfunction
 
+  function automatic logic [11:0] a_inject(int t);
+    return 12'h110 + 12'(32 * t);
+  endfunction
+
   function automatic logic [11:0] a_rstval(int t, int w);
     return 12'h200 + 12'(16 * t) + 12'(4 * w);
   endfunction
@@ -217,6 +221,8 @@ package fst_ref_pkg;
     logic [31:0] rstval  [TABLES][4];
     profile_t    profiles[SUS][16];
     logic [31:0] counters[TABLES][4];
+    logic [7:0]  inject_flip[TABLES];
+    bit          inject_enable[TABLES];
     logic [31:0] log_fifo[$];
     bit          log_overflow;
     logic [31:0] log_lost;
@@ -267,6 +273,10 @@ package fst_ref_pkg;
       for (int t = 0; t < TABLES; t++) for (int w = 0; w < 4; w++) rstval[t][w] = '0;
       for (int u = 0; u < SUS; u++) for (int p = 0; p < 16; p++) profiles[u][p] = '0;
       for (int t = 0; t < TABLES; t++) for (int k = 0; k < 4; k++) counters[t][k] = '0;
+      for (int t = 0; t < TABLES; t++) begin
+        inject_flip[t] = '0;
+        inject_enable[t] = 0;
+      end
       log_fifo.delete();
       log_overflow = 0;
       log_lost = '0;
@@ -352,6 +362,9 @@ package fst_ref_pkg;
         return 0;
       end
       decode(stored[t][i], kind, d);
+
+      // A correction never sets the reserved bits of an SU word, though FLIP can name them
+      if (t < SUS && kind == CORRECTED) d[119:117] = '0;
       return 1;
     endfunction
 
@@ -490,8 +503,13 @@ package fst_ref_pkg;
       if (erst_active) begin
         kind_of_slot = TOUCH_RESET;
         for (int t = 0; t < TABLES; t++)
-          if (run_mask[t] && !lose_su)
+          if (run_mask[t] && !lose_su) begin
             write_word(cycle, t, erst_next, encode(reset_data(t)), TOUCH_RESET, reset_data(t));
+            if (inject_enable[t]) begin
+              stored[t][erst_next] = stored[t][erst_next] ^ {inject_flip[t], 120'b0};
+              inject_enable[t] = 0;
+            end
+          end
         if (erst_next == int'(run_last)) begin
           erst_active = 0;
           erst_end_cycle = cycle;
@@ -583,7 +601,7 @@ package fst_ref_pkg;
       if (a >= A_ERD_DATA && a <= A_ERD_STATUS) return 1;
       if (a >= A_LOG_STATUS && a <= A_REPORT_DROPPED) return 1;
       if (a == A_TIME_LO || a == A_TIME_HI) return 1;
-      if (a >= 12'h100 && a < 12'h100 + 12'(32 * TABLES) && a[4:0] <= 5'h08) return 1;
+      if (a >= 12'h100 && a < 12'h100 + 12'(32 * TABLES) && (a[4:0] <= 5'h08 || a[4:0] == 5'h10)) return 1;
       if (a >= 12'h200 && a < 12'h200 + 12'(16 * TABLES)) return 1;
       if (a >= 12'h400 && a < 12'h800) return 1;
       return 0;
@@ -605,6 +623,7 @@ package fst_ref_pkg;
         A_TIME_HI:        return 32'h1FFF_FFFF;
         default: ;
       endcase
+      if (a >= 12'h100 && a < 12'h200 && a[4:0] == 5'h10) return 32'h8000_00FF;
       if (a >= 12'h200 && a < 12'h300 && a[3:2] == 2'd3) return 32'h00FF_FFFF;
       if (a >= 12'h400 && a < 12'h800) return a[3] ? 32'h03FF_FFFF : 32'h0001_FFFF;
       return 32'hFFFF_FFFF;
@@ -654,7 +673,10 @@ package fst_ref_pkg;
       end else if (a == A_REPORT_DROPPED) report_dropped = '0;
       else if (a == A_TIME_HI) time_staged = data[28:0];
       else if (a == A_TIME_LO) time_known = 0;
-      else if (a >= 12'h100 && a < 12'h200) begin
+      else if (a >= 12'h100 && a < 12'h200 && a[4:0] == 5'h10) begin
+        inject_flip[a[7:5]] = data[7:0];
+        inject_enable[a[7:5]] = data[31];
+      end else if (a >= 12'h100 && a < 12'h200) begin
         if (a[4:2] <= 3'd2) counters[a[7:5]][int'(a[4:2]) + 1] = '0;
       end else if (a >= 12'h200 && a < 12'h300) begin
         rstval[a[7:4]][a[3:2]] = data & ((a[3:2] == 2'd3) ? ((int'(a[7:4]) < SUS) ? 32'h001F_FFFF : 32'h00FF_FFFF) : 32'hFFFF_FFFF);
@@ -706,7 +728,8 @@ package fst_ref_pkg;
         A_TIME_HI:       value = 32'(time_kept);
         A_TIME_LO:       care = '0;
         default: begin
-          if (a >= 12'h100 && a < 12'h200) value = counters[a[7:5]][int'(a[4:2]) + 1];
+          if (a >= 12'h100 && a < 12'h200 && a[4:0] == 5'h10) value = {inject_enable[a[7:5]], 23'b0, inject_flip[a[7:5]]};
+          else if (a >= 12'h100 && a < 12'h200) value = counters[a[7:5]][int'(a[4:2]) + 1];
           else if (a >= 12'h200 && a < 12'h300) value = rstval[a[7:4]][a[3:2]];
           else if (a >= 12'h400 && a < 12'h800) begin
             int u = int'(a[9:8]);
