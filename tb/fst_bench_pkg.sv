@@ -2611,6 +2611,7 @@ class fst_bench;
         for (int t = 0; t < TABLES; t++) flip_plan[t] = class_flip((round + t) % 4, t, n);
         arm(6'h3F);
         reset_now(x, 6'h3F);
+        settle(6);
         if (n == 0 && round == 0) begin
           erst_wait();
           read_inject(6'h3F);
@@ -2799,6 +2800,7 @@ class fst_bench;
       flip_plan[SUS + 1] = near_poison[2 * s + 1];
       arm(6'b110100);
       reset_now(x, 6'h3F);
+      settle(6);
       if (s == 1 || s == 4) quick_read(SUS + 1, x);
       align();
       push(access_tables(6'h3F, x));
