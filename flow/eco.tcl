@@ -9,6 +9,11 @@ source $::env(ECO_PATCH)
 # edges in which the top's routing abstract shows the partition's own shapes
 set eco_edge_margin 2.0
 
+# Setup is repaired to 25 ps on new and touched paths, as the top's routed
+# repair is, since sign-off's extraction reads up to 17 ps either side of the
+# flow's. Hold keeps the flow's margin.
+set eco_setup_margin 25
+
 read_corner_libraries
 read_db $::env(ECO_START)
 set ::clock_tree_built 1
@@ -184,7 +189,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 global_connect
 eco_legalize
 estimate_parasitics -placement
-eco_repair $route_setup_margin $route_hold_margin
+eco_repair $eco_setup_margin $route_hold_margin
 eco_legalize
 
 eco_unroute [dict keys $touched_nets]
@@ -195,22 +200,29 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 check_antennas
 
 # ----------------------------------------------------------------------------
-# Repair again on extracted wires, and route the nets that it changed
+# Repair again on extracted wires, new and touched nets only, with the routed
+# repair that the top's flow uses: it routes and extracts after each round
 # ----------------------------------------------------------------------------
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 report_stage_timing eco_routed
-global_route -start_incremental
-set changed [eco_repair $route_setup_margin $route_hold_margin]
-if {[llength $changed] > 0} {
-    eco_legalize
-    eco_unroute $changed
-    global_connect
-    global_route -end_incremental
-    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-        -output_drc $work/eco_route_drc.rpt -verbose 1
-} else {
-    global_route -end_incremental
+source $::env(TOP_HOOKS)
+set before {}
+foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+hold_unchanged
+finish_routed_timing $eco_setup_margin $route_hold_margin $platform/rcx_patterns.rules
+release_unchanged
+set count 0
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} continue
+    incr count
+    lappend added_cells [$inst getName]
+    dict set added_lookup [$inst getName] 1
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { touch $net }
+    }
 }
+puts "ECO routed repair cells: $count"
 
 # ----------------------------------------------------------------------------
 # Fill, the final database, netlist and parasitics, and the record

@@ -16,6 +16,9 @@ proc eco_open {} {
     set ::removed_cells {}
     set ::shared_sources {}
     set ::new_flops {}
+    set ::dead_before {}
+    foreach inst [dead_gates] { dict set ::dead_before [$inst getName] 1 }
+    puts "ECO gates that drove nothing before: [dict size $::dead_before]"
 }
 
 proc master_of {name} {
@@ -38,6 +41,12 @@ proc net_named {name} {
     return $net
 }
 
+# A register keeps its name from synthesis, whose brackets the database
+# holds escaped, as the flow's own registers have them
+proc db_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
 proc touch {net} {
     dict set ::touched_nets [$net getName] 1
 }
@@ -54,7 +63,7 @@ proc source_net {reference} {
             set net [net_named $value]
         }
         new_register {
-            set net [net_named "${value}_qn"]
+            set net [net_named [db_name "${value}_qn"]]
         }
         inverted {
             if {[dict exists $::shared_sources inv:$value]} { return [dict get $::shared_sources inv:$value] }
@@ -98,12 +107,12 @@ proc eco_apply_patch {} {
     foreach entry $::eco_registers {
         lassign $entry name master pins
         if {![regexp {^DFFHQN(x[0-9]+)_ASAP7_75t_([A-Z]+)$} $master -> size vt]} { error "$name: unexpected flop $master" }
-        set inst [add_cell SDFH${size}_ASAP7_75t_$vt $name]
+        set inst [add_cell SDFH${size}_ASAP7_75t_$vt [db_name $name]]
         foreach pin $pins {
             lassign $pin pin_name reference
             [$inst findITerm $pin_name] connect [source_net $reference]
         }
-        [$inst findITerm QN] connect [net_named "${name}_qn"]
+        [$inst findITerm QN] connect [net_named [db_name "${name}_qn"]]
         lappend ::new_flops $inst
     }
 
@@ -165,6 +174,7 @@ proc eco_apply_patch {} {
 # Gates left without a load are removed, until none is left
 # ----------------------------------------------------------------------------
 proc is_kept {inst} {
+    if {[$inst isDoNotTouch] || [dict exists $::dead_before [$inst getName]]} { return 1 }
     set master [$inst getMaster]
     if {[$master isBlock]} { return 1 }
     foreach pattern {*DFF* SDF* ICG* TAPCELL* FILLER* DECAP*} {
@@ -173,22 +183,29 @@ proc is_kept {inst} {
     return 0
 }
 
+# Gates that drive nothing in the released layout, such as port buffers
+# that the top's scan outputs left behind, are not the ECO's to remove
+proc dead_gates {} {
+    set dead {}
+    foreach inst [$::block getInsts] {
+        if {[is_kept $inst]} continue
+        set used 0
+        set outputs 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            incr outputs
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            if {[llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1} { set used 1 }
+        }
+        if {$outputs > 0 && !$used} { lappend dead $inst }
+    }
+    return $dead
+}
+
 proc eco_sweep {} {
     while 1 {
-        set dead {}
-        foreach inst [$::block getInsts] {
-            if {[is_kept $inst]} continue
-            set used 0
-            set outputs 0
-            foreach iterm [$inst getITerms] {
-                if {![$iterm isOutputSignal]} continue
-                incr outputs
-                set net [$iterm getNet]
-                if {$net eq "NULL"} continue
-                if {[llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1} { set used 1 }
-            }
-            if {$outputs > 0 && !$used} { lappend dead $inst }
-        }
+        set dead [dead_gates]
         if {[llength $dead] == 0} break
         foreach inst $dead {
             foreach iterm [$inst getITerms] {

@@ -46,22 +46,29 @@ detailed_route -bottom_routing_layer M1 -top_routing_layer $max_routing_layer \
 check_antennas
 
 # ----------------------------------------------------------------------------
-# Repair again on extracted wires, and route the nets that it changed
+# Repair again on extracted wires, new and touched nets only, with the
+# routed repair of the top's own flow, which routes and extracts each round
 # ----------------------------------------------------------------------------
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 report_top_timing eco_routed
-global_route -start_incremental
-set changed [eco_repair $route_setup_margin $route_hold_margin]
-if {[llength $changed] > 0} {
-    eco_legalize
-    eco_unroute $changed
-    global_connect
-    global_route -end_incremental
-    detailed_route -bottom_routing_layer M1 -top_routing_layer $max_routing_layer \
-        -output_drc $reports/eco_route_drc.rpt -verbose 1
-} else {
-    global_route -end_incremental
+source $::env(TOP_HOOKS)
+set before {}
+foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+hold_unchanged
+finish_routed_timing $route_setup_margin $route_hold_margin $platform_dir/rcx_patterns.rules
+release_unchanged
+set count 0
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} continue
+    incr count
+    lappend added_cells [$inst getName]
+    dict set added_lookup [$inst getName] 1
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { touch $net }
+    }
 }
+puts "ECO routed repair cells: $count"
 
 # ----------------------------------------------------------------------------
 # Fill, the final database, netlist and parasitics, and the record
