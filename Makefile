@@ -318,19 +318,24 @@ ci:
 
 # ----------------------------------------------------------------------------
 # Sign-off: every revision and the grade rebuilt to their GDS and hand-off
-# views, one whole sign-off run at a time, then the project's own checks on
-# the routed netlists of each
+# views, the ECOs of error injection on them, every configuration signed off,
+# then the project's own checks on the routed netlists of each product
 # ----------------------------------------------------------------------------
-SIGNOFF_LEVELS ?= fst_su fst_stu fst_top fst_stu_east fst_top_east fst_su_fast fst_stu_fast fst_top_fast
+SIGNOFF_LEVELS ?= fst_su fst_stu fst_top fst_stu_east fst_top_east fst_su_fast fst_stu_fast fst_top_fast \
+                  fst_su_inj fst_stu_inj fst_top_inj fst_stu_east_inj fst_top_east_inj \
+                  fst_su_fast_inj fst_stu_fast_inj fst_top_fast_inj
 SIGNOFF_ARGS   ?=
 # Levels whose figures are written to runs/signoff.csv rather than compared
 SIGNOFF_RECORD ?=
+# Sign-off runs side by side; a top waits for its partitions, whose reports it reads
+SIGNOFF_JOBS   ?= 3
 
 # The 1.0 GHz revisions and the grade share no build step, so they are built
-# side by side, each with NUM_THREADS
-.PHONY: signoff signoff-build signoff-build-base signoff-build-fast
+# side by side, each with NUM_THREADS, and then the ECOs of each product
+.PHONY: signoff signoff-build signoff-build-base signoff-build-fast signoff-levels
 signoff-build:
 	$(MAKE) -j2 signoff-build-base signoff-build-fast
+	$(MAKE) -j1 handoff-base_inj handoff-east_inj handoff-fast_inj
 
 signoff-build-base:
 	$(MAKE) -j1 handoff-base handoff-east east-feeds
@@ -338,20 +343,32 @@ signoff-build-base:
 signoff-build-fast:
 	$(MAKE) -j1 handoff-fast fast-feeds
 
-signoff: signoff-build
+signoff-level-%: FORCE
 	@mkdir -p $(SIGNOFF_DIR)
-	@failed=0; for level in $(SIGNOFF_LEVELS); do \
-	    record=; case " $(SIGNOFF_RECORD) " in *" $$level "*) record=--record ;; esac; \
-	    $(SIGNOFF_TOOL) run signoff/$$level.toml --out $(SIGNOFF_DIR)/$$level $(SIGNOFF_ARGS) $$record \
-	        > $(SIGNOFF_DIR)/$$level.log 2>&1 || failed=1; \
-	    tail -1 $(SIGNOFF_DIR)/$$level.log; \
+	@record=; case " $(SIGNOFF_RECORD) " in *" $* "*) record=--record ;; esac; \
+	$(SIGNOFF_TOOL) run signoff/$*.toml --out $(SIGNOFF_DIR)/$* $(SIGNOFF_ARGS) $$record \
+	    > $(SIGNOFF_DIR)/$*.log 2>&1; status=$$?; tail -1 $(SIGNOFF_DIR)/$*.log; exit $$status
+
+signoff-level-fst_top:           signoff-level-fst_su signoff-level-fst_stu
+signoff-level-fst_top_east:      signoff-level-fst_su signoff-level-fst_stu_east
+signoff-level-fst_top_fast:      signoff-level-fst_su_fast signoff-level-fst_stu_fast
+signoff-level-fst_top_inj:       signoff-level-fst_su_inj signoff-level-fst_stu_inj
+signoff-level-fst_top_east_inj:  signoff-level-fst_su_inj signoff-level-fst_stu_east_inj
+signoff-level-fst_top_fast_inj:  signoff-level-fst_su_fast_inj signoff-level-fst_stu_fast_inj
+
+signoff-levels:
+	$(MAKE) -k -j$(SIGNOFF_JOBS) $(addprefix signoff-level-,$(SIGNOFF_LEVELS))
+
+signoff: signoff-build
+	@failed=0; \
+	$(MAKE) --no-print-directory signoff-levels || failed=1; \
+	for product in all east fast base-inj east-inj fast-inj; do \
+	    $(MAKE) --no-print-directory checks-$$product CHECK_STAGE_FILE=final || failed=1; \
 	done; \
-	$(MAKE) --no-print-directory checks-all CHECK_STAGE_FILE=final || failed=1; \
-	$(MAKE) --no-print-directory checks-east CHECK_STAGE_FILE=final || failed=1; \
-	$(MAKE) --no-print-directory checks-fast CHECK_STAGE_FILE=final || failed=1; \
 	test $$failed = 0
 
 # The east revision, the 1.1 GHz grade and the hand-off views
 include eco/east/east.mk
 include eco/fast/fast.mk
+include eco/inj/inj.mk
 include handoff.mk

@@ -76,7 +76,28 @@ def lanes(threads):
                    ("fast-update-proof-selftest", make + ["fast-update-proof-selftest"])])
     for level in grade_patched_levels():
         result.append([(f"signoff-{level}_fast", signoff_only(f"{level}_fast", "lock,design,bench,coverage,mutants"))])
+
+    # Error injection: the function checks on the new RTL of every level that
+    # it changes, once for the grade where the grade's own patches differ,
+    # then the new RTL's synthesis and early sign-off of every _inj level
+    for config in injection_configs():
+        result.append([(f"signoff-{config}", signoff_only(config, "lock,design,bench,coverage,mutants"))])
+    injection = [("inj-synth", make + ["inj-synth"])]
+    for product, levels in (("base", ["fst_su", "fst_stu", "fst_top"]), ("east", ["fst_stu", "fst_top"]),
+                            ("fast", ["fst_su", "fst_stu", "fst_top"])):
+        synth = "fast" if product == "fast" else "base"
+        for level in levels:
+            config = level + ("_east" if product == "east" else "") + ("_fast" if product == "fast" else "") + "_inj"
+            injection.append((f"early-{config}", ["signoff", "run", f"signoff/{config}.toml",
+                                                  "--early", f"build/inj/{synth}/{level}/synth/netlist.v"]))
+    result.append(injection)
     return result
+
+
+def injection_configs():
+    """The _inj configurations whose RTL the function checks must see: every
+    level of the base, and those of the grade that its own patches change."""
+    return [f"{level}_inj" for level in LEVELS] + [f"{level}_fast_inj" for level in grade_patched_levels()]
 
 
 def run_step(name, command, tally, lock):
@@ -120,9 +141,11 @@ def main():
     start = time.time()
 
     # The macro's run-time view, which every level's flow reads, and the
-    # grade's patched copy are made once ahead of the lanes
+    # patched copies of the grade and of error injection are made once ahead
+    # of the lanes
     for name, command in [("macro-view", ["make", "build/platform/fakeregfile_128x64.lib"]),
-                          ("fast-source", ["make", "fast-source"])]:
+                          ("fast-source", ["make", "fast-source"]),
+                          ("inj-source", ["make", "inj-source"])]:
         if not run_step(name, command, tally, lock):
             print("1 failed")
             return 1

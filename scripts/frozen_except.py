@@ -23,6 +23,7 @@ def main():
 
     removed = []
     flops = []
+    added = 0
     for line in open(args.record):
         words = line.split()
         if not words:
@@ -31,10 +32,13 @@ def main():
             removed.append(words[1])
         elif words[0] == "added" and len(words) > 2 and words[2].startswith(("SDF", "DFF")):
             flops.append(words[1])
-        elif words[0] not in ("added", "net"):
+            added += 1
+        elif words[0] == "added":
+            added += 1
+        elif words[0] != "net":
             sys.exit(f"unread line in {args.record}: {line.strip()}")
-    if not flops:
-        sys.exit(f"{args.record} names no added register")
+    if not added:
+        sys.exit(f"{args.record} names no added cell")
 
     names = sorted(set(removed)) + sorted(set(flops))
     with open(args.output, "w") as out:
