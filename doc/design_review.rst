@@ -215,3 +215,91 @@ its layouts were made. Three cases were found, listed below in the same form.
        write pins. Specification section 10.4.
      - sign-off timing of ``fst_su_fast`` and ``fst_stu_fast`` at the macro
        write pins, run 025
+
+4. Review of error injection
+============================
+
+Error injection (specification section 11, interface section 7.3) was read
+against the plan by one reader before its RTL and layouts were made. Every
+error path of the block (correction and write-back, uncorrectable words and
+poison, poison hits, the counters, the log, the default action and
+``qm_report``) is reached in release 1.1 only by a real memory error, so
+bring-up, production test and field diagnostics cannot exercise them. That is
+the reason for the change. The reader found the outcome classes complete (of
+256 FLIP values, 1 zero, 8 check-bit, 120 data-bit and 127 even patterns), no
+partition pin needed, chains of at most 845 flops in an SU and 515 in the
+STU, and utilization up by 0.1 to 0.2 points. Five findings are listed below.
+
+.. list-table:: Findings of the review of error injection
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - I1
+     - SU 0 with a reset value whose bits 63:61 are set and FLIP 0x7F, the
+       pattern of data bit 119. The decode corrects bit 119, so the word is
+       written back with reserved bit 119 set, two bits from the poison word
+       whose check byte it shares. A later error in bit 117 or 118 then reads
+       as a poison hit, and every update keeps bit 119.
+     - serious
+     - SU tables clear bits [119:117] of every word with odd parity, which is
+       every corrected word, so FLIP 0x7F, 0xFE and 0xFD give a corrected
+       event with the data unchanged. The poison match still uses the word as
+       read. Interface sections 5.2 and 7.3, specification section 11.1.
+     - bench injection runs (reserved-bit patterns on every SU table, then an
+       entry read and an update at distance 5); model test of the reserved
+       bits
+   * - I2
+     - An XOR after the encoder adds a gate level to the write stage. In the
+       grade's SU the check trees take 63 data bits in six XOR levels, and
+       run 026 measured +87.4 ps routed in cycle 6 at 0.909 ns.
+     - serious
+     - FLIP enters each check bit's tree as its 64th leaf, gated by the
+       reset-write kind, so the six XOR levels stay. The ECO takes each tree
+       from the new synthesis. Setup repair at SS on new and touched logic is
+       allowed and listed. Specification section 11.
+     - the write stage's routed slack before and after at every ECO'd level
+       (run records of the ECO)
+   * - I3
+     - New flops add scan hops, register-bus paths and load on a clock leaf,
+       while the released hold margins are +8.4 to +9.1 ps. The macros' write
+       pins need 55 ps of hold after derate, and the grade's write clock has
+       no lead to pay it.
+     - serious
+     - Hold repair at FF and setup repair at SS in both modes, with the
+       flow's margins, on every new or touched path. New flops enter at the
+       ``scan_out`` end of a chain. Specification section 11.2.
+     - shift hold, the scan shift simulation, the four-state reset and flat
+       timing of every ECO'd product; chain lengths in the run records
+   * - I4
+     - The plan signed off the released names and held the layout with a
+       check of the project's own, which duplicates sign-off's ``[frozen]``
+       check and leaves the released levels without their own sign-off. Its
+       released start was a rebuild with nothing stored to compare.
+     - serious
+     - The released configurations stay. Each ECO'd level has its own
+       configuration ``NAME_inj`` with the same limits and a ``[frozen]``
+       table against its released database, the ECO's removed cells and new
+       flops under ``except``. Committed checksums of each released routed
+       DEF and netlist, and the committed ``except`` list, are held by
+       ``[[rebuilt]]``.
+     - SIGNOFF PASS of every ``NAME_inj`` and every released configuration
+       in the release run
+   * - I5
+     - A stored word within one bit of the poison word is a poison hit
+       whatever FLIP is, and a lane reset value equal to the poison data
+       turns nine FLIP values into poison. The top's decode changes, so the
+       top is in the ECO. An ENABLE left set by an interrupted driver would
+       inject into every word of the next entry reset.
+     - minor
+     - The rule is stated generally (interface section 7.3). The top is
+       ECO'd and reads the ECO'd partitions' views, and partition ECO cells
+       stay 2 um inside the core. ENABLE clears itself at the first injected
+       write of its table.
+     - bench injection runs (lane with the poison data and single-bit FLIP
+       values; arm then core reset; range reset); DRC and LVS of each merged
+       top by sign-off

@@ -212,3 +212,49 @@ given in the floorplan document, section 5.1, with the east revision's feed
 points generated on its own narrower grid. Its static drop is budgeted at 2.0% in
 the top and 1.0% in each partition, 3% in all, with every macro taken at
 1.5 mW.
+
+8. Error injection, release 1.2
+===============================
+
+Release 1.2 adds ERR_INJECT to every table of all three products, as an ECO
+of each released layout (interface section 7.3, specification section 11).
+For chip integration the timing views and netlists change and the pins do
+not: every partition pin and die pin stays where release 1.1 has it, so the
+committed pin files hold for both releases, and a chip floorplan made for
+1.1 takes 1.2 unchanged. Each product of 1.2 is a set of views of its own,
+which must not be mixed with its 1.1 set or with another product's.
+
+.. table:: Products of release 1.2 and their views
+
+   ====================  ==============================  ================================
+   Product               Hand-off folder                 Sign-off configurations
+   ====================  ==============================  ================================
+   1.0 GHz, ``base``     ``build/handoff/base_inj``      ``fst_top_inj``, ``fst_su_inj``,
+                                                         ``fst_stu_inj``
+   1.0 GHz, ``east``     ``build/handoff/east_inj``      ``fst_top_east_inj``,
+                                                         ``fst_su_inj``,
+                                                         ``fst_stu_east_inj``
+   1.1 GHz, ``fast``     ``build/handoff/fast_inj``      ``fst_top_fast_inj``,
+                                                         ``fst_su_fast_inj``,
+                                                         ``fst_stu_fast_inj``
+   ====================  ==============================  ================================
+
+``make handoff REVISIONS="base_inj east_inj fast_inj"`` builds them, with the
+files of section 2.1. The ``east_inj`` folder's SU views are the
+``base_inj`` folder's. Software tells a 1.2 product from a 1.1 product by
+reading ERR_INJECT of table 0 at 0x110: it answers in 1.2 and ends with
+``apb_pslverr`` in 1.1.
+
+One injected error takes the sequence below. Each APB access lasts about 80
+core cycles, so an access that software starts after step 3 meets the word
+at a distance of 5 slots or more, which is the distance at which the stored
+error is seen. An access at distance 1 to 4 uses the forwarded clean value
+and erases the error.
+
+1. Write ERR_INJECT of the table with ENABLE and the chosen FLIP.
+2. Write ERST_RANGE with FIRST = LAST = the index, and the table's reset
+   value if needed.
+3. Start the entry reset with the table's mask bit and wait until
+   ERST_CTRL.busy reads 0. ERR_INJECT.ENABLE then reads 0.
+4. Update or read the word. Its outcome, count, log entry, report and
+   default action are those of a memory error of the class that FLIP gives.

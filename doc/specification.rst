@@ -618,7 +618,12 @@ encoder XORs FLIP into the check bits only then. The write data of updates
 and entry reads passes the same trees with a zero leaf. Each check bit's tree
 takes 63 data bits in six XOR levels, so the 64th leaf adds no level. Its
 term is the register's FLIP bit gated by the slot kind, which arrives a gate
-or two after the clock, well ahead of the data leaves' deepest paths.
+or two after the clock, well ahead of the data leaves' deepest paths. The
+ECO takes each check bit's tree whole from the new synthesis, with FLIP as
+its 64th leaf. A single XOR at a leaf pin of the routed tree did the same
+with 17 gates in an SU, but the two trees then group their leaves
+differently, and the equivalence of the ECO'd netlist with the new
+synthesis was left undecided at the check-bit pins (run 033).
 
 The reserved bits of an SU word are cleared from the decode's parity rather
 than its kind. A word with odd parity is either corrected, or a poison hit
@@ -642,8 +647,10 @@ released checksums of its routed DEF and netlist. The stage has two parts.
    gate's enable, a macro or partition input, an output port) has changed
    when either differs. Its cone in the new netlist is copied back to the
    first nets that the routed netlist already has, by value and leaves, or
-   their complements through one inverter. New registers keep their names
-   from synthesis.
+   their complements through one inverter. Where the change is exactly one
+   net of the new netlist and the old cone stays whole, as for the register
+   read data, that net joins the endpoint through one XOR at its pin
+   instead. New registers keep their names from synthesis.
 2. ``flow/eco.tcl`` applies that patch to the released database: it removes
    the filler, adds the gates and registers, moves every changed endpoint to
    its new net, and sweeps the gates left without a load. New cells go to the
