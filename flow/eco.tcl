@@ -30,6 +30,14 @@ set top_layer    [lindex [split $route_signal_layers -] 1]
 eco_open
 report_stage_timing eco_before
 
+# The tops were closed against the released scan_out timing, so a chain that
+# takes new flops at its end must reach its port no later than it did
+set released_arrival {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set path [find_timing_paths -to [get_ports "scan_out\[$chain\]"] -path_delay max]
+    dict set released_arrival $chain [get_property $path arrival]
+}
+
 remove_fillers
 global_route -start_incremental
 
@@ -151,6 +159,7 @@ proc chain_length {chain} {
     return $count
 }
 
+set stitched_chains {}
 foreach inst $new_flops {
     lassign [center $inst] x y
     set best -1
@@ -165,6 +174,7 @@ foreach inst $new_flops {
         }
     }
     lassign [chain_end $best] input net last
+    dict set stitched_chains $best 1
     [$inst findITerm SI] connect $net
     $input disconnect
     $input connect [[$inst findITerm QN] getNet]
@@ -176,6 +186,17 @@ foreach inst $new_flops {
     touch $enable
     puts [format "ECO flop %s at the end of chain %d, after %s" [$inst getName] $best [$last getName]]
 }
+# The port's output delay is set so that the released arrival meets the
+# repair's margin exactly: the required time falls by what the delay adds
+foreach chain [dict keys $stitched_chains] {
+    set port [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$outside -max 0 $port
+    set path [find_timing_paths -to $port -path_delay max]
+    set delay [expr {[get_property $path required] - [dict get $released_arrival $chain] - $eco_setup_margin}]
+    set_output_delay {*}$outside -max $delay $port
+    puts [format "ECO chain %d reaches scan_out by %.1f ps at most, as released" $chain [dict get $released_arrival $chain]]
+}
+
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set length [chain_length $chain]
     puts "ECO chain $chain: $length flops"
