@@ -73,6 +73,7 @@ def main():
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
     view.set_config("text-visible", "false")
+    view.set_config("cell-text-visible", "false")
     view.show_layout(layout, False)
     view.max_hier()
     view.clear_layers()

@@ -372,3 +372,19 @@ endef
 $(eval $(call inj_checks,base,))
 $(eval $(call inj_checks,east,inj-revision-match))
 $(eval $(call inj_checks,fast,inj-fast-pins))
+
+# ----------------------------------------------------------------------------
+# Pictures of the ECO'd partitions with the added cells marked
+# ----------------------------------------------------------------------------
+.PHONY: inj-images
+
+inj_image = python3 scripts/eco_picture.py --gds $(1)/final.gds --def $(1)/final.def --record $(1)/eco_cells.txt \
+	--top $(2) --width 360 -o doc/images/$(3).png
+
+inj-images:
+	@mkdir -p doc/images
+	$(call inj_image,$(INJ_DIR)/base/fst_su,fst_su,fst_su_inj)
+	$(call inj_image,$(INJ_DIR)/base/fst_stu,fst_stu,fst_stu_inj)
+	$(call inj_image,$(INJ_DIR)/east/fst_stu,fst_stu,fst_stu_east_inj)
+	$(call inj_image,$(INJ_DIR)/fast/fst_su,fst_su,fst_su_fast_inj)
+	$(call inj_image,$(INJ_DIR)/fast/fst_stu,fst_stu,fst_stu_fast_inj)
