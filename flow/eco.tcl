@@ -38,6 +38,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     dict set released_arrival $chain [get_property $path arrival]
 }
 
+# New wires stay out of the band space that the top may route in, when the
+# stage is given that space
+set eco_band_free {}
+if {[info exists ::env(ECO_BAND)] && $::env(ECO_BAND) ne ""} { source $::env(ECO_BAND) }
+eco_band_block $eco_band_free
+
 remove_fillers
 global_route -start_incremental
 
@@ -244,6 +250,7 @@ foreach inst [$block getInsts] {
     }
 }
 puts "ECO routed repair cells: $count"
+eco_band_clear
 
 # ----------------------------------------------------------------------------
 # Fill, the final database, netlist and parasitics, and the record

@@ -294,8 +294,16 @@ proc eco_legalize {} {
 # Repair on new and touched nets only: every other cell and net is held
 # ----------------------------------------------------------------------------
 proc hold_unchanged {} {
+    set ::held_places {}
     foreach inst [$::block getInsts] {
-        if {![dict exists $::added_lookup [$inst getName]]} { $inst setDoNotTouch 1 }
+        if {[dict exists $::added_lookup [$inst getName]]} continue
+        $inst setDoNotTouch 1
+        # Placed cells are locked too, so that legalizing a repaired cell
+        # moves no unchanged one
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend ::held_places $inst
+        }
     }
     foreach net [$::block getNets] {
         if {[$net getSigType] in {POWER GROUND}} continue
@@ -305,6 +313,8 @@ proc hold_unchanged {} {
 
 proc release_unchanged {} {
     foreach inst [$::block getInsts] { $inst setDoNotTouch 0 }
+    foreach inst $::held_places { $inst setPlacementStatus PLACED }
+    set ::held_places {}
     foreach net [$::block getNets] { $net setDoNotTouch 0 }
 }
 
@@ -356,4 +366,31 @@ proc eco_record {file} {
     foreach name [lsort $::removed_cells] { puts $record "removed $name" }
     foreach name [lsort [dict keys $::touched_nets]] { puts $record "net $name" }
     close $record
+}
+
+# ----------------------------------------------------------------------------
+# The edge band of a partition: where the top's router saw no shape of the
+# partition, the incremental routes get an obstruction on that layer, so that
+# no new wire lands under a top wire. The obstructions go before the database
+# is saved.
+# ----------------------------------------------------------------------------
+proc eco_band_block {rects} {
+    set ::band_obstructions {}
+    set tech [[$::block getDataBase] getTech]
+    set die [$::block getDieArea]
+    foreach rect $rects {
+        lassign $rect name x1 y1 x2 y2
+        set layer [$tech findLayer $name]
+        if {$layer eq "NULL"} { error "band obstruction on an unknown layer $name" }
+        lappend ::band_obstructions [odb::dbObstruction_create $::block $layer \
+            [expr {[$die xMin] + round($x1 * $::dbu)}] [expr {[$die yMin] + round($y1 * $::dbu)}] \
+            [expr {[$die xMin] + round($x2 * $::dbu)}] [expr {[$die yMin] + round($y2 * $::dbu)}]]
+    }
+    puts "ECO band obstructions: [llength $::band_obstructions]"
+}
+
+proc eco_band_clear {} {
+    foreach obstruction $::band_obstructions { odb::dbObstruction_destroy $obstruction }
+    puts "ECO band obstructions removed: [llength $::band_obstructions]"
+    set ::band_obstructions {}
 }

@@ -94,13 +94,24 @@ inj_partition_env = LEVEL=$(2) WORK_DIR=$(abspath $(1)) PLATFORM_DIR=$(abspath $
 	SDC_FILE=$(abspath $(5)) MACRO_LIB=$(abspath $(MACRO_LIB)) \
 	LIB_FILES="$(LIB_FILES_SLOW)" LIB_FILES_FAST="$(LIB_FILES_FAST)" \
 	ECO_PATCH=$(abspath $(1))/patch.tcl ECO_START=$(abspath $(3))/final.odb \
-	ECO_START_SPEF=$(abspath $(3))/final.spef
+	ECO_START_SPEF=$(abspath $(3))/final.spef ECO_BAND=$(if $(filter 1,$(INJ_BAND)),$(abspath $(1))/band.tcl)
 
-# $(6) build folder of the ECO folder, for the rules of the GDS and the views
+# Obstructions on the free space of each partition's edge band during its
+# incremental routes: off, since both forms tried left routing violations
+# against the pins and wires beside them (run 033)
+INJ_BAND ?= 0
+
+# $(6) build folder of the ECO folder, for the rules of the GDS and the views,
+# $(7) the routing abstract of the released partition that its top was routed
+# against: the free space of its edge band is kept clear of new wires
 define inj_partition_rule
-$(1)/stamps/eco.md5: FORCE $(1)/patch.tcl $(1)/released.md5 $(INJ_TREE_STAMP_$(4))
-	$$(call stamp,$(1)/patch.tcl $(1)/released.md5 $(4)/flow/eco.tcl $(4)/flow/eco_edit.tcl $(4)/flow/open.tcl \
-	    $(4)/flow/$(2).tcl $(5),$(2))
+$(1)/band.tcl: $(7) scripts/band_free.py
+	@mkdir -p $(1)
+	python3 scripts/band_free.py $(7) -o $$@
+
+$(1)/stamps/eco.md5: FORCE $(1)/patch.tcl $(1)/released.md5 $(1)/band.tcl $(INJ_TREE_STAMP_$(4))
+	$$(call stamp,$(1)/patch.tcl $(1)/released.md5 $(1)/band.tcl $(4)/flow/eco.tcl $(4)/flow/eco_edit.tcl \
+	    $(4)/flow/open.tcl $(4)/flow/$(2).tcl $(5),$(2) band=$(INJ_BAND))
 
 $(1)/final.odb: $(1)/stamps/eco.md5
 	cd $(4) && $(call inj_partition_env,$(1),$(2),$(3),$(4),$(5)) \
@@ -158,11 +169,11 @@ $(eval $(call inj_released_rule,$(INJ_DIR)/east/fst_stu,$(EAST_STU_DIR)))
 $(eval $(call inj_released_rule,$(INJ_DIR)/fast/fst_su,$(INJ_FAST_RELEASED)/fst_su))
 $(eval $(call inj_released_rule,$(INJ_DIR)/fast/fst_stu,$(INJ_FAST_RELEASED)/fst_stu))
 
-$(eval $(call inj_partition_rule,$(INJ_DIR)/base/fst_su,fst_su,$(BUILD)/fst_su,.,constraints/fst_su.sdc,$(INJ_DIR)/base))
-$(eval $(call inj_partition_rule,$(INJ_DIR)/base/fst_stu,fst_stu,$(BUILD)/fst_stu,.,constraints/fst_stu.sdc,$(INJ_DIR)/base))
-$(eval $(call inj_partition_rule,$(INJ_DIR)/east/fst_stu,fst_stu,$(EAST_STU_DIR),$(EAST_SOURCE),constraints/fst_stu.sdc,$(INJ_DIR)/east))
-$(eval $(call inj_partition_rule,$(INJ_DIR)/fast/fst_su,fst_su,$(INJ_FAST_RELEASED)/fst_su,$(FAST_SOURCE),constraints/fst_su_fast.sdc,$(INJ_DIR)/fast))
-$(eval $(call inj_partition_rule,$(INJ_DIR)/fast/fst_stu,fst_stu,$(INJ_FAST_RELEASED)/fst_stu,$(FAST_SOURCE),constraints/fst_stu_fast.sdc,$(INJ_DIR)/fast))
+$(eval $(call inj_partition_rule,$(INJ_DIR)/base/fst_su,fst_su,$(BUILD)/fst_su,.,constraints/fst_su.sdc,$(INJ_DIR)/base,$(TOP_ABSTRACT)/fst_su.lef))
+$(eval $(call inj_partition_rule,$(INJ_DIR)/base/fst_stu,fst_stu,$(BUILD)/fst_stu,.,constraints/fst_stu.sdc,$(INJ_DIR)/base,$(TOP_ABSTRACT)/fst_stu.lef))
+$(eval $(call inj_partition_rule,$(INJ_DIR)/east/fst_stu,fst_stu,$(EAST_STU_DIR),$(EAST_SOURCE),constraints/fst_stu.sdc,$(INJ_DIR)/east,$(EAST_TOP_ABSTRACT)/fst_stu.lef))
+$(eval $(call inj_partition_rule,$(INJ_DIR)/fast/fst_su,fst_su,$(INJ_FAST_RELEASED)/fst_su,$(FAST_SOURCE),constraints/fst_su_fast.sdc,$(INJ_DIR)/fast,$(FAST_DIR)/fst_top/abstract/fst_su.lef))
+$(eval $(call inj_partition_rule,$(INJ_DIR)/fast/fst_stu,fst_stu,$(INJ_FAST_RELEASED)/fst_stu,$(FAST_SOURCE),constraints/fst_stu_fast.sdc,$(INJ_DIR)/fast,$(FAST_DIR)/fst_top/abstract/fst_stu.lef))
 
 inj-base-partitions: $(foreach level,fst_su fst_stu,$(INJ_DIR)/base/$(level)/views/$(level).lef)
 inj-east-partitions: $(INJ_DIR)/east/fst_stu/views/fst_stu.lef
@@ -291,7 +302,7 @@ $(foreach product,base east fast,$(eval $(call inj_handoff,$(product))))
 # the sign-off runs of their _inj configurations
 # ----------------------------------------------------------------------------
 .PHONY: checks-base-inj checks-east-inj checks-fast-inj inj-check-ir inj-flat-timing inj-check-floorplan \
-        inj-revision-match inj-fast-pins
+        inj-revision-match inj-fast-pins inj-pins inj-pin-files
 
 INJ_PRODUCTS := base east fast
 
@@ -354,6 +365,20 @@ inj-revision-match:
 	    --base-su-lef $(INJ_DIR)/base/fst_top/abstract/fst_su.lef --east-su-lef $(INJ_DIR)/east/fst_top/abstract/fst_su.lef \
 	    --base-su-gds $(INJ_DIR)/base/fst_top/abstract/fst_su.gds --east-su-gds $(INJ_DIR)/east/fst_top/abstract/fst_su.gds
 
+# Die pins of each product as released: the committed pin file of the ECO'd
+# top, which sign-off's rebuilt check holds to the built one, pin by pin
+# against the released product's
+inj-pins:
+	$(PIN_MATCH) --base handoff/fst_top.$(INJ_PRODUCT).pins.csv --other handoff/fst_top.$(INJ_PRODUCT)_inj.pins.csv
+
+# The ECO'd tops' pin files, generated from their routed layouts
+inj-pin-files:
+	@failed=0; for product in $(INJ_PRODUCTS); do \
+	    layout=$(INJ_DIR)/$$product/fst_top/layout; \
+	    python3 scripts/pin_file.py --def $$layout/final.def --netlist $$layout/final.v \
+	        --output handoff/fst_top.$${product}_inj.pins.csv || failed=1; \
+	done; test $$failed = 0
+
 # The grade's die pins as the base's
 inj-fast-pins:
 	$(PIN_MATCH) --base handoff/fst_top.base.pins.csv --other $(HANDOFF_DIR)/fast_inj/fst_top/fst_top.pins.csv
@@ -364,7 +389,7 @@ checks-$(1)-inj:
 	@failed=0; for target in check-scan check-reset check-reset-gates check-slvt; do \
 	    $$(MAKE) --no-print-directory -f $$(firstword $$(MAKEFILE_LIST)) $$$$target $$(call inj_check_vars,$(1)) || failed=1; \
 	done; \
-	for target in inj-check-ir inj-flat-timing inj-check-floorplan $(2); do \
+	for target in inj-check-ir inj-flat-timing inj-check-floorplan inj-pins $(2); do \
 	    $$(MAKE) --no-print-directory -f $$(firstword $$(MAKEFILE_LIST)) $$$$target INJ_PRODUCT=$(1) || failed=1; \
 	done; \
 	test $$$$failed = 0
