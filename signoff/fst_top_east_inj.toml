@@ -65,7 +65,7 @@ name = "fst_stu"
 lef = "build/inj/east/fst_top/abstract/fst_stu.lef"
 gds = "build/inj/east/fst_top/abstract/fst_stu.gds"
 lib = { slow = "build/inj/east/fst_top/abstract/fst_stu_SS.lib", typical = "build/inj/east/fst_top/abstract/fst_stu_TT.lib", fast = "build/inj/east/fst_top/abstract/fst_stu_FF.lib" }
-report = "build/signoff/fst_stu_east/report.json"
+report = "build/signoff/fst_stu_east_inj/report.json"
 
 # The SRAM inside both partitions, by the run-time copy of its view
 [[macro]]
@@ -127,10 +127,11 @@ from = ["presetn"]
 to = ["u_apb_bridge.u_reset_sync.stage1_q"]
 reason = "the APB reset, asserted asynchronously and released through its synchronizer"
 
-# Die pin file of the hand-off, committed for integration: the ECO keeps
-# every pin of the release
+# Die pin file of the ECO'd top's hand-off, committed for integration. Its
+# header names the ECO'd layout; the project's pin match holds every pin
+# to the released product's committed pin file
 [[rebuilt]]
-committed = "handoff/fst_top.east.pins.csv"
+committed = "handoff/fst_top.east_inj.pins.csv"
 built = "build/handoff/east_inj/fst_top/fst_top.pins.csv"
 
 # The layout that the ECO starts from is the released one: its routed DEF and

@@ -122,10 +122,11 @@ from = ["presetn"]
 to = ["u_apb_bridge.u_reset_sync.stage1_q"]
 reason = "the APB reset, asserted asynchronously and released through its synchronizer"
 
-# Die pin file of the hand-off, committed for integration: the ECO keeps
-# every pin of the release
+# Die pin file of the ECO'd top's hand-off, committed for integration. Its
+# header names the ECO'd layout; the project's pin match holds every pin
+# to the released product's committed pin file
 [[rebuilt]]
-committed = "handoff/fst_top.base.pins.csv"
+committed = "handoff/fst_top.base_inj.pins.csv"
 built = "build/handoff/base_inj/fst_top/fst_top.pins.csv"
 
 # The layout that the ECO starts from is the released one: its routed DEF and
