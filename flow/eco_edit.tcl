@@ -369,10 +369,10 @@ proc eco_record {file} {
 }
 
 # ----------------------------------------------------------------------------
-# The edge band of a partition: where the top's router saw no shape of the
-# partition, the incremental routes get an obstruction on that layer, so that
-# no new wire lands under a top wire. The obstructions go before the database
-# is saved.
+# The edge band of a partition: each wire of the released tops over it
+# (flow/fst_top/band_used.tcl) is an obstruction on its layer through the
+# incremental routes, so that no new wire lands on a top wire. The
+# obstructions go before the database is saved.
 # ----------------------------------------------------------------------------
 proc eco_band_block {rects} {
     set ::band_obstructions {}
@@ -393,4 +393,105 @@ proc eco_band_clear {} {
     foreach obstruction $::band_obstructions { odb::dbObstruction_destroy $obstruction }
     puts "ECO band obstructions removed: [llength $::band_obstructions]"
     set ::band_obstructions {}
+}
+
+# ----------------------------------------------------------------------------
+# A top over ECO'd partitions: the obstruction that each partition's ECO added
+# to its abstract (scripts/abstract_diff.py, in the partition's coordinates)
+# becomes a routing obstruction over each instance, and every top net with a
+# wire on that layer within a spacing of it is marked touched, so that its
+# wire is destroyed and routed again around it. The obstructions stand through
+# every route and the final check, and go before the database is saved.
+# ----------------------------------------------------------------------------
+proc eco_partition_to_top {inst x1 y1 x2 y2} {
+    set box [$inst getBBox]
+    set width  [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    switch -- [$inst getOrient] {
+        R0   { }
+        MX   { lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2 }
+        MY   { lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2 }
+        R180 {
+            lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2
+            lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2
+        }
+        default { error "[$inst getName]: orientation [$inst getOrient] is not handled" }
+    }
+    return [list [expr {[$box xMin] + $x1}] [expr {[$box yMin] + $y1}] \
+                 [expr {[$box xMin] + $x2}] [expr {[$box yMin] + $y2}]]
+}
+
+proc eco_abstract_block {rects spacing_um} {
+    set ::abstract_obstructions {}
+    set tech [[$::block getDataBase] getTech]
+    set spacing [expr {round($spacing_um * $::dbu)}]
+    set areas {}
+    foreach rect $rects {
+        lassign $rect master name x1 y1 x2 y2
+        set layer [$tech findLayer $name]
+        if {$layer eq "NULL"} { error "abstract obstruction on an unknown layer $name" }
+        set found 0
+        foreach inst [$::block getInsts] {
+            if {[[$inst getMaster] getName] ne $master} continue
+            incr found
+            set box [eco_partition_to_top $inst [expr {round($x1 * $::dbu)}] [expr {round($y1 * $::dbu)}] \
+                         [expr {round($x2 * $::dbu)}] [expr {round($y2 * $::dbu)}]]
+            lappend ::abstract_obstructions [odb::dbObstruction_create $::block $layer {*}$box]
+            lappend areas [list $name {*}$box]
+            puts [format "ECO abstract obstruction %s %s (%.3f %.3f) (%.3f %.3f)" [$inst getName] $name \
+                      {*}[lmap value $box { expr {$value / double($::dbu)} }]]
+        }
+        if {$found == 0} { error "no instance of $master for an abstract obstruction" }
+    }
+
+    # Top nets with a wire or via shape on the layer, within the spacing
+    set itr [odb::new_dbWireShapeItr]
+    set shape [odb::new_dbShape]
+    set rerouted {}
+    foreach net [$::block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set boxes {}
+        $itr begin $wire
+        while {[$itr next $shape]} {
+            if {[$shape isVia]} {
+                lassign [$shape getViaXY] x y
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                foreach box [$via getBoxes] {
+                    set layer [$box getTechLayer]
+                    if {$layer eq "NULL"} continue
+                    lappend boxes [list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                                      [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+                }
+            } else {
+                lappend boxes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] \
+                                  [$shape xMax] [$shape yMax]]
+            }
+        }
+        set hit 0
+        foreach area $areas {
+            lassign $area name ax1 ay1 ax2 ay2
+            foreach box $boxes {
+                lassign $box layer bx1 by1 bx2 by2
+                if {$layer ne $name} continue
+                if {$bx1 < $ax2 + $spacing && $bx2 > $ax1 - $spacing &&
+                    $by1 < $ay2 + $spacing && $by2 > $ay1 - $spacing} { set hit 1; break }
+            }
+            if {$hit} break
+        }
+        if {$hit} {
+            lappend rerouted [$net getName]
+            touch $net
+        }
+    }
+    puts "ECO abstract obstructions: [llength $::abstract_obstructions], top nets routed again: [llength $rerouted]"
+    foreach name $rerouted { puts "ECO net routed again around an abstract change: $name" }
+}
+
+proc eco_abstract_clear {} {
+    foreach obstruction $::abstract_obstructions { odb::dbObstruction_destroy $obstruction }
+    puts "ECO abstract obstructions removed: [llength $::abstract_obstructions]"
+    set ::abstract_obstructions {}
 }

@@ -96,18 +96,30 @@ inj_partition_env = LEVEL=$(2) WORK_DIR=$(abspath $(1)) PLATFORM_DIR=$(abspath $
 	ECO_PATCH=$(abspath $(1))/patch.tcl ECO_START=$(abspath $(3))/final.odb \
 	ECO_START_SPEF=$(abspath $(3))/final.spef ECO_BAND=$(if $(filter 1,$(INJ_BAND)),$(abspath $(1))/band.tcl)
 
-# Obstructions on the free space of each partition's edge band during its
-# incremental routes: off, since both forms tried left routing violations
-# against the pins and wires beside them (run 033)
-INJ_BAND ?= 0
+# Obstructions of exactly the released tops' wires over each partition's
+# edge band during its incremental routes, so that no new wire of the
+# partition meets a wire of a top that was routed against its released
+# abstract. Earlier forms on the band's free space left routing violations
+# against the pins and wires beside them (run 033).
+INJ_BAND ?= 1
 
 # $(6) build folder of the ECO folder, for the rules of the GDS and the views,
-# $(7) the routing abstract of the released partition that its top was routed
-# against: the free space of its edge band is kept clear of new wires
+# $(7) the released routed tops that place this partition: their wires over it
+# are kept clear of new wires
 define inj_partition_rule
-$(1)/band.tcl: $(7) scripts/band_free.py
+$(1)/band.tcl: $(7) flow/fst_top/band_used.tcl
 	@mkdir -p $(1)
-	python3 scripts/band_free.py $(7) -o $$@
+	@rm -f $$@.new
+	for top in $(7); do \
+	    BAND_DB=$$$$(realpath $$$$top) BAND_MASTER=$(2) BAND_TOP_LEVEL=6 BAND_OUT=$$@.part \
+	        $(call pnr_command,flow/fst_top/band_used.tcl,$(1)/band.log.part) || \
+	        { tail -20 $(1)/band.log.part; exit 1; }; \
+	    cat $$@.part >> $$@.new; cat $(1)/band.log.part >> $$@.new.log; \
+	done
+	@rm -f $$@.part $(1)/band.log.part
+	@mv $$@.new.log $(1)/band.log
+	@grep "^band_used" $(1)/band.log
+	mv $$@.new $$@
 
 $(1)/stamps/eco.md5: FORCE $(1)/patch.tcl $(1)/released.md5 $(1)/band.tcl $(INJ_TREE_STAMP_$(4))
 	$$(call stamp,$(1)/patch.tcl $(1)/released.md5 $(1)/band.tcl $(4)/flow/eco.tcl $(4)/flow/eco_edit.tcl \
@@ -169,11 +181,11 @@ $(eval $(call inj_released_rule,$(INJ_DIR)/east/fst_stu,$(EAST_STU_DIR)))
 $(eval $(call inj_released_rule,$(INJ_DIR)/fast/fst_su,$(INJ_FAST_RELEASED)/fst_su))
 $(eval $(call inj_released_rule,$(INJ_DIR)/fast/fst_stu,$(INJ_FAST_RELEASED)/fst_stu))
 
-$(eval $(call inj_partition_rule,$(INJ_DIR)/base/fst_su,fst_su,$(BUILD)/fst_su,.,constraints/fst_su.sdc,$(INJ_DIR)/base,$(TOP_ABSTRACT)/fst_su.lef))
-$(eval $(call inj_partition_rule,$(INJ_DIR)/base/fst_stu,fst_stu,$(BUILD)/fst_stu,.,constraints/fst_stu.sdc,$(INJ_DIR)/base,$(TOP_ABSTRACT)/fst_stu.lef))
-$(eval $(call inj_partition_rule,$(INJ_DIR)/east/fst_stu,fst_stu,$(EAST_STU_DIR),$(EAST_SOURCE),constraints/fst_stu.sdc,$(INJ_DIR)/east,$(EAST_TOP_ABSTRACT)/fst_stu.lef))
-$(eval $(call inj_partition_rule,$(INJ_DIR)/fast/fst_su,fst_su,$(INJ_FAST_RELEASED)/fst_su,$(FAST_SOURCE),constraints/fst_su_fast.sdc,$(INJ_DIR)/fast,$(FAST_DIR)/fst_top/abstract/fst_su.lef))
-$(eval $(call inj_partition_rule,$(INJ_DIR)/fast/fst_stu,fst_stu,$(INJ_FAST_RELEASED)/fst_stu,$(FAST_SOURCE),constraints/fst_stu_fast.sdc,$(INJ_DIR)/fast,$(FAST_DIR)/fst_top/abstract/fst_stu.lef))
+$(eval $(call inj_partition_rule,$(INJ_DIR)/base/fst_su,fst_su,$(BUILD)/fst_su,.,constraints/fst_su.sdc,$(INJ_DIR)/base,$(TOP_LAYOUT)/final.odb $(EAST_TOP_LAYOUT)/final.odb))
+$(eval $(call inj_partition_rule,$(INJ_DIR)/base/fst_stu,fst_stu,$(BUILD)/fst_stu,.,constraints/fst_stu.sdc,$(INJ_DIR)/base,$(TOP_LAYOUT)/final.odb))
+$(eval $(call inj_partition_rule,$(INJ_DIR)/east/fst_stu,fst_stu,$(EAST_STU_DIR),$(EAST_SOURCE),constraints/fst_stu.sdc,$(INJ_DIR)/east,$(EAST_TOP_LAYOUT)/final.odb))
+$(eval $(call inj_partition_rule,$(INJ_DIR)/fast/fst_su,fst_su,$(INJ_FAST_RELEASED)/fst_su,$(FAST_SOURCE),constraints/fst_su_fast.sdc,$(INJ_DIR)/fast,$(FAST_TOP_LAYOUT)/final.odb))
+$(eval $(call inj_partition_rule,$(INJ_DIR)/fast/fst_stu,fst_stu,$(INJ_FAST_RELEASED)/fst_stu,$(FAST_SOURCE),constraints/fst_stu_fast.sdc,$(INJ_DIR)/fast,$(FAST_TOP_LAYOUT)/final.odb))
 
 inj-base-partitions: $(foreach level,fst_su fst_stu,$(INJ_DIR)/base/$(level)/views/$(level).lef)
 inj-east-partitions: $(INJ_DIR)/east/fst_stu/views/fst_stu.lef
@@ -189,7 +201,7 @@ inj_top_libs = $(call top_libs,$(2)) $(foreach part,$(TOP_PARTITIONS),$(abspath 
 inj_top_env = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) TOP_BUILD_DIR=$(abspath $(1))/layout \
 	TOP_SDC=$(abspath $(4)) TOP_LIBS="$(call inj_top_libs,$(1),SS)" TOP_LIBS_FAST="$(call inj_top_libs,$(1),FF)" \
 	ECO_PATCH=$(abspath $(1))/patch.tcl ECO_START=$(abspath $(2))/layout/final.odb \
-	ECO_START_SPEF=$(abspath $(2))/layout/final.spef
+	ECO_START_SPEF=$(abspath $(2))/layout/final.spef ECO_ABSTRACT_ADDED=$(abspath $(1))/abstract/added.tcl
 
 define inj_top_rule
 $(eval $(call inj_released_rule,$(1),$(2)/layout))
@@ -220,9 +232,15 @@ $(1)/abstract/fst_stu.lef: $(6)/views/fst_stu.lef
 	    $(call pnr_command,$(3)/flow/fst_top/abstract_lef.tcl,$(1)/abstract/fst_stu_lef.log) || \
 	    { tail -20 $(1)/abstract/fst_stu_lef.log; exit 1; }
 
+# What each partition's ECO added to the obstruction of its abstract, against
+# the released abstract that the top was routed with
+$(1)/abstract/added.tcl: $(1)/abstract/fst_su.lef $(1)/abstract/fst_stu.lef scripts/abstract_diff.py
+	python3 scripts/abstract_diff.py $(foreach part,fst_su fst_stu,$(part)=$(1)/abstract/$(part).lef,$(2)/abstract/$(part).lef) \
+	    -o $$@
+
 $(1)/stamps/eco.md5: FORCE $(1)/patch.tcl $(1)/released.md5 $(1)/abstract/fst_su.lef $(1)/abstract/fst_stu.lef \
-        $(INJ_TREE_STAMP_$(3))
-	$$(call stamp,$(1)/patch.tcl $(1)/released.md5 $(foreach part,fst_su fst_stu,$(1)/abstract/$(part).lef \
+        $(1)/abstract/added.tcl $(INJ_TREE_STAMP_$(3))
+	$$(call stamp,$(1)/patch.tcl $(1)/released.md5 $(1)/abstract/added.tcl $(foreach part,fst_su fst_stu,$(1)/abstract/$(part).lef \
 	    $(1)/abstract/$(part)_SS.lib $(1)/abstract/$(part)_FF.lib) $(3)/flow/fst_top/eco.tcl $(3)/flow/eco_edit.tcl \
 	    $(3)/flow/fst_top/corners.tcl $(3)/flow/fst_top/settings.tcl $(4),fst_top)
 

@@ -2,7 +2,8 @@
 # eco.tcl : functional ECO of the routed top level
 # ----------------------------------------------------------------------------
 # The partitions' timing views are those of their own ECO, and their pins
-# are as released, so the top's wires to them stand.
+# are as released, so the top's wires to them stand. Top wires that meet an
+# obstruction that a partition's ECO added to its abstract are routed again.
 source [file join [file dirname [info script]] corners.tcl]
 source flow/eco_edit.tcl
 source $::env(ECO_PATCH)
@@ -22,6 +23,12 @@ file mkdir $reports
 eco_open
 report_top_timing eco_before
 if {[llength $eco_registers] > 0} { error "the top's patch adds registers, which this stage does not clock or stitch" }
+
+# Where a partition's ECO closed a gap of its abstract's edge band in which
+# the top had routed, the top's wires there are routed again around it
+set eco_abstract_added {}
+if {[info exists ::env(ECO_ABSTRACT_ADDED)]} { source $::env(ECO_ABSTRACT_ADDED) }
+eco_abstract_block $eco_abstract_added 0.1
 
 remove_fillers
 global_route -start_incremental
@@ -77,6 +84,7 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 detailed_route -check_only -output_drc $reports/final_drc.rpt
+eco_abstract_clear
 
 # Extraction drops the router's patches, so the database is written first
 write_db $build_dir/final.odb
