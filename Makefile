@@ -12,7 +12,7 @@ RTL_DIR      ?= rtl
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan power pins scan global place cts route gds views shift-hold checks ci-flow early equiv image validate clean FORCE
+.PHONY: all synth floorplan power pins scan global place cts route gds views shift-hold checks ci-flow early equiv equiv-netlist image validate clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -270,17 +270,30 @@ early: $(EARLY_INPUT)
 # ----------------------------------------------------------------------------
 # Equivalence of the last netlist of the flow with the RTL
 # ----------------------------------------------------------------------------
-EQUIV_STAGE ?= placed
-EQUIV_DIR   := $(LEVEL_DIR)/equiv
+EQUIV_STAGE   ?= placed
+EQUIV_DIR     ?= $(LEVEL_DIR)/equiv
+# equiv-netlist: a netlist that this tree did not build, such as an ECO's,
+# with the synthesis stages that guide the proof
+EQUIV_NETLIST ?= $(LEVEL_DIR)/$(EQUIV_STAGE).v
+EQUIV_STAGES  ?= $(LEVEL_DIR)/synth/stages
 
-equiv: $(LEVEL_DIR)/$(EQUIV_STAGE).odb $(NETLIST)
+define equiv_recipe
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	$(call equiv_reference,$(LEVEL),$(EQUIV_DIR)/in/ref.v,$(RTL_TOP_FILES),scan_out)
-	python3 scripts/remove_port.py $(LEVEL_DIR)/$(EQUIV_STAGE).v $(EQUIV_DIR)/in/netlist.v $(LEVEL) scan_out
-	cp -r $(LEVEL_DIR)/synth/stages $(EQUIV_DIR)/in/stages
+	python3 scripts/remove_port.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v $(LEVEL) scan_out
+	cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages
 	$(call equiv_job,$(EQUIV_DIR)/job.yaml,$(LEVEL),$(LIB_FILES_SLOW) $(MACRO_LIB),$(CLOCKS_$(LEVEL)))
 	$(call equiv_command,$(EQUIV_DIR),job.yaml,equiv.log) || { tail -5 $(abspath $(EQUIV_DIR))/equiv.log; exit 1; }
 	@tail -1 $(EQUIV_DIR)/equiv.log
+endef
+
+equiv: $(LEVEL_DIR)/$(EQUIV_STAGE).odb $(NETLIST)
+	$(equiv_recipe)
+
+equiv-netlist: $(MACRO_LIB)
+	@test -f $(EQUIV_NETLIST) || { echo "equiv-netlist: no netlist $(EQUIV_NETLIST)"; exit 1; }
+	@test -d $(EQUIV_STAGES) || { echo "equiv-netlist: no synthesis stages $(EQUIV_STAGES)"; exit 1; }
+	$(equiv_recipe)
 
 CLOCKS_fst_su  := clk
 CLOCKS_fst_stu := clk

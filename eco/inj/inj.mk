@@ -401,18 +401,47 @@ inj-pin-files:
 inj-fast-pins:
 	$(PIN_MATCH) --base handoff/fst_top.base.pins.csv --other $(HANDOFF_DIR)/fast_inj/fst_top/fst_top.pins.csv
 
+# Equivalence of each ECO'd STU netlist with the new RTL of its product, by
+# the equivalence checker with the synthesis stages of the new RTL. It stands
+# in for sign-off's equiv at the three STUs, whose proof leaves the SECDED
+# decode's next states undecided (signoff/pending). The east STU has the
+# base's RTL and synthesis. The self-test holds the released STU netlist,
+# which lacks injection, to the new RTL, and must end as a difference.
+inj_equiv_synth = $(if $(filter fast,$(1)),fast,base)
+inj_equiv_make  = $(MAKE) --no-print-directory -C $(if $(filter fast,$(1)),$(INJ_FAST_SOURCE),$(INJ_SOURCE)) \
+	BUILD=$(INJ_BUILD)/$(call inj_equiv_synth,$(1)) NUM_THREADS=$(NUM_THREADS) LEVEL=fst_stu \
+	EQUIV_STAGES=$(INJ_BUILD)/$(call inj_equiv_synth,$(1))/fst_stu/synth/stages \
+	EQUIV_NETLIST=$(abspath $(2)) EQUIV_DIR=$(abspath $(3)) equiv-netlist
+
+.PHONY: inj-equiv-stu inj-equiv-selftest
+inj-equiv-stu: $(INJ_COPY) $(INJ_FAST_COPY)
+	@$(call inj_equiv_make,$(INJ_PRODUCT),$(call inj_level,$(INJ_PRODUCT),fst_stu)/final.v,\
+	    $(call inj_level,$(INJ_PRODUCT),fst_stu)/equiv) > $(INJ_DIR)/equiv_stu_$(INJ_PRODUCT).log 2>&1 && \
+	    echo "PASS inj-equiv-stu $(INJ_PRODUCT): $$(grep -o 'Verdict: [A-Z-]* (exit [0-9]*)' \
+	        $(call inj_level,$(INJ_PRODUCT),fst_stu)/equiv/equiv.log)" || \
+	    { echo "FAIL inj-equiv-stu $(INJ_PRODUCT): see $(INJ_DIR)/equiv_stu_$(INJ_PRODUCT).log"; \
+	      tail -3 $(INJ_DIR)/equiv_stu_$(INJ_PRODUCT).log; exit 1; }
+
+inj-equiv-selftest: $(INJ_COPY)
+	@status=0; $(call inj_equiv_make,base,$(BUILD)/fst_stu/final.v,$(INJ_DIR)/base/fst_stu/equiv_selftest) \
+	    > $(INJ_DIR)/equiv_selftest.log 2>&1 || status=$$?; \
+	grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(INJ_DIR)/base/fst_stu/equiv_selftest/equiv.log 2>/dev/null || \
+	    { echo "FAIL the released STU netlist, without injection, was not found different from the new RTL (status $$status)"; \
+	      tail -3 $(INJ_DIR)/equiv_selftest.log; exit 1; }
+	@echo "ok the released STU netlist, without injection, fails inj-equiv-stu against the new RTL"
+
 # $(1) product, $(2) checks of that product alone
 define inj_checks
 checks-$(1)-inj:
 	@failed=0; for target in check-scan check-reset check-reset-gates check-slvt; do \
 	    $$(MAKE) --no-print-directory -f $$(firstword $$(MAKEFILE_LIST)) $$$$target $$(call inj_check_vars,$(1)) || failed=1; \
 	done; \
-	for target in inj-check-ir inj-flat-timing inj-check-floorplan inj-pins $(2); do \
+	for target in inj-check-ir inj-flat-timing inj-check-floorplan inj-pins inj-equiv-stu $(2); do \
 	    $$(MAKE) --no-print-directory -f $$(firstword $$(MAKEFILE_LIST)) $$$$target INJ_PRODUCT=$(1) || failed=1; \
 	done; \
 	test $$$$failed = 0
 endef
-$(eval $(call inj_checks,base,))
+$(eval $(call inj_checks,base,inj-equiv-selftest))
 $(eval $(call inj_checks,east,inj-revision-match))
 $(eval $(call inj_checks,fast,inj-fast-pins))
 
