@@ -164,7 +164,8 @@ Attempts: the default time-outs (242 undecided, about 13 minutes a level);
 ``patience = 4`` with ``--only equiv`` on ``fst_stu_inj`` (59 undecided
 after 36 minutes). Not tried: larger patience, or a synthesis of the new
 RTL that keeps the decode's structure. The item stays in
-``signoff/pending``.
+``signoff/pending``. Run 034 tried patience 16 and puts an equivalence
+check of the project's in its place.
 
 3.2 Tops' M5 markers at the SU's edge band (open)
 -------------------------------------------------
@@ -200,6 +201,10 @@ on). Round B ran without it. A fourth attempt would let the top's ECO read
 the ECO'd abstracts and route again the few top nets that cross the new
 shapes, or route only the one scan-end net with the band obstructed. The
 items stay in ``signoff/pending``.
+
+Run 034 found the cause (the abstract writer merges the new wire with the
+shapes beside the gap) and closed the item by the first of these; the
+free-space obstruction and ``scripts/band_free.py`` were removed there.
 
 4. Project checks
 =================
