@@ -242,3 +242,23 @@ The cut chain failed three ways: its trace stopped at the cut, its
 ``scan_out`` gave a pattern that differed from the one shifted in, and the
 flops behind the cut were on no chain. Without the valid pipeline's reset,
 ``res_valid`` was unknown for 5 cycles after the release.
+
+7. Equivalence of the ECO'd statistics units
+============================================
+
+For the products with error injection, sign-off's ``equiv`` leaves the next
+state of each STU's ``read_data_q`` (the SECDED decode of both lanes)
+undecided and finds nothing different; its ``signoff/pending`` row starts
+with ``tool:`` (run 034). ``make inj-equiv-stu INJ_PRODUCT=PRODUCT`` stands
+in for it: it proves the ECO'd STU's routed netlist, with its scan outputs
+taken off and ``scan_en`` held at 0, equal to that product's new RTL with
+the equivalence checker, guided by the synthesis stages of the new RTL
+(``make equiv-netlist`` in the product's patched copy). Only an exit of 0
+and the verdict EQUIVALENT pass; an undecided proof fails. It runs in
+``checks-base-inj``, ``checks-east-inj`` and ``checks-fast-inj``.
+
+Its self-test, ``make inj-equiv-selftest`` (in ``checks-base-inj``), holds
+the released STU's routed netlist, which has no injection, to the new RTL
+and passes only if the checker ends with NOT-EQUIVALENT (exit 1). In run
+034 it did: 18 registers of the new RTL, as many as the STU's injection
+registers, had no partner in the released netlist.
