@@ -125,8 +125,8 @@ naming the eight ``_inj`` levels, from a clean clone of commit 39183ae with
 release bars, which the two ``tool:`` rows would fail. It rebuilt release
 1.1's three products and ran the ECO stages from 21:48 to 22:14 (25
 minutes), then signed off all sixteen configurations three at a time
-(``-j 5`` each) from 22:14 to (running at this commit), then ran the project's checks of the
-six products until (running at this commit). The eight release 1.1 levels compared their
+(``-j 5`` each) from 22:14 to 02:11, then ran the project's checks of the
+six products until 02:19 (the whole run took 4 hours 31 minutes and ended with status 0, every project check passed). The eight release 1.1 levels compared their
 figures with ``runs/signoff.csv`` and gave release 1.1's figures; the
 ``_inj`` levels wrote theirs there.
 
@@ -148,14 +148,58 @@ Level                   Verdict   Setup     Hold    Added/removed  Rerouted
 ``fst_top_fast``        PASS      +28.8     +8.9    n/a            n/a
 ``fst_su_inj``          PASS      +35.5     +8.0    345 / 240      1,051
 ``fst_stu_inj``         OPEN      +62.2     +9.0    571 / 434      1,662
-``fst_top_inj``         running   ..        ..      ..             ..
+``fst_top_inj``         OPEN      +108.2    +7.8    56 / 45        2,213
 ``fst_stu_east_inj``    OPEN      +46.9     +9.8    550 / 426      1,634
-``fst_top_east_inj``    running   ..        ..      ..             ..
+``fst_top_east_inj``    OPEN      +61.0     +4.6    82 / 41        1,883
 ``fst_su_fast_inj``     PASS      +31.6     +9.2    368 / 272      1,130
 ``fst_stu_fast_inj``    OPEN      +32.1     +9.8    570 / 436      1,666
-``fst_top_fast_inj``    running   ..        ..      ..             ..
+``fst_top_fast_inj``    OPEN      +9.4      +8.9    95 / 64        2,178
 ======================  ========  ========  ======  =============  ==========
 
 Each STU with injection is OPEN on its ``equiv`` row alone (section 2), and
 passed its 28 other checks, ``frozen``, ``rtl`` and ``rebuilt`` included.
-The three ECO'd tops were still being signed off at this commit.
+Each ECO'd top is OPEN on its ``levels`` row alone, which reads its STU's
+open report, and passed its 29 other checks: ``routing`` passes at all three
+(the markers of run 033 are gone), ``frozen`` with 0 cells moved or resized,
+``rebuilt`` with the released checksums and the committed pin files. The
+base and east tops' rerouted nets include the 5 and 3 nets of section 1.2.
+Against run 033 round B, setup moved by +0.7 ps (base top) and +0.2 ps
+(east top), and the east top's hold from +4.9 to +4.6 ps.
+
+4. Project checks
+=================
+
+The same ``make signoff`` ran the project's checks of all six products,
+and every one passed. The three release 1.1 products gave release 1.1's
+figures (flat FF hold +7.7, +2.2 and +8.9 ps). The products with injection:
+
+======================  ==============================  ==============================  ==============================
+Check                   ``base``                        ``east``                        ``fast``
+======================  ==============================  ==============================  ==============================
+Scan shift              25 chains, 17,954 flops,        25 chains, 17,954 flops,        25 chains, 17,954 flops,
+                        longest 845                     longest 845                     longest 845
+SLVT share              18.5%, 5.1% and 11.5%           18.5%, 6.4% and 9.2%            25.7%, 2.5% and 14.4%
+Floorplan               SU 56.2%, STU 51.6%             SU 56.2%, STU 56.1%             SU 56.4%, STU 52.0%
+IR sum per rail         0.84% VDD, 0.90% VSS            1.04% VDD, 1.09% VSS            1.06% VDD, 1.01% VSS
+Flat timing, SS         setup +35.5 ps, hold +17.3 ps   setup +28.4 ps, hold +18.4 ps   setup +9.2 ps, hold +15.0 ps
+Flat timing, FF hold    +7.8 ps                         +1.8 ps                         +8.9 ps
+Die pins                781 equal to the release        781 equal to the release        781 equal to the release
+STU equivalence         EQUIVALENT; self-test found     EQUIVALENT                      EQUIVALENT
+                        the released netlist different
+Revision match          n/a                             SU layouts and pins as the      n/a
+                                                        base's (both ECO'd)
+======================  ==============================  ==============================  ==============================
+
+The east product's flat setup fell from +34.7 ps (run 033) to +28.4 ps with
+the rerouted top nets, and its flat hold at FF, +1.8 ps, stays the thinnest
+margin of the three.
+
+5. Not done
+===========
+
+* Release 1.2: ``--release`` fails on the two ``tool:`` rows, so the run
+  above is without the release bars, and no commit is marked release 1.2.
+* The sixteen levels were signed off three at a time, not one at a time,
+  as the release run is meant to.
+* No other form of the decode's proof was tried in sign-off, such as a
+  synthesis of the new RTL that keeps the released decode's structure.

@@ -82,6 +82,7 @@ Run    Level    Stage reached         WNS ps    TNS ps     Hold   Overflow    DR
 033    fst_top  ECO inj, M5 open      +107.5    0.0        +7.8   n/a         7      n/a
 034    fst_su   ECO inj, PASS         +35.5     0.0        +8.0   n/a         0      n/a
 034    fst_stu  ECO inj, equiv tool   +62.2     0.0        +9.0   n/a         0      n/a
+034    fst_top  ECO inj, levels tool  +108.2    0.0        +7.8   n/a         0      n/a
 =====  =======  ====================  ========  =========  =====  ==========  =====  ================
 
 From run 006 on, clocks are propagated and hold is the worst at FF, and runs

@@ -147,11 +147,11 @@ fst_su_fast_inj,excepted_endpoints,0
 fst_su_fast_inj,exceptions,4
 fst_su_fast_inj,hold_slack_ns,0.009243
 fst_su_fast_inj,period_ns,0.909
-fst_su_fast_inj,power_mw,17.2919
+fst_su_fast_inj,power_mw,17.2908
 fst_su_fast_inj,setup_slack_ns,0.031593
 fst_su_fast_inj,synth_cells,17123
 fst_su_fast_inj,timed_endpoints,15058
-fst_su_fast_inj,wire_length_um,189377
+fst_su_fast_inj,wire_length_um,189372
 fst_su_inj,bench_cycles,13047
 fst_su_inj,bench_latency_cycles,10
 fst_su_inj,bench_packets_per_cycle,1
@@ -162,13 +162,13 @@ fst_su_inj,core_area_um2,7061.74
 fst_su_inj,die_area_um2,9890.84
 fst_su_inj,excepted_endpoints,0
 fst_su_inj,exceptions,4
-fst_su_inj,hold_slack_ns,0.007961
+fst_su_inj,hold_slack_ns,0.007974
 fst_su_inj,period_ns,1
-fst_su_inj,power_mw,15.8068
-fst_su_inj,setup_slack_ns,0.03545
+fst_su_inj,power_mw,15.8042
+fst_su_inj,setup_slack_ns,0.035451
 fst_su_inj,synth_cells,17698
 fst_su_inj,timed_endpoints,15050
-fst_su_inj,wire_length_um,194025
+fst_su_inj,wire_length_um,194015
 fst_top,bench_cycles,13047
 fst_top,bench_latency_cycles,10
 fst_top,bench_packets_per_cycle,1
@@ -210,19 +210,19 @@ fst_top_east_inj,bench_latency_cycles,10
 fst_top_east_inj,bench_packets_per_cycle,1
 fst_top_east_inj,bench_window_from_ns,4749
 fst_top_east_inj,bench_window_to_ns,8758
-fst_top_east_inj,cell_area_um2,2721.15
+fst_top_east_inj,cell_area_um2,2721.21
 fst_top_east_inj,core_area_um2,61751.9
 fst_top_east_inj,die_area_um2,61781.2
 fst_top_east_inj,excepted_endpoints,324
 fst_top_east_inj,exceptions,12
-fst_top_east_inj,hold_slack_ns,0.004937
+fst_top_east_inj,hold_slack_ns,0.0046
 fst_top_east_inj,max_delays_ns,11
 fst_top_east_inj,period_ns,1
-fst_top_east_inj,power_mw,94.345
-fst_top_east_inj,setup_slack_ns,0.060846
+fst_top_east_inj,power_mw,94.3349
+fst_top_east_inj,setup_slack_ns,0.060975
 fst_top_east_inj,synth_cells,7658
 fst_top_east_inj,timed_endpoints,12202
-fst_top_east_inj,wire_length_um,310036
+fst_top_east_inj,wire_length_um,310040
 fst_top_fast,bench_cycles,13895
 fst_top_fast,bench_latency_cycles,10
 fst_top_fast,bench_packets_per_cycle,1
@@ -254,7 +254,7 @@ fst_top_fast_inj,exceptions,12
 fst_top_fast_inj,hold_slack_ns,0.008874
 fst_top_fast_inj,max_delays_ns,10.909
 fst_top_fast_inj,period_ns,0.909
-fst_top_fast_inj,power_mw,103.339
+fst_top_fast_inj,power_mw,103.334
 fst_top_fast_inj,setup_slack_ns,0.009443
 fst_top_fast_inj,synth_cells,7697
 fst_top_fast_inj,timed_endpoints,12202
@@ -264,16 +264,16 @@ fst_top_inj,bench_latency_cycles,10
 fst_top_inj,bench_packets_per_cycle,1
 fst_top_inj,bench_window_from_ns,4749
 fst_top_inj,bench_window_to_ns,8758
-fst_top_inj,cell_area_um2,2616.1
+fst_top_inj,cell_area_um2,2616.24
 fst_top_inj,core_area_um2,62736.4
 fst_top_inj,die_area_um2,62766.1
 fst_top_inj,excepted_endpoints,324
 fst_top_inj,exceptions,12
-fst_top_inj,hold_slack_ns,0.007838
+fst_top_inj,hold_slack_ns,0.007786
 fst_top_inj,max_delays_ns,11
 fst_top_inj,period_ns,1
-fst_top_inj,power_mw,94.2786
-fst_top_inj,setup_slack_ns,0.107501
+fst_top_inj,power_mw,94.2681
+fst_top_inj,setup_slack_ns,0.108206
 fst_top_inj,synth_cells,7658
 fst_top_inj,timed_endpoints,12202
-fst_top_inj,wire_length_um,311279
+fst_top_inj,wire_length_um,311271
