@@ -203,3 +203,25 @@ margin of the three.
   as the release run is meant to.
 * No other form of the decode's proof was tried in sign-off, such as a
   synthesis of the new RTL that keeps the released decode's structure.
+
+6. Sign-off verdicts (excerpt)
+==============================
+
+The last line of each sign-off log of section 3::
+
+    SIGNOFF PASS fst_su: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fst_stu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fst_top: 30 passed; not applicable: lock, frozen, antenna, faults
+    SIGNOFF PASS fst_stu_east: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fst_top_east: 31 passed; not applicable: lock, antenna, faults
+    SIGNOFF PASS fst_su_fast: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fst_stu_fast: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fst_top_fast: 30 passed; not applicable: lock, frozen, antenna, faults
+    SIGNOFF PASS fst_su_inj: 29 passed; not applicable: lock, antenna, levels, faults, record
+    SIGNOFF OPEN fst_stu_inj (not signed off): 28 passed; open: equiv; not applicable: lock, antenna, levels, faults, record
+    SIGNOFF OPEN fst_top_inj (not signed off): 29 passed; open: levels; not applicable: lock, antenna, faults, record
+    SIGNOFF OPEN fst_stu_east_inj (not signed off): 28 passed; open: equiv; not applicable: lock, antenna, levels, faults, record
+    SIGNOFF OPEN fst_top_east_inj (not signed off): 29 passed; open: levels; not applicable: lock, antenna, faults, record
+    SIGNOFF PASS fst_su_fast_inj: 29 passed; not applicable: lock, antenna, levels, faults, record
+    SIGNOFF OPEN fst_stu_fast_inj (not signed off): 28 passed; open: equiv; not applicable: lock, antenna, levels, faults, record
+    SIGNOFF OPEN fst_top_fast_inj (not signed off): 29 passed; open: levels; not applicable: lock, antenna, faults, record
