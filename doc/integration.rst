@@ -245,7 +245,7 @@ files of section 2.1. The ``east_inj`` folder's SU views are the
 reading ERR_INJECT of table 0 at 0x110: it answers in 1.2 and ends with
 ``apb_pslverr`` in 1.1.
 
-One injected error takes the sequence below. Each APB access lasts about 80
+One injected error takes the sequence below. Each APB access lasts about 50
 core cycles, so an access that software starts after step 3 meets the word
 at a distance of 5 slots or more, which is the distance at which the stored
 error is seen. An access at distance 1 to 4 uses the forwarded clean value

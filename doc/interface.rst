@@ -145,11 +145,10 @@ bits [31:0], with bits [63:32] zero.
 -------------------------
 
 Each SU keeps a 61-bit cycle count. All four counts are equal at all times. The
-count is 0 for the first request accepted after a core reset (section 9.2) and
-increases by 1 every cycle. The stamp ``now`` of a request is the count in its
-cycle. Writing TIME_LO loads all four counts at once (section 8.2); the cycle
-in which the new count takes effect lies between the APB setup phase and
-``apb_pready``.
+count is 0 in cycle a' + 4 of a core reset (section 9.2), with or without a
+request, and increases by 1 every cycle. The stamp ``now`` of a request is the
+count in its cycle. Writing TIME_LO loads all four counts at once, in the cycle
+in which every register write takes effect (section 8.2).
 
 4.4 METER
 ---------
@@ -364,25 +363,25 @@ The macros are not cleared by any reset. After power-up software must reset
 every entry of every table before use.
 
 ERST_CTRL.busy reads 1 from the write that starts a sequence until every write
-of it has been done. A start written while busy is ignored. RSTVAL written
-while busy may reach any part of the sequence. With FIRST greater than LAST,
-or a mask with no existing table, a start writes nothing. Mask bits of lanes
-that do not exist are ignored.
+of it has been done. A write of ERST_CTRL while busy reads 1 is ignored whole.
+RSTVAL written while busy may reach any part of the sequence. With FIRST
+greater than LAST, or a mask with no existing table, a start writes nothing and
+busy stays 0. Mask bits of lanes that do not exist are ignored.
 
 7.2 Entry read
 --------------
 
 Software reads one word of one table through ERD_CTRL. The read takes one idle
-cycle. It travels the pipeline like an update, takes part in forwarding,
-counts and logs errors like an update, and writes the word back unchanged (the
-poison word if it was uncorrectable, the corrected word if corrected). The
-120 data bits and the kind are kept in holding registers (ERD_DATA0 to 3,
-ERD_STATUS). ERD_CTRL.done reads 1 once they hold the result. For a poisoned
-word the data is that of the poison word.
+cycle. It travels the pipeline like an update, takes part in forwarding, counts
+and logs errors like an update, and writes the word back unchanged (the poison
+word if it was uncorrectable, the corrected word if corrected). The 120 data
+bits and the kind are kept in holding registers (ERD_DATA0 to 3, ERD_STATUS).
+ERD_CTRL.done reads 0 from the start until they hold the result, and 1 once
+they hold it. For a poisoned word the data is that of the poison word.
 
-A pending entry read takes the next idle cycle ahead of the sequencer. A start
-written while a read is pending is ignored. A read of a table number that does
-not exist completes at once with data and kind zero.
+A pending entry read takes the next idle cycle ahead of the sequencer. A write
+of ERD_CTRL while its busy bit reads 1 is ignored whole. A read of a table
+number that does not exist completes at once with data and kind zero.
 
 7.3 Error injection
 -------------------
@@ -477,7 +476,7 @@ The software sequence for one error in table t at index x is:
 3. Write ERST_CTRL with bit t of the mask and the start bit, and wait until
    ERST_CTRL.busy reads 0. ERR_INJECT.ENABLE then reads 0.
 4. Access the word by an update or an entry read. Every APB access lasts about
-   80 core cycles, so any access that software starts after step 3 is at
+   50 core cycles, so any access that software starts after step 3 is at
    distance 5 or more.
 
 8. Registers
@@ -488,16 +487,20 @@ The software sequence for one error in table t at index x is:
 
 The APB3 slave on ``pclk`` holds only a bridge. Every register lives in the
 core domain and is reached through a handshake across the clock domains. An
-access takes about 8 pclk cycles. ``apb_pready`` stays low until the core
-acknowledges. An access to an address that maps to no register returns zero
-with ``apb_pslverr`` high. An access while the core is in reset ends with
-``apb_pslverr`` high (section 9.3).
+access lasts 5 or 6 pclk cycles at the rated clocks, about 50 core cycles.
+``apb_pready`` stays low until the core acknowledges. An access to an address
+that maps to no register returns zero with ``apb_pslverr`` high. An access that
+the bridge takes while the core is in reset ends with ``apb_pslverr`` high
+(section 9.3).
 
 8.2 Register map
 ----------------
 
 The registers are listed below by byte address. Unless stated otherwise, a
-register reads as written, and a core reset sets it to its reset value.
+register reads as written, and a core reset sets it to its reset value. A
+register write takes effect in one core cycle between the APB setup phase and
+``apb_pready``. Slots, events and clears in that window see the old or the new
+value, so their order is free.
 
 .. table:: Register map
 
@@ -519,9 +522,9 @@ register reads as written, and a core reset sets it to its reset value.
    0x04C            LOG_FIRST                   RW    first event since cleared; any write clears it
    0x050            REPORT_DROPPED              RW    events not reported; any write clears it
    0x060            TIME_LO                     RW    count [31:0]; a write loads the count (section 4.3)
-   0x064            TIME_HI                     RW    a write stages count [60:32] for the next TIME_LO
-                                                      write; a read returns the bits kept by the last
-                                                      TIME_LO read
+   0x064            TIME_HI                     RW    a write stages count [60:32] for every later
+                                                      TIME_LO write; a read returns the bits kept by
+                                                      the last TIME_LO read
    0x100 + 0x20t    ERR_CORRECTED of table t    RW    count of kind 1 events; any write clears it
    0x104 + 0x20t    ERR_UNCORRECTABLE           RW    count of kind 2 events; any write clears it
    0x108 + 0x20t    ERR_POISON_HIT              RW    count of kind 3 events; any write clears it
@@ -571,7 +574,8 @@ No flip-flop has an asynchronous clear.
 Let edge a be a rising edge of ``clk`` that samples ``rst_n`` low. The core is
 cleared from edge a + 4. A request sampled at edge u is accepted if ``rst_n``
 was sampled high at edge u - 4. So the first request accepted after a reset is
-the one sampled 4 edges after the first edge that samples ``rst_n`` high.
+the one sampled at edge a' + 4, a' being the first edge that samples ``rst_n``
+high.
 
 A core reset alone clears the pipelines and every core register and keeps the
 macros' contents. For the first edge a that samples ``rst_n`` low:
@@ -582,7 +586,10 @@ macros' contents. For the first edge a that samples ``rst_n`` low:
 * an entry-reset write or entry read is written likewise, and a sequence or
   entry read in progress is abandoned;
 * a stored error whose write-back was cut stays in the table and is counted
-  again by the next slot that decodes it.
+  again by the next slot that decodes it;
+* an event is reported only if its result is returned, and ``qm_report`` is
+  zero from cycle a + 6 until the core leaves reset. After power-up it is not
+  defined before cycle a + 6 of the first core reset.
 
 ``rst_n`` must be held low for at least three ``pclk`` cycles, so that the
 bridge sees the core's reset.
@@ -596,22 +603,23 @@ While the core is in reset, requests are ignored and ``res_valid`` is low.
 a rising edge of ``pclk`` that samples ``presetn`` low. The bridge is cleared
 from edge p + 2, and from then until it leaves reset ``apb_pready`` is low and
 no transfer is taken. Before the first such clear after power-up the bridge's
-outputs are not defined. A transfer
-whose setup or access phase is present when the bridge leaves reset is served,
-7 ``pclk`` cycles after the reset ends. ``apb_prdata`` is zero except in the
-cycle in which ``apb_pready`` is high.
+outputs are not defined. A transfer whose setup or access phase is present when
+the bridge leaves reset is served. ``apb_prdata`` is zero except in the cycle
+in which ``apb_pready`` is high.
 
 An APB reset alone abandons the transfer in progress. The core performs either
 the whole register write or none of it, and the core's registers keep their
 values.
 
-The bridge learns the core's reset state through a two-stage synchronizer. A
-transfer that starts while the core is in reset, or that the core has not
-acknowledged when the core enters reset, ends with ``apb_pslverr``. Such a
-write has been done once or not at all. A transfer that starts 3 or more
-``pclk`` cycles after the core has left reset (edge a' + 4, a' being the first
-edge that samples ``rst_n`` high) is done. In the 3 cycles between, either
-outcome may occur.
+The bridge learns the core's reset state through a two-stage synchronizer.
+After an APB reset and after a transfer that ended because the core entered
+reset, the bridge takes no transfer for 7 ``pclk`` cycles, and a transfer that
+starts in that time is taken when it ends. A transfer that the bridge takes
+while the core is in reset, or that the core has not acknowledged when the core
+enters reset, ends with ``apb_pslverr``. Such a write has been done once or not
+at all. A transfer that the bridge takes 3 or more ``pclk`` cycles after the
+core has left reset (edge a' + 4, section 9.2) is done. In the 3 cycles
+between, either outcome may occur.
 
 10. Errors
 ==========
@@ -632,8 +640,9 @@ its table's counter of that kind (section 8.2). Reset writes make no event.
 request was at the port in cycle 0 is reported in cycle 11. Among the events
 of one slot, the kind decides first (uncorrectable, then corrected, then
 poison hit), and within a kind the tables take turns: the table after the one
-last reported for that kind comes first. Every event of a slot that is not
-reported adds one to REPORT_DROPPED. The report format is given below.
+last reported for that kind comes first. After a core reset each kind starts
+at table 0. Every event of a slot that is not reported adds one to
+REPORT_DROPPED. The report format is given below.
 
 .. table:: qm_report format
 

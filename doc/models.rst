@@ -327,9 +327,10 @@ must state.
    status.
 5. The METER refill of an update whose k = 1 slot is an entry-reset write of the
    same word takes profile and stamp from the reset value. When the k = 1 slot is
-   any other active slot of the same word, the stamp is now - 1 and the profile
-   is that of the k = 1 slot's input word (the k = 2 candidate if k = 2 matches,
-   else the k = 1 slot's own choice). The read is never used in that case.
+   an update of the same word, the stamp is now - 1 and the profile is that of
+   the k = 1 slot's input word (the k = 2 candidate if k = 2 matches, else the
+   k = 1 slot's own choice). The read is never used in that case. Behind an
+   entry read the refill is as without it.
 6. The poison flag travels with every forwarded word, the k = 1 bypass included.
 7. The write of the slot in the write stage on the edge where a core reset takes
    effect is done in every table or lost in every table.

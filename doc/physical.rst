@@ -263,13 +263,14 @@ extraction).
 7.3 Scan shift hold
 -------------------
 
-The flow's constraints leave ``scan_en`` and ``test_mode`` free, so the
-repair above also pads every chain hop, gated flops included. The shift
-mode's own constraints (``scan_en`` and ``test_mode`` at 1, 10 ns clocks) are
-then timed at FF on the tree and on the routed layout (``make shift-hold``),
-together with the chain hops under the flow's constraints. The clock reaches
-every scan flop in shift mode. The results of runs 014 (SU) and 016 (STU)
-are given below.
+The flow's constraints leave ``scan_en`` and ``test_mode`` free, so the repair
+above also pads every chain hop, gated flops included. The shift mode's own
+constraints (``scan_en`` and ``test_mode`` at 1, 10 ns clocks) are then timed
+at FF on the tree and on the routed layout (``make shift-hold``), together with
+the chain hops under the flow's constraints. Under the shift mode's case
+analysis the timer clocks no flop behind a clock gate whose test enable is held
+at 1, so those chain hops are timed for hold under the flow's constraints. The
+results of runs 014 (SU) and 016 (STU) are given below.
 
 =======================  ================  ================
 Worst hold at FF (ps)    fst_su            fst_stu

@@ -262,7 +262,8 @@ Simulation found that case at clock ratios of 1.35 and 2, and the protocol
 model found it for ratios below 4 (models document, section 4.2). With the
 wait, directed and random simulation passes at ratios from 1 to 10, and any
 length of core reset. The protocol model covers the ratio of 4 and more, which
-holds in both modes.
+holds in the functional mode. No APB transfer or reset may take place in the
+shift mode.
 
 Register accesses to a partition travel over the register bus (``cfg_sel``,
 ``cfg_write``, ``cfg_addr``, ``cfg_wdata``) with a fixed latency. Each
