@@ -22,8 +22,9 @@ UTILIZATION_TARGET = {"fst_su": 56.0, "fst_stu": 52.0}
 # catches an outline made for another target
 UTILIZATION_TOLERANCE = 1.0
 # The clock tree, repair and hold buffers add 1.7 to 2.3 points after legal
-# placement, so a placed layout (--placed) may lie up to 3 points lower
-PLACED_ALLOWANCE = 3.0
+# placement, so a placed layout (--placed) may lie up to 3 points under its
+# target and still no more than one over it
+PLACED_BELOW = 3.0
 MAX_CHANNEL_UM = 12.0
 MAX_CHAIN_LENGTH = 1000
 TOP_CHAINS = {"clk": [20, 21, 22, 23], "pclk": [24]}
@@ -372,7 +373,7 @@ def check_utilization(report, name, layout, masters, target, placed):
             continue
         area += master["width"] * master["height"]
     percent = 100.0 * area / core
-    below = UTILIZATION_TOLERANCE + (PLACED_ALLOWANCE if placed else 0.0)
+    below = PLACED_BELOW if placed else UTILIZATION_TOLERANCE
     band = f"-{below:.0f}/+{UTILIZATION_TOLERANCE:.0f}" if placed else f"+/- {UTILIZATION_TOLERANCE:.0f}"
     report.result(f"utilization:{name}", target - below <= percent <= target + UTILIZATION_TOLERANCE,
                   f"{percent:.1f}% of {core:.0f} um2 (target {target:.0f}% {band})")
