@@ -4,6 +4,12 @@
 package fst_bench_pkg;
   import fst_ref_pkg::*;
 
+  // Table masks and the last lane
+  localparam int         LAST_LANE     = LANES - 1;
+  localparam logic [6:0] ALL_TABLES    = 7'((1 << TABLES) - 1);
+  localparam logic [6:0] LANE_TABLES   = ALL_TABLES & 7'h70;
+  localparam logic [6:0] LAST_LANE_BIT = 7'(1 << (SUS + LAST_LANE));
+
 class fst_bench;
 
   virtual fst_tb_if vif;
@@ -713,12 +719,12 @@ class fst_bench;
 
   // The start is written while every cycle carries a request, so the sequencer takes exactly
   // the idle cycles that follow this task
-  task automatic erst_start(int first, int last, logic [5:0] mask);
+  task automatic erst_start(int first, int last, logic [6:0] mask);
     if (model.erst_first != 9'(first) || model.erst_last != 9'(last))
       reg_write(A_ERST_RANGE, {7'b0, 9'(last), 7'b0, 9'(first)});
     drain();
     hold = 1;
-    reg_write(A_ERST_CTRL, {1'b1, 24'b0, 7'(mask)});
+    reg_write(A_ERST_CTRL, {1'b1, 24'b0, mask});
     hold = 0;
   endtask
 
@@ -739,7 +745,7 @@ class fst_bench;
   endtask
 
   // Whole entry reset of one index in several tables, each to its own value
-  task automatic reset_entry(int index, logic [5:0] mask);
+  task automatic reset_entry(int index, logic [6:0] mask);
     erst_start(index, index, mask);
     erst_wait();
   endtask
@@ -837,7 +843,7 @@ class fst_bench;
   task automatic power_up();
     release_resets();
     for (int t = 0; t < TABLES; t++) write_rstval(t, base_value(t));
-    erst_start(0, ENTRIES - 1, 6'h3F);
+    erst_start(0, ENTRIES - 1, ALL_TABLES);
     settle(ENTRIES + 20);
     erst_wait();
   endtask
@@ -1043,7 +1049,7 @@ class fst_bench;
       for (int u = 0; u < SUS; u++) r = su_op(r, u, OP_ADD, hot + u, 64'(n + 1));
       r = su_op(r, 1, OP_METER, 140, {48'h0, 16'd100});
       r = lane_op(r, 0, hot, 16'(n + 7));
-      r = lane_op(r, 1, hot + 1, 16'(3 * n + 1));
+      r = lane_op(r, LAST_LANE, hot + 1, 16'(3 * n + 1));
       push(r);
     end
     reset_at = 40;
@@ -1074,7 +1080,7 @@ class fst_bench;
       for (int u = 0; u < SUS; u++) r = su_op(r, u, OP_ADD, hot + u, 64'h1000);
       r = su_op(r, 1, OP_METER, 140, {48'h0, 16'd100});
       r = lane_op(r, 0, hot, 16'h1000);
-      r = lane_op(r, 1, hot + 1, 16'h1000);
+      r = lane_op(r, LAST_LANE, hot + 1, 16'h1000);
       push(r);
     end
     settle(20);
@@ -1094,7 +1100,7 @@ class fst_bench;
     // Tables kept their words
     for (int u = 0; u < SUS; u++) entry_read(u, hot + u);
     entry_read(SUS, hot);
-    entry_read(SUS + 1, hot + 1);
+    entry_read(SUS + LAST_LANE, hot + 1);
     entry_read(1, 140);
     entry_read(3, 300);
     entry_read(3, 319);
@@ -1117,7 +1123,7 @@ class fst_bench;
     longint      first, last;
     power_up();
     program_traffic_profiles();
-    reg_write(a_rstval(5, 1), 32'h5A5A_0F0F);
+    reg_write(a_rstval(SUS + LAST_LANE, 1), 32'h5A5A_0F0F);
     init_recent();
     traffic_on = 1;
     fork
@@ -1125,10 +1131,10 @@ class fst_bench;
     join_none
 
     for (int trial = 0; trial < 10; trial++) begin
-      old_value = model.rstval[5][1];
+      old_value = model.rstval[SUS + LAST_LANE][1];
       new_value = ~old_value;
       fork
-        apb_access(1, a_rstval(5, 1), new_value, data, error, aborted, first, last);
+        apb_access(1, a_rstval(SUS + LAST_LANE, 1), new_value, data, error, aborted, first, last);
         begin
           @(vif.pclk_drive);
           repeat (trial) @(vif.pclk_drive);
@@ -1141,14 +1147,14 @@ class fst_bench;
 
       // An access in the first cycle after the reset ends
       vif.presetn = 1'b1;
-      apb_access(0, a_rstval(5, 1), '0, data, error, aborted, first, last, 1);
+      apb_access(0, a_rstval(SUS + LAST_LANE, 1), '0, data, error, aborted, first, last, 1);
       if (real'(last - first) * clk_period > 150.0)
         mismatch($sformatf("access after presetn served after %0.1f ns (interface 9.3)", real'(last - first) * clk_period));
       if (error !== 1'b0) mismatch("read after presetn: pslverr (interface 9.3)");
       if (data !== old_value && data !== new_value)
         mismatch($sformatf("trial %0d: register holds %h, neither %h nor %h (interface 9.3)", trial, data, old_value, new_value));
-      else model.rstval[5][1] = data;
-      reg_read(a_rstval(5, 1));
+      else model.rstval[SUS + LAST_LANE][1] = data;
+      reg_read(a_rstval(SUS + LAST_LANE, 1));
       reg_read(A_ACTION);
       reg_read(a_profile(2, 0, 1));
     end
@@ -1173,7 +1179,8 @@ class fst_bench;
   // --------------------------------------------------------------------------
   // apb_back_to_back: transfers with apb_psel held high from one into the next
   // --------------------------------------------------------------------------
-  logic [11:0] unmapped_near[8] = '{12'h008, 12'h01C, 12'h068, 12'h10C, 12'h1C0, 12'h260, 12'h804, 12'hFFC};
+  logic [11:0] unmapped_near[8] = '{12'h008, 12'h01C, 12'h068, 12'h10C, a_counter(TABLES, 1), a_rstval(TABLES, 0),
+                                    12'h804, 12'hFFC};
 
   // Registers of every kind for the mixed bursts, most of them read as written
   function automatic logic [11:0] burst_address();
@@ -1217,7 +1224,7 @@ class fst_bench;
         0:       address = A_ACTION;
         1:       address = A_ERST_RANGE;
         2:       address = a_rstval(1, 3);
-        3:       address = a_rstval(SUS + 1, 3);
+        3:       address = a_rstval(SUS + LAST_LANE, 3);
         4:       address = a_profile(2, 7, 2);
         5:       address = A_ID;
         6:       address = A_TIME_HI;
@@ -1298,8 +1305,8 @@ class fst_bench;
     for (int cut = 0; cut < 4; cut++) begin
       burst.delete();
       for (int w = 0; w < 3; w++) begin
-        burst_write(a_rstval(SUS + 1, w), random32());
-        burst_read(a_rstval(SUS + 1, w));
+        burst_write(a_rstval(SUS + LAST_LANE, w), random32());
+        burst_read(a_rstval(SUS + LAST_LANE, w));
       end
       fork
         apb_burst(served);
@@ -1316,9 +1323,9 @@ class fst_bench;
       repeat (2) @(vif.pclk_drive);
       vif.presetn = 1'b1;
       burst.delete();
-      for (int w = 0; w < 3; w++) burst_read(a_rstval(SUS + 1, w));
-      burst_write(a_rstval(SUS + 1, 0), random32());
-      burst_read(a_rstval(SUS + 1, 0));
+      for (int w = 0; w < 3; w++) burst_read(a_rstval(SUS + LAST_LANE, w));
+      burst_write(a_rstval(SUS + LAST_LANE, 0), random32());
+      burst_read(a_rstval(SUS + LAST_LANE, 0));
       apb_burst(served, 1);
       if (served != burst.size())
         mismatch($sformatf("burst after a cut burst: %0d of %0d transfers served (interface 9.3)", served, burst.size()));
@@ -1399,13 +1406,13 @@ class fst_bench;
     power_up();
     reg_write(A_ACTION, 32'h0000_06E4);
 
-    // Single and double errors at k = 1 to 5 on SU 0, lane 0 (single) and SU 1, lane 1 (double)
+    // Single and double errors at k = 1 to 5 on SU 0, lane 0 (single) and SU 1, the last lane (double)
     for (int k = 1; k <= 5; k++) begin
       distance_case(0, 400 + k, k, bit_mask(random_below(128)));
       distance_case(SUS, 400 + k, k, bit_mask(random_below(128)));
       distance_case(1, 400 + k, k, bit_mask(3) | bit_mask(70 + k));
       flip = bit_mask(random_below(60));
-      distance_case(SUS + 1, 400 + k, k, flip | (flip << 1));
+      distance_case(SUS + LAST_LANE, 400 + k, k, flip | (flip << 1));
     end
     settle(20);
     for (int t = 0; t < TABLES; t++) read_counters(t);
@@ -1415,16 +1422,16 @@ class fst_bench;
     // A packet right after an entry reset of its poisoned word, at k = 1 to 5
     for (int k = 1; k <= 5; k++) begin
       write_rstval(1, 120'h0_0000_0000_0000_0000_0000_7700_0000 + 120'(k));
-      write_rstval(SUS + 1, 120'h0_0000_0000_0000_0000_0000_0000_1000 + 120'(k << 4));
-      reset_entry(405, 6'b100010);
+      write_rstval(SUS + LAST_LANE, 120'h0_0000_0000_0000_0000_0000_0000_1000 + 120'(k << 4));
+      reset_entry(405, 7'b0000010 | LAST_LANE_BIT);
       distance_case(1, 405, 5, bit_mask(9) | bit_mask(100));
       drain();
-      erst_start(405, 405, 6'b100010);
+      erst_start(405, 405, 7'b0000010 | LAST_LANE_BIT);
       push_idle(1);
       push_nop(k - 1);
       begin
         request_t r = add_request(1, 405, 64'h5);
-        r = lane_op(r, 1, 405, 16'h40);
+        r = lane_op(r, LAST_LANE, 405, 16'h40);
         push(r);
       end
       push_nop(6);
@@ -1448,7 +1455,7 @@ class fst_bench;
     begin
       request_t r = add_request(3, 411, 64'h1);
       r = su_op(r, 2, OP_ADD, 410, 64'h4);
-      r = lane_op(r, 1, 405, 16'h9);
+      r = lane_op(r, LAST_LANE, 405, 16'h9);
       push(r);
       r = su_op(r, 1, OP_ADD, 405, 64'h1);
       push(r);
@@ -1548,13 +1555,13 @@ class fst_bench;
     // that split every node of a binary tree over the 128 bits
     poison_sweep(2, 480);
     poison_sweep(SUS, 481);
-    poison_sweep(SUS + 1, 482);
+    poison_sweep(SUS + LAST_LANE, 482);
 
     // Counter words, random and swept near the poison pattern, with one flip each: always corrected
     write_rstval(3, {3'b0, 53'(random64()), random64()});
     write_rstval(SUS, {56'(random64()), random64()});
-    write_rstval(SUS + 1, {56'(random64()), random64()});
-    reset_entry(490, 6'b110000 | 6'b001000);
+    write_rstval(SUS + LAST_LANE, {56'(random64()), random64()});
+    reset_entry(490, LANE_TABLES | 7'b0001000);
     align();
     for (int n = 0; n < 160; n++) begin
       data_t       now_data = model.written[3][490][119:0];
@@ -1614,13 +1621,13 @@ class fst_bench;
     entry_read(SUS, 470);
 
     // A legal lane word two bits from the poison word reads as poison after one more flip
-    write_rstval(SUS + 1, POISON[119:0]);
-    erst_start(475, 476, 6'b100000);
+    write_rstval(SUS + LAST_LANE, POISON[119:0]);
+    erst_start(475, 476, LAST_LANE_BIT);
     erst_wait();
-    inject_stored(SUS + 1, 475, bit_mask(120));
-    entry_read(SUS + 1, 475);
-    inject_stored(SUS + 1, 476, bit_mask(0));
-    entry_read(SUS + 1, 476);
+    inject_stored(SUS + LAST_LANE, 475, bit_mask(120));
+    entry_read(SUS + LAST_LANE, 475);
+    inject_stored(SUS + LAST_LANE, 476, bit_mask(0));
+    entry_read(SUS + LAST_LANE, 476);
 
     // A double error is rewritten as the poison word
     distance_case(0, 495, 5, bit_mask(64) | bit_mask(127));
@@ -1654,11 +1661,11 @@ class fst_bench;
       case (n)
         90, 95:   r = lane_op(r, 0, 421, 16'h5);
         150, 155: r = su_op(r, 3, OP_ADD, 414, 64'h7);
-        199:      r = lane_op(r, 1, 422, 16'h8);
+        199:      r = lane_op(r, LAST_LANE, 422, 16'h8);
         200:      r = su_op(r, 3, OP_ADD, 415, 64'h7);
         205: begin
           r = su_op(r, 3, OP_ADD, 415, 64'h7);
-          r = lane_op(r, 1, 422, 16'h8);
+          r = lane_op(r, LAST_LANE, 422, 16'h8);
         end
         default: ;
       endcase
@@ -1672,7 +1679,7 @@ class fst_bench;
           flip = bit_mask(50);
         end
         199: begin
-          t = SUS + 1;
+          t = SUS + LAST_LANE;
           flip = bit_mask(30) | bit_mask(100);
         end
         200: begin
@@ -2027,9 +2034,9 @@ class fst_bench;
     reg_read(a_profile(3, 15, 0));
     reg_read(a_profile(3, 15, 3));
     reg_write(a_rstval(2, 3), 32'hFFFF_FFFF);
-    reg_write(a_rstval(5, 3), 32'hFFFF_FFFF);
+    reg_write(a_rstval(SUS + LAST_LANE, 3), 32'hFFFF_FFFF);
     reg_read(a_rstval(2, 3));
-    reg_read(a_rstval(5, 3));
+    reg_read(a_rstval(SUS + LAST_LANE, 3));
 
     // TIME_HI returns the bits kept by the last TIME_LO read, not by a TIME_LO write
     load_time(61'h7_0000_0100);
@@ -2064,13 +2071,13 @@ class fst_bench;
 
     // Tables, then entry reads of counts after N packets
     for (int t = 0; t < TABLES; t++) write_rstval(t, base_value(t));
-    erst_start(0, ENTRIES - 1, 6'h3F);
+    erst_start(0, ENTRIES - 1, ALL_TABLES);
     settle(ENTRIES + 20);
     erst_wait();
     align();
     for (int n = 0; n < 37; n++) begin
       request_t r = lane_op(nop_request(), 0, 33, 16'(64 + 29 * n));
-      r = lane_op(r, 1, 290, 16'(1500 - 13 * n));
+      r = lane_op(r, LAST_LANE, 290, 16'(1500 - 13 * n));
       r = su_op(r, 0, OP_ADD, 33, 64'hFFFF_FFFF_FFFF_FFF0);
       r = su_op(r, 3, OP_CAS, 290, {32'(n), 32'(n + 1)});
       push(r);
@@ -2078,15 +2085,17 @@ class fst_bench;
     end
     settle(12);
     entry_read(SUS, 33);
-    entry_read(SUS + 1, 290);
+    entry_read(SUS + LAST_LANE, 290);
     entry_read(0, 33);
     entry_read(3, 290);
 
-    // Lane words of alternating bits, and their complements, in both lanes
+    // Lane words of alternating bits, and their complements, in every lane
     for (int n = 0; n < 2; n++) begin
-      write_rstval(SUS + n, {60{2'b10}});
-      write_rstval(SUS + 1 - n, {60{2'b01}});
-      reset_entry(34 + n, 6'b110000);
+      for (int step = 0; step < LANES; step++) begin
+        int l = (n + step) % LANES;
+        write_rstval(SUS + l, l == n ? {60{2'b10}} : {60{2'b01}});
+      end
+      reset_entry(34 + n, LANE_TABLES);
       for (int l = 0; l < LANES; l++) entry_read(SUS + l, 34 + n);
     end
 
@@ -2131,7 +2140,7 @@ class fst_bench;
 
     // Packets interleaved with the reset writes of 100 to 131 in every table
     for (int t = 0; t < TABLES; t++) write_rstval(t, base_value(t) ^ {56'h0, 32'h0000_7700, 24'h0, 8'(t)});
-    erst_start(100, 131, 6'h3F);
+    erst_start(100, 131, ALL_TABLES);
     for (int n = 0; n < 64; n++) begin
       int index = 100 + n / 2 - 3 + random_below(7);
       if (random_below(2) == 0) push_idle(1 + random_below(2));
@@ -2165,7 +2174,7 @@ class fst_bench;
     // Nothing is written for FIRST > LAST or an empty mask
     for (int t = 0; t < TABLES; t++) write_rstval(t, '0);
     reg_write(A_ERST_RANGE, {7'b0, 9'd10, 7'b0, 9'd20});
-    reg_write(A_ERST_CTRL, {1'b1, 24'b0, 7'h3F});
+    reg_write(A_ERST_CTRL, {1'b1, 24'b0, ALL_TABLES});
     settle(100);
     reg_read(A_ERST_CTRL);
     reg_write(A_ERST_RANGE, {7'b0, 9'd20, 7'b0, 9'd10});
@@ -2173,14 +2182,14 @@ class fst_bench;
     settle(100);
     reg_read(A_ERST_CTRL);
     entry_read(0, 15);
-    entry_read(SUS + 1, 15);
+    entry_read(SUS + LAST_LANE, 15);
 
     // A pending read goes ahead of a running sequence; a second read start is ignored
     for (int t = 0; t < TABLES; t++) write_rstval(t, base_value(t) ^ 120'h55);
     reg_write(A_ERST_RANGE, {7'b0, 9'd60, 7'b0, 9'd50});
     drain();
     hold = 1;
-    reg_write(A_ERST_CTRL, {1'b1, 24'b0, 7'h3F});
+    reg_write(A_ERST_CTRL, {1'b1, 24'b0, ALL_TABLES});
     reg_write(A_ERD_CTRL, {1'b1, 12'b0, 3'd2, 7'b0, 9'd50});
     reg_write(A_ERD_CTRL, {1'b1, 12'b0, 3'd4, 7'b0, 9'd77});
     reg_read(A_ERD_CTRL);
@@ -2197,7 +2206,7 @@ class fst_bench;
     entry_read(2, 50);
 
     // Traffic while a long sequence runs in the idle cycles
-    erst_start(0, 127, 6'b110001);
+    erst_start(0, 127, LANE_TABLES | 7'b0000001);
     init_recent();
     for (int n = 0; n < 600; n++) begin
       if (random_below(2) == 0) push_idle(1);
@@ -2237,7 +2246,7 @@ class fst_bench;
         0: begin
           int t = random_below(TABLES);
           write_rstval(t, {56'(random64()), random64()});
-          reset_entry(int'(random_below(6)), 6'(1 << t));
+          reset_entry(int'(random_below(6)), 7'(1 << t));
         end
         1: entry_read(random_below(TABLES), random_below(6));
         default: read_log_state();
@@ -2363,12 +2372,12 @@ class fst_bench;
     // T8, T9: an update, with a stored error, cut or kept by a core reset near its write edge
     for (int a = 1; a <= 3; a++) begin
       touch(1, 60 + a);
-      touch(SUS + 1, 60 + a);
+      touch(SUS + LAST_LANE, 60 + a);
       inject_stored(1, 60 + a, bit_mask(33));
-      inject_stored(SUS + 1, 60 + a, bit_mask(70));
+      inject_stored(SUS + LAST_LANE, 60 + a, bit_mask(70));
       sequence_of.delete();
       r = add_request(1, 60 + a, 64'h10);
-      r = lane_op(r, 1, 60 + a, 16'h10);
+      r = lane_op(r, LAST_LANE, 60 + a, 16'h10);
       sequence_of.push_back(r);
       push_with_reset(sequence_of, a, 60);
       settle(20);
@@ -2376,9 +2385,9 @@ class fst_bench;
       push(r);
       settle(20);
       read_counters(1);
-      read_counters(SUS + 1);
+      read_counters(SUS + LAST_LANE);
       entry_read(1, 60 + a);
-      entry_read(SUS + 1, 60 + a);
+      entry_read(SUS + LAST_LANE, 60 + a);
     end
 
     // T10, T14: presetn pulses and the next read, swept against the acknowledge
@@ -2439,6 +2448,80 @@ class fst_bench;
     reg_read(A_ID);
   endtask
 
+  // --------------------------------------------------------------------------
+  // lanes: reset values, counts, injected errors and map of the last lane
+  // --------------------------------------------------------------------------
+  task automatic test_lanes();
+    int    t = SUS + LAST_LANE;
+    data_t value = {24'hC3_5A96, 32'h0F1E_2D3C, 32'h4B5A_6978, 32'h8796_A5B4};
+    release_resets();
+
+    // PARAMS, and the action field of every table
+    reg_read(A_PARAMS);
+    reg_write(A_ACTION, 32'hFFFF_FFFF);
+    reg_read(A_ACTION);
+
+    // Reset-value words of the last lane; the top word keeps bits [23:0]
+    for (int w = 0; w < 4; w++) begin
+      reg_write(a_rstval(t, w), w == 3 ? {8'hFF, value[119:96]} : value[32 * w +: 32]);
+      reg_read(a_rstval(t, w));
+    end
+
+    // Registers of the table past the last lane are unmapped
+    reg_read(a_rstval(TABLES, 0));
+    reg_read(a_counter(TABLES, 1));
+    reg_read(a_inject(TABLES));
+
+    // Entry reset of words 4 to 7 of every lane, the mask naming all three lane bits
+    for (int l = 0; l < LAST_LANE; l++) write_rstval(SUS + l, base_value(SUS + l));
+    erst_start(4, 7, 7'h70);
+    erst_wait();
+    reg_read(A_ERST_CTRL);
+    for (int l = LAST_LANE; l >= 0; l--) entry_read(SUS + l, 4);
+
+    // Bytes and packets: 100 and then 50 bytes on word 5 of the last lane, other lengths elsewhere
+    write_rstval(t, '0);
+    erst_start(5, 7, LAST_LANE_BIT);
+    erst_wait();
+    align();
+    begin
+      request_t r = nop_request();
+      for (int l = 0; l < LANES; l++) r = lane_op(r, l, 5, l == LAST_LANE ? 16'd100 : 16'(300 + 11 * l));
+      push(r);
+      push_nop(2);
+      push(lane_op(nop_request(), LAST_LANE, 5, 16'd50));
+    end
+    settle(12);
+    for (int l = LAST_LANE; l >= 0; l--) entry_read(SUS + l, 5);
+
+    // A corrected error injected at word 6, met by a packet, then an uncorrectable one at word 7,
+    // met by an entry read and then by a packet that takes the table's action
+    reg_write(A_ACTION, 32'(1) << (2 * t));
+    reg_write(a_inject(t), {1'b1, 23'h7F_FFFF, data_pattern(70)});
+    reg_read(a_inject(t));
+    reset_entry(6, LAST_LANE_BIT);
+    reg_read(a_inject(t));
+    push(lane_op(nop_request(), LAST_LANE, 6, 16'd7));
+    settle(14);
+    entry_read(t, 6);
+    reg_write(a_inject(t), {1'b1, 23'b0, 8'h18});
+    reset_entry(7, LAST_LANE_BIT);
+    reg_read(a_inject(t));
+    entry_read(t, 7);
+    push(lane_op(nop_request(), LAST_LANE, 7, 16'd9));
+    settle(14);
+
+    // Counters, log and drop count, then the counters cleared
+    read_counters(t);
+    read_log_state();
+    drain_log();
+    for (int k = 1; k <= 3; k++) reg_write(a_counter(t, k), 32'h0);
+    read_counters(t);
+
+    // An entry read of the table past the last lane completes at once with zeros
+    entry_read(TABLES, 12);
+  endtask
+
   // ==========================================================================
   // Injection groups: ERR_INJECT of each table, run after a test by +inject
   // ==========================================================================
@@ -2473,14 +2556,14 @@ class fst_bench;
     for (int i = 0; i < n; i++) push(live_request());
   endfunction
 
-  function automatic request_t access_tables(logic [5:0] mask, int index);
+  function automatic request_t access_tables(logic [6:0] mask, int index);
     request_t r = live_request();
     for (int t = 0; t < TABLES; t++) if (mask[t]) r = with_add(r, t, index, 64'(1 + random_below(1 << 16)));
     return r;
   endfunction
 
   function automatic request_t access_word(int t, int index);
-    return access_tables(6'(1 << t), index);
+    return access_tables(7'(1 << t), index);
   endfunction
 
   // FLIP that makes the decoder correct data bit i
@@ -2492,7 +2575,7 @@ class fst_bench;
   // FLIP of each outcome class: 0 clean, 1 a check bit, 2 a data bit, 3 an even pattern
   function automatic logic [7:0] class_flip(int kind, int t, int n);
     logic [7:0] even[6] = '{8'h03, 8'h81, 8'hFF, 8'h5A, 8'h18, 8'hC0};
-    int         lane_bit[2][3] = '{'{119, 63, 0}, '{118, 64, 1}};
+    int         lane_bit[3][3] = '{'{119, 63, 0}, '{118, 64, 1}, '{117, 65, 2}};
     case (kind)
       0:       return 8'h00;
       1:       return 8'(1 << ((t + 3 * n) % 8));
@@ -2503,7 +2586,7 @@ class fst_bench;
 
   // ERR_INJECT of the tables in mask from flip_plan, in one burst. Packets fill every cycle, so a
   // running sequence makes no write during the burst.
-  task automatic arm(logic [5:0] mask, bit enable = 1);
+  task automatic arm(logic [6:0] mask, bit enable = 1);
     burst.delete();
     for (int t = 0; t < TABLES; t++) if (mask[t]) burst_write(a_inject(t), {enable, 23'b0, flip_plan[t]});
     drain();
@@ -2512,14 +2595,14 @@ class fst_bench;
     hold = 0;
   endtask
 
-  task automatic read_inject(logic [5:0] mask);
+  task automatic read_inject(logic [6:0] mask);
     burst.delete();
     for (int t = 0; t < TABLES; t++) if (mask[t]) burst_read(a_inject(t));
     run_burst("ERR_INJECT reads");
   endtask
 
   // One reset write of index in the tables of mask, in the next cycle
-  task automatic reset_now(int index, logic [5:0] mask);
+  task automatic reset_now(int index, logic [6:0] mask);
     erst_start(index, index, mask);
     push_idle(1);
   endtask
@@ -2559,13 +2642,13 @@ class fst_bench;
   endtask
 
   // Every word reset before traffic starts, since the test before may have left errors and poison
-  task automatic group_begin(logic [11:0] action);
+  task automatic group_begin(logic [15:0] action);
     for (int n = 0; n < fst_sram_inject::ENTRIES; n++)
       if (fst_sram_inject::entry[n].armed === 1'b1) mismatch("testbench: an entry of the macro model is still armed");
     burst.delete();
     for (int t = 0; t < TABLES; t++) burst_write(a_rstval(t, 0), 32'h3C5A_0000 | 32'(t << 8) | 32'(t));
     run_burst("reset values");
-    erst_start(0, ENTRIES - 1, 6'h3F);
+    erst_start(0, ENTRIES - 1, ALL_TABLES);
     push_idle(ENTRIES);
     erst_wait();
     reg_write(A_ACTION, 32'(action));
@@ -2577,7 +2660,7 @@ class fst_bench;
   task automatic group_end();
     counter_burst();
     log_burst();
-    quick_read(SUS + 1, 510);
+    quick_read(SUS + LAST_LANE, 510);
     live_on = 0;
     settle(20);
   endtask
@@ -2604,22 +2687,22 @@ class fst_bench;
     run_burst("ERR_INJECT map");
     for (int n = 0; n < 3; n++) begin
       int          x = index_of[n];
-      logic [11:0] action = '0;
+      logic [15:0] action = '0;
       for (int t = 0; t < TABLES; t++) action[2 * t +: 2] = 2'((t + n) % 3 + 1);
       reg_write(A_ACTION, 32'(action));
       for (int round = 0; round < 4; round++) begin
         for (int t = 0; t < TABLES; t++) flip_plan[t] = class_flip((round + t) % 4, t, n);
-        arm(6'h3F);
-        reset_now(x, 6'h3F);
+        arm(ALL_TABLES);
+        reset_now(x, ALL_TABLES);
         settle(6);
         if (n == 0 && round == 0) begin
           erst_wait();
-          read_inject(6'h3F);
+          read_inject(ALL_TABLES);
         end
 
-        // Data and even classes met once per table by an entry read, the others in SU 1 and lane 1
+        // Data and even classes met once per table by an entry read, the others in SU 1 and the last lane
         for (int t = 0; t < TABLES; t++)
-          if ((t + (round + t) % 4) % 3 == n && ((round + t) % 4 >= 2 || t == 1 || t == SUS + 1)) quick_read(t, x);
+          if ((t + (round + t) % 4) % 3 == n && ((round + t) % 4 >= 2 || t == 1 || t == SUS + LAST_LANE)) quick_read(t, x);
         align();
         for (int t = 0; t < TABLES; t++) push(access_word(t, x));
 
@@ -2630,7 +2713,7 @@ class fst_bench;
             push(access_word(t, x));
           end
         push_live(5);
-        push(access_tables(6'h3F, x));
+        push(access_tables(ALL_TABLES, x));
         settle(14);
       end
       if (n < 2) log_burst(1);
@@ -2687,14 +2770,14 @@ class fst_bench;
     for (int k = 1; k <= 5; k++) begin
       int x = 20 + k;
       for (int t = 0; t < TABLES; t++) flip_plan[t] = class_flip(1 + (t + k) % 3, t, k % 3);
-      arm(6'h3F);
-      reset_now(x, 6'h3F);
+      arm(ALL_TABLES);
+      reset_now(x, ALL_TABLES);
       push_live(k - 1);
-      push(access_tables(6'h3F, x));
+      push(access_tables(ALL_TABLES, x));
       push_live(6);
-      push(access_tables(6'h3F, x));
+      push(access_tables(ALL_TABLES, x));
       settle(14);
-      read_inject(6'(3 << (k % 5)));
+      read_inject(7'(3 << (k % 5)));
       if (k % 2 == 1) quick_read((k + 2) % TABLES, x);
     end
 
@@ -2702,14 +2785,14 @@ class fst_bench;
     // bit is met first by an entry read and first by an update.
     for (int s = 0; s < 2; s++) begin
       int x = 30 + s;
-      int reserved_bit[2][TABLES] = '{'{117, 118, 119, 119, 117, 119}, '{118, 117, 117, 118, 118, 117}};
+      int reserved_bit[2][7] = '{'{117, 118, 119, 119, 117, 119, 118}, '{118, 117, 117, 118, 118, 117, 119}};
       for (int t = 0; t < TABLES; t++) flip_plan[t] = data_pattern(reserved_bit[s][t]);
-      arm(6'h3F);
-      reset_now(x, 6'h3F);
+      arm(ALL_TABLES);
+      reset_now(x, ALL_TABLES);
       for (int u = 0; u < SUS; u++) if ((u + s) % 2 == 0) quick_read(u, x);
-      quick_read(SUS + s, x);
+      quick_read(SUS + s % LANES, x);
       align();
-      push(access_tables(6'h3F, x));
+      push(access_tables(ALL_TABLES, x));
       settle(14);
       for (int u = 0; u < SUS; u++) if ((u + s) % 2 == 1) quick_read(u, x);
       push(access_tables(6'h0F, x));
@@ -2718,74 +2801,74 @@ class fst_bench;
 
     // A range reset injects its first write only
     for (int t = 0; t < TABLES; t++) flip_plan[t] = class_flip(1 + t % 3, t, 1);
-    arm(6'h3F);
-    erst_start(40, 43, 6'h3F);
+    arm(ALL_TABLES);
+    erst_start(40, 43, ALL_TABLES);
     erst_wait();
-    read_inject(6'h3F);
+    read_inject(ALL_TABLES);
     align();
-    for (int x = 40; x <= 43; x++) push(access_tables(6'h3F, x));
+    for (int x = 40; x <= 43; x++) push(access_tables(ALL_TABLES, x));
     settle(14);
     quick_read(SUS, 41);
 
     // Armed through updates, an entry read, an empty range and a sequence that leaves the table out
     flip_plan[1] = 8'h10;
-    flip_plan[SUS + 1] = data_pattern(5);
-    arm(6'b100010);
+    flip_plan[SUS + LAST_LANE] = data_pattern(5);
+    arm(7'b0000010 | LAST_LANE_BIT);
     burst.delete();
     burst_write(A_ERST_RANGE, {7'b0, 9'd70, 7'b0, 9'd71});
-    burst_write(A_ERST_CTRL, {1'b1, 24'b0, 7'h3F});
+    burst_write(A_ERST_CTRL, {1'b1, 24'b0, ALL_TABLES});
     run_burst("empty range");
     align();
-    push(access_tables(6'b100010, 70));
+    push(access_tables(7'b0000010 | LAST_LANE_BIT, 70));
     push_live(2);
-    push(access_tables(6'b100010, 70));
+    push(access_tables(7'b0000010 | LAST_LANE_BIT, 70));
     settle(10);
     quick_read(1, 71);
     reset_now(72, 6'b011101);
     settle(10);
-    read_inject(6'b100011);
+    read_inject(7'b0000011 | LAST_LANE_BIT);
     align();
-    for (int x = 70; x <= 72; x++) push(access_tables(6'h3F, x));
+    for (int x = 70; x <= 72; x++) push(access_tables(ALL_TABLES, x));
     settle(14);
-    reset_now(73, 6'h3F);
+    reset_now(73, ALL_TABLES);
     settle(10);
-    read_inject(6'b100010);
+    read_inject(7'b0000010 | LAST_LANE_BIT);
     align();
-    push(access_tables(6'h3F, 73));
+    push(access_tables(ALL_TABLES, 73));
     settle(14);
 
     // Written while a sequence runs: writes before it use the old value, the next write the new
     for (int t = 0; t < TABLES; t++) flip_plan[t] = class_flip(1 + t % 3, t, 0);
     arm(6'b010101);
-    erst_start(80, 83, 6'h3F);
+    erst_start(80, 83, ALL_TABLES);
     push_idle(2);
     for (int t = 0; t < TABLES; t++) flip_plan[t] = class_flip(1 + (t + 1) % 3, t, 2);
-    arm(6'b101011);
+    arm(7'b0001011 | LAST_LANE_BIT);
     hold = 1;
-    read_inject(6'h3F);
+    read_inject(ALL_TABLES);
     hold = 0;
     push_idle(2);
     erst_wait();
     read_inject(6'h0F);
     align();
-    for (int x = 80; x <= 83; x++) push(access_tables(6'h3F, x));
+    for (int x = 80; x <= 83; x++) push(access_tables(ALL_TABLES, x));
     settle(14);
 
     // Written over the last write of a sequence, early and late in the access
     for (int trial = 0; trial < 2; trial++) begin
       int t = trial == 0 ? 2 : SUS;
       int x = 90 + 2 * trial;
-      erst_start(x, x + 1, 6'(1 << t));
+      erst_start(x, x + 1, 7'(1 << t));
       push_idle(1);
       arm_over_last_write(t, x + 1, class_flip(1 + trial, t, 1), trial == 0 ? 1.0 : 30.0);
       align();
-      push(access_tables(6'h3F, x + 1));
+      push(access_tables(ALL_TABLES, x + 1));
       settle(14);
-      reset_now(95 + trial, 6'(1 << t));
+      reset_now(95 + trial, 7'(1 << t));
       settle(10);
-      read_inject(6'(1 << t));
+      read_inject(7'(1 << t));
       align();
-      push(access_tables(6'h3F, 95 + trial));
+      push(access_tables(ALL_TABLES, 95 + trial));
       settle(14);
     end
     log_burst(1);
@@ -2797,15 +2880,15 @@ class fst_bench;
       int x = 50 + s;
       flip_plan[2] = su_near[s];
       flip_plan[SUS] = near_poison[2 * s];
-      flip_plan[SUS + 1] = near_poison[2 * s + 1];
-      arm(6'b110100);
-      reset_now(x, 6'h3F);
+      flip_plan[SUS + LAST_LANE] = near_poison[2 * s + 1];
+      arm(7'b0010100 | LAST_LANE_BIT);
+      reset_now(x, ALL_TABLES);
       settle(6);
-      if (s == 1 || s == 4) quick_read(SUS + 1, x);
+      if (s == 1 || s == 4) quick_read(SUS + LAST_LANE, x);
       align();
-      push(access_tables(6'h3F, x));
+      push(access_tables(ALL_TABLES, x));
       push_live(6);
-      push(access_tables(6'h3F, x));
+      push(access_tables(ALL_TABLES, x));
       settle(14);
     end
     group_end();
@@ -2820,8 +2903,8 @@ class fst_bench;
     align();
     push_with_reset(requests, reset_at, low_cycles);
     push_idle(3);
-    push(access_tables(6'h3F, index));
-    push(access_tables(6'h3F, index));
+    push(access_tables(ALL_TABLES, index));
+    push(access_tables(ALL_TABLES, index));
     settle(20);
     repeat (5) @(vif.pclk_drive);
   endtask
@@ -2832,23 +2915,23 @@ class fst_bench;
     logic [31:0] data, old_value, new_value;
     bit          error, aborted;
     longint      first, last;
-    logic [31:0] delays[6] = '{0, 1, 2, 3, 4, 6};
+    logic [31:0] delays[7] = '{0, 1, 2, 3, 4, 6, 5};
     group_begin(12'hB1E);
     one_idle.push_back(idle_request());
 
     // A stored injected word outlives a core reset; the armed register does not
     for (int t = 0; t < TABLES; t++) flip_plan[t] = class_flip(1 + t % 3, t, 2);
-    arm(6'h3F);
-    reset_now(100, 6'h3F);
+    arm(ALL_TABLES);
+    reset_now(100, ALL_TABLES);
     for (int t = 0; t < TABLES; t++) flip_plan[t] = class_flip(3 - t % 3, t, 0);
-    arm(6'h3F);
+    arm(ALL_TABLES);
     settle(4);
     core_reset_around(none, 4, 200, 100);
-    read_inject(6'h3F);
-    reset_now(101, 6'h3F);
+    read_inject(ALL_TABLES);
+    reset_now(101, ALL_TABLES);
     settle(10);
     align();
-    push(access_tables(6'h3F, 101));
+    push(access_tables(ALL_TABLES, 101));
     settle(14);
     log_burst(1);
 
@@ -2864,8 +2947,8 @@ class fst_bench;
       if (error !== 1'b1) mismatch("write of ERR_INJECT during core reset: no pslverr (interface 8.1, 9.3)");
       drain();
       push_idle(3);
-      push(access_tables(6'h3F, 101));
-      push(access_tables(6'h3F, 101));
+      push(access_tables(ALL_TABLES, 101));
+      push(access_tables(ALL_TABLES, 101));
       settle(20);
       repeat (5) @(vif.pclk_drive);
     end
@@ -2874,34 +2957,34 @@ class fst_bench;
     // The injecting write cut by a core reset, then kept by one a cycle later
     for (int a = 1; a <= 2; a++) begin
       for (int t = 0; t < TABLES; t++) flip_plan[t] = class_flip(1 + (t + a) % 3, t, a);
-      arm(6'h3F);
-      erst_start(102 + a, 102 + a, 6'h3F);
+      arm(ALL_TABLES);
+      erst_start(102 + a, 102 + a, ALL_TABLES);
       core_reset_around(one_idle, a, 60, 102 + a);
-      read_inject(6'h3F);
+      read_inject(ALL_TABLES);
     end
     log_burst(1);
 
     // An APB reset alone keeps an armed register; an access in its first cycle after
     for (int t = 0; t < TABLES; t++) flip_plan[t] = class_flip(1 + (t + 2) % 3, t, 1);
-    arm(6'h3F);
+    arm(ALL_TABLES);
     @(vif.pclk_drive);
     vif.presetn = 1'b0;
     repeat (3) @(vif.pclk_drive);
     vif.presetn = 1'b1;
-    apb_access(0, a_inject(SUS + 1), '0, data, error, aborted, first, last, 1);
-    if (error !== 1'b0 || data !== {1'b1, 23'b0, flip_plan[SUS + 1]})
-      mismatch($sformatf("ERR_INJECT of lane 1 after presetn: %h pslverr %b, expected %h (interface 7.3, 9.3)", data, error,
-                         {1'b1, 23'b0, flip_plan[SUS + 1]}));
-    read_inject(6'h3F);
-    reset_now(110, 6'h3F);
+    apb_access(0, a_inject(SUS + LAST_LANE), '0, data, error, aborted, first, last, 1);
+    if (error !== 1'b0 || data !== {1'b1, 23'b0, flip_plan[SUS + LAST_LANE]})
+      mismatch($sformatf("ERR_INJECT of lane %0d after presetn: %h pslverr %b, expected %h (interface 7.3, 9.3)", LAST_LANE,
+                         data, error, {1'b1, 23'b0, flip_plan[SUS + LAST_LANE]}));
+    read_inject(ALL_TABLES);
+    reset_now(110, ALL_TABLES);
     settle(10);
     align();
-    push(access_tables(6'h3F, 110));
+    push(access_tables(ALL_TABLES, 110));
     settle(14);
 
     // A write of ERR_INJECT cut by presetn is done whole or not at all
     for (int t = 0; t < TABLES; t++) flip_plan[t] = 8'h20 >> (t % 3);
-    arm(6'h3F, 0);
+    arm(ALL_TABLES, 0);
     for (int t = 0; t < TABLES; t++) begin
       old_value = {model.inject_enable[t], 23'b0, model.inject_flip[t]};
       new_value = {1'b1, 23'b0, class_flip(3, t, 2)};
@@ -2926,11 +3009,11 @@ class fst_bench;
         model.inject_enable[t] = data[31];
       end
     end
-    read_inject(6'h3F);
-    reset_now(111, 6'h3F);
+    read_inject(ALL_TABLES);
+    reset_now(111, ALL_TABLES);
     settle(10);
     align();
-    push(access_tables(6'h3F, 111));
+    push(access_tables(ALL_TABLES, 111));
     settle(14);
     group_end();
   endtask
@@ -2978,6 +3061,7 @@ class fst_bench;
       "sequencer":        test_sequencer();
       "random":           test_random();
       "models":           test_models();
+      "lanes":            test_lanes();
       default: mismatch({"unknown test ", test_name});
     endcase
     if ($value$plusargs("inject=%s", group)) run_group(group);

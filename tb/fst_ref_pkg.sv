@@ -6,7 +6,11 @@ package fst_ref_pkg;
   // ==========================================================================
   // Sizes, codes and types
   // ==========================================================================
+`ifdef FST_LANES
+  localparam int LANES   = `FST_LANES;
+`else
   localparam int LANES   = 2;
+`endif
   localparam int SUS     = 4;
   localparam int TABLES  = SUS + LANES;
   localparam int ENTRIES = 512;

@@ -6,8 +6,8 @@
 
 The template holds {top} and {files}, as SIM_COMMAND in tools/tools.mk does. The
 files are the sequential cell models of the kit (for the clock gates), the RTL
-and the bench of design.json. Each run passes when its output ends with
-BENCH PASS.
+and the bench of design.json, after an include file that defines FST_LANES when
+--lanes is given. Each run passes when its output ends with BENCH PASS.
 """
 
 import argparse
@@ -40,6 +40,8 @@ def main():
     parser.add_argument("--simulator", required=True, help="command template with {top} and {files}")
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--work", default="build/tb")
+    parser.add_argument("--lanes", type=int, choices=(1, 2, 3),
+                        help="LANES of the design and the model; without it both keep their default of 2")
     parser.add_argument("--kit-models", default=os.path.join(os.environ.get("FLOW_HOME", ""),
                                                              "platforms/asap7/verilog/stdcell"))
     parser.add_argument("run", nargs="*", help="plusargs of one run, such as +test=meter; default every run")
@@ -47,9 +49,18 @@ def main():
 
     design = json.load(open(args.design))
     os.makedirs(args.work, exist_ok=True)
+    files = file_list(design, args.kit_models)
+
+    # The model takes LANES from this macro, and the bench passes it on to the design
+    if args.lanes is not None:
+        lanes_file = os.path.join(args.work, "fst_lanes.svh")
+        with open(lanes_file, "w") as out:
+            out.write(f"`define FST_LANES {args.lanes}\n")
+        files = [lanes_file] + files
+
     listing = os.path.join(args.work, "bench_files.f")
     with open(listing, "w") as out:
-        out.write("\n".join(os.path.abspath(path) for path in file_list(design, args.kit_models)) + "\n")
+        out.write("\n".join(os.path.abspath(path) for path in files) + "\n")
 
     runs = [args.run] if args.run else [entry.split() for entry in design["bench"]["plusargs"]]
     passed = failed = 0
