@@ -385,3 +385,19 @@ include eco/east/east.mk
 include eco/fast/fast.mk
 include eco/inj/inj.mk
 include handoff.mk
+
+# ----------------------------------------------------------------------------
+# The lanes run at LANES = 3 and 1 in the four-state simulator, on the RTL of
+# release 1.2, whose ERR_INJECT the run uses
+# ----------------------------------------------------------------------------
+BENCH_LANES     ?= 3 1
+BENCH_LANES_RUN := +test=lanes +seed=1
+BENCH_LANES_LOG := test-lanes_seed-1.log
+
+.PHONY: bench-lanes
+bench-lanes: $(INJ_COPY)
+	@failed=0; for lanes in $(BENCH_LANES); do \
+	    python3 tb/run_bench.py --simulator '$(SIM_COMMAND)' --design designs/fst_top_inj.json \
+	        --lanes $$lanes --work $(BUILD)/tb/lanes_$$lanes $(BENCH_LANES_RUN) || \
+	        { failed=1; grep -h -m 5 "MISMATCH\|BENCH FAIL" $(BUILD)/tb/lanes_$$lanes/$(BENCH_LANES_LOG); }; \
+	done; test $$failed = 0
