@@ -458,7 +458,7 @@ module fst_top
     .out_index  (su_out_index[3])
   );
 
-  fst_stu u_stu (
+  fst_stu #(.LANES (LANES)) u_stu (
     .clk            (clk),
     .rst_n          (rst_dist_q),
     .scan_en        (scan_en),
