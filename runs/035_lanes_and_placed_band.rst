@@ -1,0 +1,129 @@
+.. ----------------------------------------------------------------------------
+.. 035_lanes_and_placed_band.rst : LANES at the STU, the placed band
+.. ----------------------------------------------------------------------------
+
+==========================================================================
+Run 035: LANES passed to the STU, the placed utilization band, sign-off
+==========================================================================
+
+Three faults were found after run 034. The top built its STU with two lanes
+whatever its ``LANES`` was, the floorplan check let a placed partition lie
+four points under its utilization target where its documents say three, and
+the interface and other documents misstated or left open some behaviour at
+the ports and registers. This run gives the cause and fix of each, shows
+that the RTL fix leaves every shipped netlist as it was, and signs off all
+sixteen configurations again. Times are UTC on 2026-12-23.
+
+1. LANES at the STU (closed)
+============================
+
+1.1 Cause and fix
+-----------------
+
+``rtl/fst_top.sv`` instantiated ``fst_stu`` (``u_stu``) without a parameter,
+so the STU kept its default of two lanes, and the lane buses were cut or
+padded at the instance. At ``LANES`` = 3 table 6 had no registers, counts,
+entry read, error injection or events. ``LANES`` = 1 worked only because
+lane 0 lies at the same bits. Commit 32fc41d passes ``#(.LANES (LANES))``.
+No other instance takes a parameter that must follow the top's:
+``fst_regs`` already gets ``LANES``, and ``fst_su`` has no parameter.
+
+The testbench and its model now build for ``LANES`` = 1 to 3 (commit
+4333834), and the new ``lanes`` run checks the last lane's reset values,
+counts by entry read, an error injected through its ERR_INJECT, its
+counters, the log and ``qm_report``. It uses ERR_INJECT, so it runs on the
+RTL of the products with error injection. ``make bench-lanes`` runs it at
+``LANES`` = 3 and 1 in the four-state simulator, in CI. Before the fix, at
+``LANES`` = 3:
+
+.. code-block:: text
+
+   MISMATCH cycle 438: read of 260: 00000000, expected 8796a5b4 under mask ffffffff (interface 8.2)
+   MISMATCH cycle 2008: entry read of table 6 entry 4: data 000000000000000000000000000000 kind 0,
+            expected c35a960f1e2d3c4b5a69788796a5b4 kind 0 (interface 7.2)
+   MISMATCH cycle 3908: entry read of table 6 entry 5: data 000000000060c3000000000a5005a5 kind 0,
+            expected 000000000000020000000000000096 kind 0 (interface 7.2)
+   MISMATCH cycle 5128: read of 1d0: 00000000, expected 800000ce under mask ffffffff (interface 8.2)
+
+The entry read of entry 5 returned data of another read, not the lane's
+count. After the fix the run passes at ``LANES`` = 3 (8,207 cycles) and 1
+(5,887 cycles). At ``LANES`` = 2 the twelve runs of ``design.json`` and the
+twelve of the products with injection give traces of every request, output
+and APB signal identical to those before the testbench change (1,153,626
+lines). The other runs were also run once at ``LANES`` = 3 and 1 on the RTL
+with injection and passed. They are not in CI.
+
+1.2 The shipped netlists
+------------------------
+
+Synthesis writes the parameter on the black-box instance
+(``fst_stu #(.LANES(32'sh00000002)) u_stu``). That line was the only
+difference between the top's netlists from the RTL before and after the fix,
+and the reference netlist that synthesis writes for the equivalence check
+was byte-identical. A hardened block is a cell built once with its
+defaults, so ``scripts/box_parameters.py`` now checks each value on a
+hardened-block instance against the block's RTL default, fails on any other
+value, and removes it. The top's netlist is then byte-identical to the one
+before. ``make box-parameters-selftest`` feeds it a top that asks for three
+lanes, which must fail (in CI).
+
+``make signoff-build`` after the fix built every level again from
+synthesis, because the partitions' synthesis stamps read every RTL file.
+The routed DEF and netlist of each of release 1.1's eight levels equal the
+checksums that the ECOs of error injection hold them to (``eco/inj/released``):
+
+======================  =========================  ========
+Level                   Routed DEF and netlist     Result
+======================  =========================  ========
+``fst_su``              ``build/fst_su``           equal
+``fst_stu``             ``build/fst_stu``          equal
+``fst_top``             ``build/fst_top/layout``   equal
+``fst_stu_east``        ``build/east/fst_stu``     equal
+``fst_top_east``        ``build/east/fst_top``     equal
+``fst_su_fast``         ``build/fast/fst_su``      equal
+``fst_stu_fast``        ``build/fast/fst_stu``     equal
+``fst_top_fast``        ``build/fast/fst_top``     equal
+======================  =========================  ========
+
+So no netlist differs and no ECO is needed. The ECOs of error injection
+start from these databases and ran as before. Sign-off's ``equiv`` on the
+base top with the fixed RTL (``--only equiv``) passed in 69 s at the start of
+the run of section 4.
+
+2. Placed utilization band (closed)
+===================================
+
+With ``--placed``, ``scripts/check_floorplan.py`` added the placed allowance
+of 3 points to the tolerance of 1 point below the target, so its band was
+four under and one over (run 027 printed ``-4/+1``). The band is now three
+under and one over, as the floorplan document states. A new self-test case,
+a placed SU at 52.5% against 56%, fails on ``utilization``; the previous
+script passed it. The placed partitions of every product, judged with
+``--placed --only utilization``:
+
+======================  ==========================  ==========  ========
+Product                 Partition                   Placed      Target
+======================  ==========================  ==========  ========
+``base``                ``fst_su``                  53.7%       56%
+``base``                ``fst_stu``                 50.3%       52%
+``east``                ``fst_stu``                 54.9%       56%
+``fast``                ``fst_su``                  53.5%       56%
+``fast``                ``fst_stu``                 50.4%       52%
+======================  ==========================  ==========  ========
+
+Each passes. The east product's SU is the base's, and the products with
+error injection keep these placements.
+
+3. Documents (closed)
+=====================
+
+The interface, the models document, the specification, the physical design
+document and the integration notes now state the design's behaviour where
+they misstated it: a write of ERST_CTRL or ERD_CTRL while busy is ignored
+whole, the bridge waits 7 ``pclk`` cycles after an APB reset or a transfer
+that the core's reset ended, an access lasts 5 or 6 ``pclk`` cycles (about
+50 core cycles), METER's refill behind an entry read, the clock ratio in
+shift mode, and shift-mode timing behind clock gates. They also state the
+cycle count after a core reset, a start that writes nothing, ERD_CTRL.done,
+TIME_HI staging, the order of register writes against traffic, report turns
+and ``qm_report`` around a core reset. No design change.
