@@ -12,7 +12,7 @@ RTL_DIR      ?= rtl
 
 include tools/tools.mk
 
-.PHONY: all synth box-parameters-selftest floorplan power pins scan global place cts route gds views shift-hold checks ci-flow early equiv equiv-netlist image validate clean FORCE
+.PHONY: all synth floorplan power pins scan global place cts route gds views shift-hold checks ci-flow early equiv equiv-netlist image validate clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -65,35 +65,16 @@ STAMPS := $(LEVEL_DIR)/stamps
 NETLIST := $(LEVEL_DIR)/synth/netlist.v
 SYNTH_RUN = $(call synth_command,$(LEVEL),$(LEVEL_DIR)/synth,$(RTL_TOP_FILES),$(SDC_FILE),$(BLACKBOXES_$(LEVEL)))
 
-# A hardened block is a cell of the netlist, built with its defaults: the
-# parameter values that synthesis writes on its instances are checked against
-# those defaults and removed
-BOX_PARAMETERS = $(if $(BLACKBOXES_$(LEVEL)),python3 scripts/box_parameters.py $(NETLIST) \
-	$(foreach box,$(BLACKBOXES_$(LEVEL)),--box $(box)=$(RTL_DIR)/$(box).sv))
-
 $(STAMPS)/synth.md5: FORCE $(MACRO_LIB)
-	$(call stamp,tools/synth.tcl $(RTL_ALL) $(SDC_FILE) $(LIB_FILES_SLOW) $(MACRO_LIB) \
-	    $(if $(BOX_PARAMETERS),scripts/box_parameters.py),$(SYNTH_RUN))
+	$(call stamp,tools/synth.tcl $(RTL_ALL) $(SDC_FILE) $(LIB_FILES_SLOW) $(MACRO_LIB),$(SYNTH_RUN))
 
 $(NETLIST): $(STAMPS)/synth.md5
 	@mkdir -p $(LEVEL_DIR)/synth
 	$(SYNTH_RUN) > $(LEVEL_DIR)/synth.log 2>&1 || { tail -20 $(LEVEL_DIR)/synth.log; exit 1; }
-	$(BOX_PARAMETERS)
 	@grep -h "FLOW-040" $(LEVEL_DIR)/synth.log
 	@head -4 $(LEVEL_DIR)/synth/cell_counts.txt
 
 synth: $(NETLIST)
-
-# A top whose STU asks for another lane count must fail
-box-parameters-selftest:
-	@mkdir -p $(BUILD)/selftest
-	@cp tests/cases/box_parameters_lanes3.v $(BUILD)/selftest/box_parameters.v
-	@if python3 scripts/box_parameters.py $(BUILD)/selftest/box_parameters.v --box fst_stu=$(RTL_DIR)/fst_stu.sv \
-	        > $(BUILD)/selftest/box_parameters.log 2>&1; then \
-	    echo "FAIL box_parameters_lanes3.v passed"; exit 1; fi
-	@grep -q "^FAIL u_stu: LANES = 3" $(BUILD)/selftest/box_parameters.log || \
-	    { echo "FAIL box_parameters_lanes3.v did not fail on LANES"; cat $(BUILD)/selftest/box_parameters.log; exit 1; }
-	@echo "ok box_parameters_lanes3.v fails on u_stu LANES = 3"
 
 # ----------------------------------------------------------------------------
 # Layout stages of a partition, each a script in a fresh session

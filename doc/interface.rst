@@ -13,10 +13,11 @@ Aitne-FST keeps the per-flow state of one match-action stage of a switch. Every
 cycle it takes one request word, which updates one word in each of four
 stateful tables (SU 0 to 3) and one counter word in each statistics lane, and
 10 cycles later it returns one result word. Each stored word is a 128-bit
-SECDED codeword. The parameter ``LANES`` (1 to 3, default 2) sets the number of
-lanes. Tables are numbered 0 to 3 for the SUs and 4 to 3 + ``LANES`` for the
-lanes. Registers are reached over APB3. Errors are counted, logged and reported
-on the east port ``qm_report``.
+SECDED codeword. The number of lanes ``LANES`` (1 to 3, default 2) is a
+constant of the package ``fst_pkg``, set at compile time by the macro
+``FST_LANES``, and holds for every level at once. Tables are numbered 0 to 3
+for the SUs and 4 to 3 + ``LANES`` for the lanes. Registers are reached over
+APB3. Errors are counted, logged and reported on the east port ``qm_report``.
 
 2. Ports
 ========

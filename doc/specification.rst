@@ -29,11 +29,11 @@ The block runs at 1.0 GHz on ASAP7. It is built in three levels.
    STU        fst_stu     u_stu            21,000 at 2 lanes      8 a lane
    =========  ==========  ===============  =====================  =========
 
-SU and STU are hardened partitions. The top's parameter ``LANES`` (1 to 3,
-default 2) sets the number of lanes and is passed to the STU. Tables are
-numbered 0 to 3 for the SUs and 4 to 3 + ``LANES`` for the lanes. The STU is
-hardened with two lanes, so the top's synthesis stops at any other ``LANES``
-until the STU is built for it.
+SU and STU are hardened partitions, and no level takes a parameter. The
+number of lanes ``LANES`` (1 to 3, default 2) is a constant of ``fst_pkg``,
+set at compile time by the macro ``FST_LANES``, so that the top and the STU
+are always built with the same value. Tables are numbered 0 to 3 for the SUs
+and 4 to 3 + ``LANES`` for the lanes.
 
 2. Partitions
 =============

@@ -3,6 +3,14 @@
 // ----------------------------------------------------------------------------
 package fst_pkg;
 
+  // Lane count of the STU (1 to 3). The partitions are hardened with it and
+  // take no parameter, so it is set at compile time for every level at once.
+`ifdef FST_LANES
+  localparam int LANES      = `FST_LANES;
+`else
+  localparam int LANES      = 2;
+`endif
+
   // Widths
   localparam int INDEX_W    = 9;
   localparam int BANK_W     = 2;

@@ -3,9 +3,7 @@
 // ----------------------------------------------------------------------------
 module fst_stu
   import fst_pkg::*;
-#(
-  parameter int LANES = 2
-) (
+(
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic                        scan_en,

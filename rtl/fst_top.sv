@@ -3,9 +3,7 @@
 // ----------------------------------------------------------------------------
 module fst_top
   import fst_pkg::*;
-#(
-  parameter int LANES = 2
-) (
+(
   // West: requests
   input  logic                   req_valid,
   input  logic [7:0]             req_su_op,
@@ -458,7 +456,7 @@ module fst_top
     .out_index  (su_out_index[3])
   );
 
-  fst_stu #(.LANES (LANES)) u_stu (
+  fst_stu u_stu (
     .clk            (clk),
     .rst_n          (rst_dist_q),
     .scan_en        (scan_en),

@@ -44,10 +44,8 @@ def lanes(threads):
     for level in LEVELS:
         result.append([(f"signoff-{level}", signoff_only(level, "lock,design,bench,coverage,mutants"))])
 
-    # The lanes run at LANES = 3 and 1 in the four-state simulator, and the
-    # self-test of the hardened blocks' parameter check
-    result.append([("bench-lanes", make + ["bench-lanes"]),
-                   ("box-parameters-selftest", make + ["box-parameters-selftest"])])
+    # The lanes run at LANES = 3 and 1 in the four-state simulator
+    result.append([("bench-lanes", make + ["bench-lanes"])])
 
     # Flow of the stateful unit through legal placement, then equivalence,
     # the floorplan check and early sign-off on its placement

@@ -12,12 +12,7 @@ module fst_tb;
   fst_bench    bench;
   logic [24:0] scan_out;
 
-  // Without FST_LANES the design keeps its default LANES, as sign-off requires, and so does the model
-`ifdef FST_LANES
-  fst_top #(.LANES (LANES)) dut (
-`else
   fst_top dut (
-`endif
     .req_valid       (tb_if.req_valid),
     .req_su_op       (tb_if.req_su_op),
     .req_su_index    (tb_if.req_su_index),

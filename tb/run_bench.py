@@ -41,7 +41,7 @@ def main():
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--work", default="build/tb")
     parser.add_argument("--lanes", type=int, choices=(1, 2, 3),
-                        help="LANES of the design and the model; without it both keep their default of 2")
+                        help="LANES of the design and the model; without it both take 2")
     parser.add_argument("--kit-models", default=os.path.join(os.environ.get("FLOW_HOME", ""),
                                                              "platforms/asap7/verilog/stdcell"))
     parser.add_argument("run", nargs="*", help="plusargs of one run, such as +test=meter; default every run")
@@ -51,7 +51,7 @@ def main():
     os.makedirs(args.work, exist_ok=True)
     files = file_list(design, args.kit_models)
 
-    # The model takes LANES from this macro, and the bench passes it on to the design
+    # The design and the model take LANES from this macro
     if args.lanes is not None:
         lanes_file = os.path.join(args.work, "fst_lanes.svh")
         with open(lanes_file, "w") as out:
