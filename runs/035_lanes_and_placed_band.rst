@@ -17,24 +17,55 @@ sixteen configurations again. Times are UTC on 2026-12-23.
 1. LANES at the STU (closed)
 ============================
 
-1.1 Cause and fix
------------------
+1.1 Cause
+---------
 
 ``rtl/fst_top.sv`` instantiated ``fst_stu`` (``u_stu``) without a parameter,
-so the STU kept its default of two lanes, and the lane buses were cut or
-padded at the instance. At ``LANES`` = 3 table 6 had no registers, counts,
-entry read, error injection or events. ``LANES`` = 1 worked only because
-lane 0 lies at the same bits. Commit 32fc41d passes ``#(.LANES (LANES))``.
-No other instance takes a parameter that must follow the top's:
-``fst_regs`` already gets ``LANES``, and ``fst_su`` has no parameter.
+so the STU kept its default of two lanes whatever the top's ``LANES`` was,
+and the lane buses were cut or padded at the instance. At ``LANES`` = 3
+table 6 had no registers, counts, entry read, error injection or events.
+``LANES`` = 1 worked only because lane 0 lies at the same bits.
 
-The testbench and its model now build for ``LANES`` = 1 to 3 (commit
-4333834), and the new ``lanes`` run checks the last lane's reset values,
-counts by entry read, an error injected through its ERR_INJECT, its
-counters, the log and ``qm_report``. It uses ERR_INJECT, so it runs on the
-RTL of the products with error injection. ``make bench-lanes`` runs it at
-``LANES`` = 3 and 1 in the four-state simulator, in CI. Before the fix, at
-``LANES`` = 3:
+1.2 Attempts
+------------
+
+1. **``LANES`` passed to ``u_stu``** (commit 32fc41d). The STU then follows
+   the top in simulation. Synthesis writes the value on the black-box
+   instance (``fst_stu #(.LANES(32'sh00000002)) u_stu``), which a script
+   removed after checking it against the STU's default, so that the top's
+   netlist stayed byte-identical. The rebuild after that change gave routed
+   DEFs and netlists equal to the released checksums at all eight levels of
+   release 1.1. Sign-off, started on it at 14:31, failed every STU level:
+
+   .. code-block:: text
+
+      FAIL  design       13 of 14 items passed, 108 s
+              fail bench/parameters: 1 overrides of the design's parameters: rtl/fst_top.sv:461 fst_stu #
+      ERROR gatesim      0 of 2 items passed, 125 s
+              error synth/build: the bench does not build: %Error-PINNOTFOUND: rtl/fst_top.sv:461:14:
+              Parameter not found: 'LANES'
+
+   The STU is tested where it stands in the top, and its netlist has no
+   parameter, so a hardened partition can't take one. The sign-off run was
+   stopped at 15:11 after the first partitions.
+2. **One lane count for every level** (commit c1deef4). ``LANES`` is a
+   constant of ``fst_pkg``, set by the macro ``FST_LANES`` (default 2), and
+   neither ``fst_top`` nor ``fst_stu`` has a parameter, so both are always
+   built with the same lane count. ``fst_regs`` keeps its parameter, which
+   the top sets, since it is not a partition. The script of attempt 1 is
+   removed.
+
+1.3 Tests
+---------
+
+The testbench and its model build for ``LANES`` = 1 to 3 from the same macro
+(commit 4333834, and c1deef4 for the macro), and the new ``lanes`` run
+checks the last lane's reset values, counts by entry read, an error injected
+through its ERR_INJECT, its counters, the log and ``qm_report``. It uses
+ERR_INJECT, so it runs on the RTL of the products with error injection.
+``make bench-lanes`` runs it at ``LANES`` = 3 and 1 in the four-state
+simulator, in CI. On the RTL before the fix, with the top's parameter set to
+3 (the interface's means at the time), it failed:
 
 .. code-block:: text
 
@@ -45,32 +76,28 @@ RTL of the products with error injection. ``make bench-lanes`` runs it at
             expected 000000000000020000000000000096 kind 0 (interface 7.2)
    MISMATCH cycle 5128: read of 1d0: 00000000, expected 800000ce under mask ffffffff (interface 8.2)
 
-The entry read of entry 5 returned data of another read, not the lane's
-count. After the fix the run passes at ``LANES`` = 3 (8,207 cycles) and 1
-(5,887 cycles). At ``LANES`` = 2 the twelve runs of ``design.json`` and the
-twelve of the products with injection give traces of every request, output
-and APB signal identical to those before the testbench change (1,153,626
-lines). The other runs were also run once at ``LANES`` = 3 and 1 on the RTL
-with injection and passed. They are not in CI.
+After the fix it passes at ``LANES`` = 3 and 1, with either attempt. At
+``LANES`` = 2 the twelve runs of ``design.json`` and the twelve of the
+products with injection give traces of every request, output and APB signal
+identical to those before the testbench change (1,153,626 lines). The other
+runs were also run once at ``LANES`` = 3 and 1 on the RTL with injection,
+with attempt 1, and passed. They are not in CI.
 
-1.2 The shipped netlists
+1.4 The shipped netlists
 ------------------------
 
-Synthesis writes the parameter on the black-box instance
-(``fst_stu #(.LANES(32'sh00000002)) u_stu``). That line was the only
-difference between the top's netlists from the RTL before and after the fix,
-and the reference netlist that synthesis writes for the equivalence check
-was byte-identical. A hardened block is a cell built once with its
-defaults, so ``scripts/box_parameters.py`` now checks each value on a
-hardened-block instance against the block's RTL default, fails on any other
-value, and removes it. The top's netlist is then byte-identical to the one
-before. ``make box-parameters-selftest`` feeds it a top that asks for three
-lanes, which must fail (in CI).
+With attempt 2, the synthesized netlists of ``fst_su``, ``fst_stu`` and
+``fst_top`` and the reference netlists that synthesis writes for the
+equivalence check are byte-identical to the released ones. Sign-off's
+``design``, ``bench`` and ``gatesim`` passed at ``fst_stu`` (``--only``, 263
+s) and ``design`` and ``equiv`` at ``fst_top`` (53 s).
 
-``make signoff-build`` after the fix built every level again from
-synthesis, because the partitions' synthesis stamps read every RTL file.
-The routed DEF and netlist of each of release 1.1's eight levels equal the
-checksums that the ECOs of error injection hold them to (``eco/inj/released``):
+``make signoff-build`` after the change (15:22 to 15:39) built every level
+again from synthesis: the partitions' synthesis stamps read every RTL file,
+and a level's layout stages follow its netlist's date as well as its
+content. The routed DEF and netlist of each of release 1.1's eight levels
+equal the checksums that the ECOs of error injection hold them to
+(``eco/inj/released``), after both attempts:
 
 ======================  =========================  ========
 Level                   Routed DEF and netlist     Result
@@ -85,10 +112,9 @@ Level                   Routed DEF and netlist     Result
 ``fst_top_fast``        ``build/fast/fst_top``     equal
 ======================  =========================  ========
 
-So no netlist differs and no ECO is needed. The ECOs of error injection
-start from these databases and ran as before. Sign-off's ``equiv`` on the
-base top with the fixed RTL (``--only equiv``) passed in 69 s at the start of
-the run of section 4.
+The synthesis of the injection RTL of each product also ran again, and no
+ECO patch or ECO stage changed, so the eight ECO'd databases are as before.
+No netlist differs, so no ECO is laid out for this change.
 
 2. Placed utilization band (closed)
 ===================================
