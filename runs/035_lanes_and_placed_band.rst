@@ -153,3 +153,63 @@ shift mode, and shift-mode timing behind clock gates. They also state the
 cycle count after a core reset, a start that writes nothing, ERD_CTRL.done,
 TIME_HI staging, the order of register writes against traffic, report turns
 and ``qm_report`` around a core reset. No design change.
+
+4. Sign-off of the sixteen levels
+=================================
+
+One ``make signoff NUM_THREADS=8 SIGNOFF_ARGS="-j 5"`` of commit c1deef4 in
+the working tree, whose build was made from empty on this machine at the
+start of this run and rebuilt after each RTL change (section 1.4), with the
+levels of release 1.1 named first and no level recording its figures: every
+level compared its figures with ``runs/signoff.csv``. Without the release
+bars, which the two ``tool:`` rows would fail. It began at 15:39, and the
+levels ran three at a time (``-j 5`` each). Worst setup at SS and hold at FF
+over both modes:
+
+======================  ========  ========  ======
+Level                   Verdict   Setup     Hold
+                                  (ps)      (ps)
+======================  ========  ========  ======
+``fst_su``              PASS      +35.5     +8.4
+``fst_stu``             PASS      +62.4     +8.8
+``fst_stu_east``        PASS      +62.8     +10.1
+``fst_su_fast``         PASS      +38.8     +9.2
+``fst_stu_fast``        PASS      +31.4     +9.5
+``fst_su_inj``          PASS      +35.5     +8.0
+``fst_stu_inj``         OPEN      +62.2     +9.0
+``fst_stu_east_inj``    OPEN      +46.9     +9.8
+``fst_su_fast_inj``     PASS      +31.6     +9.2
+``fst_stu_fast_inj``    OPEN      +32.1     +9.8
+``fst_top``             PASS      +108.6    +7.8
+``fst_top_east``        PASS      +68.2     +4.8
+``fst_top_fast``        PASS      +28.8     +8.9
+``fst_top_inj``         OPEN      +108.2    +7.8
+``fst_top_east_inj``    OPEN      +61.0     +4.6
+``fst_top_fast_inj``    OPEN      +9.4      +8.9
+======================  ========  ========  ======
+
+Release 1.1's eight levels give SIGNOFF PASS on the changed RTL, and the two
+ECO'd SUs too. Each level's ``record`` check passed, so its figures equal
+those recorded by runs 031 and 034. The three ECO'd tops are open on
+``levels`` alone, which reads their STUs' open reports. The three ECO'd STUs are open on ``equiv`` alone, under
+their ``tool:`` row, which this run tried again with the same sign-off
+version (1.6d): the proof again leaves 242 of 2,004 next states undecided
+at its default patience and finds none different.
+
+.. code-block:: text
+
+   OPEN  equiv        5 of 6 items passed, 1170 s
+           error registers: 242 of 2004 registers' next states are undecided:
+           g_lane[0].u_table.read_data_q[0], ... and 237 more [open: tool: ...]
+   SIGNOFF OPEN fst_stu_inj (not signed off): 30 passed; open: equiv; not applicable: antenna, levels, faults
+
+.. code-block:: text
+
+   SIGNOFF PASS fst_top: 31 passed; not applicable: frozen, antenna, faults
+   SIGNOFF PASS fst_top_east: 32 passed; not applicable: antenna, faults
+   SIGNOFF PASS fst_top_fast: 31 passed; not applicable: frozen, antenna, faults
+   SIGNOFF OPEN fst_top_inj (not signed off): 31 passed; open: levels; not applicable: antenna, faults
+
+The levels ended at 19:25 (3 hours 46 minutes). The project's checks of the
+six products then passed, 215 of 215 lines and the self-test, and the run
+ended at 19:31 with status 0. Release 1.2 stays unmade.

@@ -83,9 +83,10 @@ Run    Level    Stage reached         WNS ps    TNS ps     Hold   Overflow    DR
 034    fst_su   ECO inj, PASS         +35.5     0.0        +8.0   n/a         0      n/a
 034    fst_stu  ECO inj, equiv tool   +62.2     0.0        +9.0   n/a         0      n/a
 034    fst_top  ECO inj, levels tool  +108.2    0.0        +7.8   n/a         0      n/a
+035    all      LANES once, PASS      same      same       same   same        0      as run 034
 =====  =======  ====================  ========  =========  =====  ==========  =====  ================
 
 From run 006 on, clocks are propagated and hold is the worst at FF, and runs
-008 to 012, 014 to 021, 023 to 025, 029, 031, 033 and 034 give sign-off's own figures on its extraction. Overflow
+008 to 012, 014 to 021, 023 to 025, 029, 031, 033 to 035 give sign-off's own figures on its extraction. Overflow
 is the global placer's final density overflow (gp, its target is 0.1) or the
 global router's overflow after repair (gr). DRC counts the router's markers, and sign-off's judged markers where it failed.
